@@ -1,0 +1,166 @@
+========================
+Irvine-LLC design review
+========================
+
+The plan was reviewed before any design work by working concrete cases
+through it: operations and hazards, limits, errors and mode changes, and the
+budgets of area, pins, timing, power and clock. Every fault was shown with a
+failing case, and the plan was fixed before the RTL was written. Rows D1 to
+D15 come from the first review and rows R2-1 to R2-5 from a second review of
+the plan. The last column names the testbench run (``+test=``) or the flow
+run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A full-mask SNOOP miss into a full set whose PLRU way holds a dirty
+       line overwrote that line without a victim, so memory kept stale data.
+     - high
+     - The allocating SNOOP uses the FILL template, with a victim read, two
+       return beats and two victim credits.
+     - ``+test=ordering``
+   * - D2
+     - A FILL arriving after a full-mask SNOOP of the same line hit and wrote
+       the older memory data over the modified line.
+     - high
+     - A FILL that hits drops its data and leaves the line as it is.
+     - ``+test=ordering``
+   * - D3
+     - ``vic_addr[5:0]`` had no source, so every victim address was wrong in
+       those bits.
+     - medium
+     - Bits [5:0] are the slice number, taken from the request that caused
+       the eviction.
+     - ``+test=random``, every victim address checked in all 40 bits
+   * - D4
+     - A READ right after a partial WRITE of the same line could read the
+       line before the merged data was written.
+     - medium
+     - A hazard entry is held until its operation's last SRAM write.
+     - ``+test=ordering``, back to back in every bank
+   * - D5
+     - A 4-byte WRITE into a line with a double-bit error re-encoded the
+       whole line, so the next READ returned the damaged chunk as good.
+     - high
+     - A chunk not wholly written keeps its stored poison ORed with any
+       uncorrectable error found on the write's own read.
+     - ``+test=errors``
+   * - D6
+     - Valid, dirty and parity bits came up random after reset and were
+       evicted as garbage, and a request in the first ready cycle could reach
+       a bank still in reset.
+     - high
+     - Each bank sweeps its tags to zero after reset, and ``req_ready`` and
+       the credit grants wait for every bank.
+     - ``+test=core_reset`` from random SRAM contents, with a request in the
+       first ready cycle
+   * - D7
+     - ``axi_irq`` and the divider's phase were ``clk`` registers held to
+       half the ``clk_axi`` period, which left no time after an off-phase
+       edge.
+     - high
+     - ``axi_irq`` comes from a ``clk_axi`` register, and the phase output
+       is ``clk_axi_phase``, timed against ``clk``.
+     - signoff timing of the top in ``func``
+   * - D8
+     - During a core reset of the slice alone, the sender kept spending
+       credits, ended with six for a four-beat buffer and deadlocked the
+       request port.
+     - high
+     - The mesh stop is reset with ``rst_n``, nobody holds credits after
+       reset, and the receivers grant their depth after the tag sweep.
+     - ``+test=core_reset`` in mid-traffic
+   * - D9
+     - A READ's parity repair of a tag word collided with a later READ's tag
+       read, or, when deferred, undid a FILL to the same set.
+     - high
+     - A READ never writes the tag. The next tag write of the set writes
+       every failed way as zero.
+     - ``+test=errors``
+   * - D10
+     - A full-mask SNOOP miss with every way of its set disabled answered ERR
+       and lost the dirty line.
+     - medium
+     - The line goes to memory on the victim channel and the SNOOP answers
+       DONE.
+     - ``+test=way_disable``
+   * - D11
+     - A poisoned word whose memory copy later takes a single-bit error in a
+       column whose complement is also a column decodes as correctable.
+     - medium
+     - None in the slice. It is a property of the memory's code, recorded
+       in the specification (data bits 48 to 63).
+     - ``+test=errors``, every poisoned victim word decoded as
+       uncorrectable
+   * - D12
+     - With no ``clk_axi`` payload registers, AXI4-Lite inputs launched at a
+       ``clk_axi`` edge were captured by ``clk`` registers in the same core
+       period, less than the decode needed.
+     - high
+     - Payload, response, interrupt and core-reset state have ``clk_axi``
+       registers, so every ``axi_`` port starts or ends at one.
+     - signoff timing of the top in ``func``
+   * - D13
+     - With both spare repeater stages, the read credit loop was 17 cycles,
+       so 16 credits gave a line every 2.125 cycles.
+     - medium
+     - The mesh stop grants 20 read credits and the counters hold 31.
+     - ``+test=workload`` (interval 2.0), ``+test=credits``
+   * - D14
+     - Eight separate return buses needed about 2,750 wires at the spine
+       base against about 2,570 tracks in 40 um.
+     - medium
+     - One AND-OR return chain, about 1,000 wires at the base.
+     - global route of the top, no overflow in the spine
+   * - D15
+     - East-west traffic over the SRAMs has only M6, and 1,024 wires over one
+       pair filled 92% of its tracks.
+     - medium
+     - Each pair holds one beat with its capture, encoders and decoders in
+       its own channel, so about 600 wires cross a group.
+     - global route of the bank, no overflow over the SRAMs
+   * - R2-1
+     - A late FILL could install stale data after a newer dirty line (from a
+       full-mask SNOOP) had gone to memory as a victim.
+     - high
+     - The mesh stop discards fill data for a line that has left on the
+       victim channel since its memory read began, and reads again after the
+       victim write. The slice cannot tell such a fill from a fresh one.
+     - ``+test=ordering``, ``+test=random``
+   * - R2-2
+     - Injection could flip only check bits, so data-bit errors were never
+       tested.
+     - medium
+     - INJECT flips one or two chosen bits anywhere in the stored 72-bit
+       word, after encoding.
+     - ``+test=errors``
+   * - R2-3
+     - Read and victim credits granted while the slice's counters were still
+       in reset were lost.
+     - high
+     - The mesh stop grants them only after it first sees ``req_ready``
+       high after reset.
+     - ``+test=core_reset``, ``+test=credits``
+   * - R2-4
+     - A partial write with incoming poison poisoned a good chunk to which it
+       wrote no byte.
+     - medium
+     - Incoming poison is ORed only into chunks with at least one mask bit
+       set.
+     - ``+test=errors``
+   * - R2-5
+     - An asynchronous assertion of the AXI4-Lite reset could reset the
+       payload registers between edges and corrupt a control register being
+       written.
+     - high
+     - Each synchronizer output passes through two ordinary flops, and every
+       synchronous reset and reset-status signal is driven from the second,
+       so assertion is synchronous too.
+     - ``+test=axi_reset``, signoff timing of the top in ``func``

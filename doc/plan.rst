@@ -1,0 +1,1345 @@
+=========================
+Irvine-LLC specification
+=========================
+
+1. Design
+=========
+
+Irvine-LLC is the data slice of a server processor's last-level cache. The
+chip has 64 slices and 16 MB of cache, so each slice holds 256 KB. A slice
+stores its lines with their tags, corrects single-bit errors, and contains
+uncorrectable ones by poisoning the 16-byte chunk that holds them instead of
+stopping the machine. A mesh stop beside the slice sends it requests and line
+data and takes its responses and evicted lines.
+
+The slice is built in two levels. The partition ``llc_bank`` holds 64 sets of
+eight 64-byte ways, and it is implemented once and placed eight times. The top
+``llc_slice`` contains the request port, the hazard table and scheduler, the
+fill and write buffers, the merge crossbar, the victim encoder, the control
+registers and the channel ports. The parameter ``NUM_BANKS`` sets the number
+of banks. It is legal from 6 to 8 and 8 is planned. It is fixed after the
+first synthesis at the value that comes nearest 185,000 cells, and each bank
+adds 32 KB.
+
+The main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Bank
+     - Slice (8 banks)
+   * - Capacity
+     - 32 KB (64 sets, 8 ways, 64 B)
+     - 256 KB
+   * - SRAMs
+     - 11
+     - 88
+   * - Cells, first estimate
+     - 21,000
+     - 184,500 (top 16,500)
+   * - Core clock
+     - 1.06 GHz (940 ps)
+     - 1.06 GHz
+   * - Read hits spread over banks
+     -
+     - one line every 2 cycles
+   * - Read hit latency, farthest bank
+     -
+     - 10 cycles (limit 12)
+
+Sizes, cell counts, power and the timing of the SRAM stages in this document
+are first estimates. They hold until the first synthesis, after which they are
+replaced by measured figures. Figures that rest on the SRAMs' typical-only
+timing and power views are marked as estimates where they appear.
+
+Background on banked caches that serve many cores, their wire delay and the
+write-back of modified lines is found in *Managing Wire Delay in CMP Caches*
+(its baseline of one banked cache for all cores) and *Under the Hood: Of
+POWER7 Processor Caches* (sections "Store-Back Cache" and "The L3 Cast-Out
+Cache").
+
+2. Address fields
+=================
+
+A request carries a 40-bit line address, which is the byte address divided by
+64. Its fields are given below. A line is identified by bits [39:6]. Bits
+[5:0] select the slice in the mesh and are the same for every line of a
+slice, so the slice does not compare them. It keeps them only to rebuild the
+address of an evicted line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Use
+   * - [5:0]
+     - Slice number
+   * - [8:6]
+     - Bank. A value of ``NUM_BANKS`` or more names a missing bank.
+   * - [14:9]
+     - Set, 64 per bank
+   * - [39:15]
+     - Tag, 25 bits
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. Their SDC names are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 15 30
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - port ``clk``
+     - 0.94 ns
+     - every register but the AXI4-Lite handshake
+   * - ``clk_axi``
+     - generated at the output of the divider's clock gate, edges 1, 2 and 5
+       of ``clk``
+     - 1.88 ns
+     - AXI4-Lite handshake, payload and response registers
+   * - ``clk`` in shift
+     - port ``clk``
+     - 10 ns
+     - scan shift of every register
+
+The divider is a toggle register and an ICG in the top. The gate passes
+every other ``clk`` pulse, so ``clk_axi`` rises at every other rising edge of
+``clk`` and is synchronous to it. Paths between the two clocks are timed as
+single-cycle paths with no exception. The AXI4-Lite domain holds the
+handshake state, the AW, W and AR payload registers, the B and R response
+registers, a ``clk_axi`` copy of the interrupt and a ``clk_axi`` copy of the
+core reset state, so every ``axi_`` port starts or ends at a ``clk_axi``
+register. Every control register belongs to the core domain and is reached
+over ``clk_axi`` to ``clk`` paths of one core period.
+
+The divider's phase leaves the slice on ``clk_axi_phase``, a ``clk`` register
+that is high in the core cycle ending with a rising edge of ``clk_axi``. The
+AXI4-Lite master outside runs on that phase. The output is timed against
+``clk`` and kept out of the ``axi_`` prefix, because a ``clk`` register that
+changes between two ``clk_axi`` edges cannot meet a budget of half the
+``clk_axi`` period.
+
+3.2 Resets
+----------
+
+There are two reset domains. ``rst_n`` resets the core domain and
+``rst_axi_n`` resets the AXI4-Lite domain. Both are active low and asserted
+asynchronously. Each goes through a two-flop synchronizer clocked by ``clk``,
+and the four flops of the two synchronizers are the only non-scan flops of the
+slice. The synchronizer's output then passes through two ordinary flops, and every synchronous reset
+and reset-status signal of the domain is driven from the second of them.
+Assertion therefore reaches the logic at a clock edge, as release does, and
+no register sees a reset change between edges. The AXI4-Lite reset is
+synchronized on ``clk`` rather than ``clk_axi`` because it also controls the
+divider, and a ``clk`` edge is also a ``clk_axi`` edge or half a ``clk_axi``
+period before one.
+
+No ASAP7 scan flop has an asynchronous reset, so every other register has a
+synchronous reset or none. The core reset is carried to the banks by one top
+register, and each bank registers it once more. In ``test_mode`` the
+synchronizers are bypassed and each domain's reset follows its port.
+
+The divider runs through a core reset. While the AXI4-Lite domain is in
+reset, its toggle register is held high, so ``clk_axi`` runs at the ``clk``
+rate and the synchronous resets of the ``clk_axi`` registers still take
+effect. Half-rate operation starts again when the AXI4-Lite reset ends. Both
+resets must be asserted together at power-up, since only the AXI4-Lite reset
+gives the divider a known state.
+
+A core reset discards the cache contents and clears every channel, every
+credit counter and every control register. The mesh stop is in the core
+reset domain, so ``rst_n`` resets both ends of the four data channels and no
+side holds credits afterwards. When the reset ends, every bank writes its 64
+tag words to zero (invalid, parity correct), which takes 64 cycles.
+``req_ready``, the fill and write credit grants and the AXI4-Lite readies
+stay low until every bank has finished this sweep, so the first request meets
+an initialized bank. The AXI4-Lite domain keeps running through a core
+reset.
+
+An AXI4-Lite reset alone clears the AXI4-Lite domain's registers and abandons
+the transaction in progress. It keeps the control registers and leaves core
+traffic running. The AXI4-Lite port accepts nothing while either domain is in
+reset. What each reset does at the ports, with its timing, is given in
+*Irvine-LLC ports and registers*, section 7.
+
+3.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``test_mode`` are 0 by case analysis. In ``shift`` both are 1, the clock is
+100 MHz and every clock gate, the divider's included, is open through its
+test enable.
+
+4. Operations and ordering
+==========================
+
+4.1 Operations
+--------------
+
+The opcodes are READ, WRITE, SNOOP, FILL and EVICT. Every request gets one
+response on the read channel. A READ that hits returns two data beats with
+status HIT. Every other outcome returns one beat with status DONE, MISS or
+ERR. The outcomes are listed below. A full mask means all 64 byte-mask bits of
+the line are set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Op
+     - Hit
+     - Miss
+   * - READ
+     - HIT, two beats of corrected data with chunk poison
+     - MISS
+   * - WRITE
+     - Masked bytes merged, line dirty, DONE
+     - MISS, data dropped
+   * - SNOOP
+     - Masked bytes merged, line dirty, DONE
+     - Full mask: the line is allocated dirty, a dirty victim leaves on the
+       victim channel, DONE. Full mask with no enabled way: the snoop line
+       itself leaves on the victim channel with the request address, DONE.
+       Partial mask: MISS, data dropped.
+   * - FILL
+     - Data dropped, line kept as it is (it may be dirty and newer than
+       memory), DONE
+     - The line is allocated clean, a dirty victim leaves on the victim
+       channel, DONE. With no enabled way: ERR, data dropped.
+   * - EVICT
+     - Line invalidated, a dirty line leaves on the victim channel, DONE
+     - DONE, nothing changes
+
+A reserved opcode (5 to 7) or a bank field of ``NUM_BANKS`` or more answers
+ERR and changes no cache state. A WRITE, SNOOP or FILL to a missing bank
+still consumes its data line and drops it, while a reserved opcode consumes
+none. Every ERR response is counted and raises an interrupt status bit.
+
+Every write-capable operation (WRITE, SNOOP and FILL) reads the old or victim
+line from the bank, and the top merges it with the buffered data before the
+bank writes the line back. A FILL merges with a full mask. The bank writes
+the set's tag word only when the operation hits (WRITE, SNOOP), allocates
+(FILL, full-mask SNOOP) or invalidates (EVICT hit), and it writes the line in
+the first two cases. A tag word is written whole, because the tag SRAM has no
+write mask. The ways that the operation does not change are written back as
+they were read, except that every way that failed parity is written as zero.
+
+4.2 Hits, allocation and replacement
+------------------------------------
+
+A way hits when it is valid, passes parity and its tag matches. If several
+ways hit, the lowest one is taken. A disabled way still hits, so its lines
+can be read, written and evicted until EVICT removes them.
+
+Allocation takes the lowest enabled way that is invalid or failed parity,
+else the tree-PLRU victim among the enabled ways. A victim is sent on the
+victim channel only when it is valid, dirty and passes parity. A clean victim
+is dropped. A disabled way is never allocated. The victim's address is
+{victim tag, set, bank, request [5:0]}, where the last field comes from the
+request that caused the eviction.
+
+The tree PLRU has seven bits per set, all 0 after reset. Bit p0 is the root
+and 0 selects ways 0 to 3. Bits p1 and p2 choose within ways 0 to 3 and 4 to
+7, and bits p3 to p6 choose within the pairs 0-1, 2-3, 4-5 and 6-7. At every
+node, 0 selects the lower half. An access to way w sets every node on its
+path to point away from w. The victim walk follows each node's bit unless that
+side has no enabled way, and then takes the other side. The PLRU is updated on
+READ, WRITE and SNOOP hits and on allocations. It is not updated on a FILL
+hit, on EVICT or on a miss.
+
+4.3 Tag entries and parity
+--------------------------
+
+A tag entry is 32 bits, and the eight entries of a set fill one 256-bit tag
+word. The fields are given below. Parity is even over the whole entry, so
+the XOR of all 32 bits is 0. An invalid entry is written as all zeros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [24:0]
+     - Tag
+   * - [25]
+     - Valid
+   * - [26]
+     - Dirty
+   * - [27]
+     - Parity
+   * - [31:28]
+     - Poison of chunks 3 to 0 (bit 28 is chunk 0)
+
+Every lookup checks the parity of all eight entries. A way that fails is
+excluded from the hit, treated as invalid for allocation, counted and logged
+as a tag error, and raises the TAG interrupt status bit, because a dirty line
+in that way is lost. A READ never writes the tag word. The next operation
+that writes the set's tag word writes every way that failed as zero, so a
+failure is counted again at every lookup until then.
+
+4.4 Poison
+----------
+
+Poison is kept per 16-byte chunk. Chunk c holds bytes 16c to 16c+15 of the
+line and words 2c and 2c+1. For a WRITE or SNOOP hit, the new poison of chunk
+c depends on how many of its 16 mask bits are set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mask bits of chunk c
+     - New poison
+   * - all set
+     - incoming[c]
+   * - some set
+     - stored[c] OR ue[c] OR incoming[c]
+   * - none set
+     - stored[c] OR ue[c]
+
+Here ue[c] is an uncorrectable error in either word of the chunk on the
+operation's own read. Incoming poison is therefore ORed only into chunks with
+at least one mask bit set, so a partial write never poisons a good chunk to
+which it wrote no byte. Without the ue[c] term a partial write would
+re-encode a chunk with a double-bit error as clean data. The data written is
+the write bytes where the mask is set and the old bytes, corrected where
+possible, elsewhere. An allocating FILL or SNOOP stores the incoming poison.
+
+A READ reports the stored poison ORed with an uncorrectable error in either
+word of the chunk. It writes nothing back, because the stored data would fail
+again on every read. A victim carries the same per-chunk poison as a READ
+would report.
+
+4.5 Ordering and stalls
+-----------------------
+
+The request port is one register, and its head waits (``req_ready`` low)
+while any of the following holds:
+
+- its line (bits [39:6]) matches an operation in flight
+- an operation in flight that writes tags (every operation but READ and ERR)
+  is on the same bank and set
+- the hazard table (eight entries) is full
+- its data line (both beats) is not yet buffered
+- it is short of read or victim credits
+- an operation was dispatched in the previous cycle, so return-bus slots
+  would overlap
+- the bank's tag or data port is taken, which is the case when a
+  tag-writing operation was dispatched to the same bank 7, 8 or 9 cycles
+  earlier
+
+An operation holds its hazard entry from dispatch to its last SRAM access,
+which is t11 for an operation that writes tags and t4 for a READ (the slots
+are defined in section 6.1). ERR operations hold no entry. With dispatches at
+least two cycles apart, at most six entries are ever in use, so the stall on
+a full table cannot occur with this template.
+
+Requests are dispatched in arrival order, and with the stalls above every
+accepted request takes effect as if the slice performed the requests one at
+a time in that order. Responses also leave in arrival order in this
+implementation, but the interface promises order only for requests to the
+same line. Both SRAMs are single-port, and the stall on a set that is being
+written means the bank needs no tag bypass.
+
+The mesh stop has obligations of its own, among them the discarding of a
+late fill for a line that has meanwhile been evicted and the first grant of
+read and victim credits after reset. They are listed in *Irvine-LLC ports and
+registers*, section 9.
+
+5. Codes
+========
+
+5.1 Bank code and memory code
+-----------------------------
+
+The bank stores each 64-bit word with a (72,64) Hsiao SEC-DED code. The
+victim channel carries the memory's (72,64) code, whose H matrix differs. In
+both, check bit j is the XOR of the data bits i whose column has bit j set,
+and check bit j itself has the column 1 << j. The stored 72-bit word is
+numbered with data bits 0 to 63 as bits 0 to 63 and check bits 0 to 7 as bits
+64 to 71. Word k of a line holds bytes 8k to 8k+7, with data bit i in bit i
+mod 8 of byte 8k + i div 8.
+
+The columns of the data bits are set by the following rules.
+
+- Bank code. Data bits 0 to 55 take the 56 eight-bit values of weight 3 in
+  increasing order. Data bits 56 to 63 take the first eight values of weight
+  5 in increasing order (31, 47, 55, 59, 61, 62, 79, 87).
+- Memory code. Data bits 0 to 55 take the values of weight 3 in decreasing
+  order. Data bits 56 to 63 take the last eight values of weight 5 in
+  decreasing order (248, 244, 242, 241, 236, 234, 233, 230).
+
+The two codes share no column at any data bit, and their column sets differ
+in the eight weight-5 values. The columns are given in hex below, eight data
+bits to a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Data bits
+     - Bank code columns
+     - Memory code columns
+   * - 0 to 7
+     - ``07 0B 0D 0E 13 15 16 19``
+     - ``E0 D0 C8 C4 C2 C1 B0 A8``
+   * - 8 to 15
+     - ``1A 1C 23 25 26 29 2A 2C``
+     - ``A4 A2 A1 98 94 92 91 8C``
+   * - 16 to 23
+     - ``31 32 34 38 43 45 46 49``
+     - ``8A 89 86 85 83 70 68 64``
+   * - 24 to 31
+     - ``4A 4C 51 52 54 58 61 62``
+     - ``62 61 58 54 52 51 4C 4A``
+   * - 32 to 39
+     - ``64 68 70 83 85 86 89 8A``
+     - ``49 46 45 43 38 34 32 31``
+   * - 40 to 47
+     - ``8C 91 92 94 98 A1 A2 A4``
+     - ``2C 2A 29 26 25 23 1C 1A``
+   * - 48 to 55
+     - ``A8 B0 C1 C2 C4 C8 D0 E0``
+     - ``19 16 15 13 0E 0D 0B 07``
+   * - 56 to 63
+     - ``1F 2F 37 3B 3D 3E 4F 57``
+     - ``F8 F4 F2 F1 EC EA E9 E6``
+
+The same matrices are given by rows below. Bit i of a mask is set when data
+bit i enters check bit j. Masks and data words are written with bit 63 on the
+left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check bit
+     - Bank code mask
+     - Memory code mask
+   * - 0
+     - ``DF04225844B12CB7``
+     - ``48ED348D221A4420``
+   * - 1
+     - ``EF0844A88952555B``
+     - ``A4DAAA4A91152210``
+   * - 2
+     - ``F710893112649A6D``
+     - ``92B65926488C9108``
+   * - 3
+     - ``7B2111C22388E38E``
+     - ``7171C711C4438884``
+   * - 4
+     - ``BD421E043C0F03F0``
+     - ``0F0FC0F03C207842``
+   * - 5
+     - ``3E83E007C00FFC00``
+     - ``FF003FF003E007C1``
+   * - 6
+     - ``C0FC0007FFF00000``
+     - ``FF00000FFFE0003F``
+   * - 7
+     - ``00FFFFF800000000``
+     - ``FF000000001FFFFF``
+
+The following words can be used to check an encoder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Data word
+     - Bank check byte
+     - Memory check byte
+   * - ``0000000000000001``
+     - ``07``
+     - ``E0``
+   * - ``8000000000000000``
+     - ``57``
+     - ``E6``
+   * - ``0123456789ABCDEF``
+     - ``42``
+     - ``24``
+   * - ``FFFFFFFFFFFFFFFF``
+     - ``D8``
+     - ``F9``
+
+5.2 Decoding
+------------
+
+The syndrome is the stored check byte XOR the check byte recomputed from the
+stored data. A syndrome of 0 is clean. A syndrome equal to a data column
+flips that data bit and counts as a corrected error (CE). A syndrome of weight
+1 is an error in a check bit, counts as CE and leaves the data as it is. Any
+other syndrome is uncorrectable (UE), and then the data is returned as read
+and its chunk is poisoned. The heaviest row of the bank code has 28 data bits, so
+each syndrome bit is an XOR of at most 29 inputs.
+
+5.3 Poisoned words in memory
+----------------------------
+
+The victim encoder computes the memory code of each word of the corrected
+line. In a poisoned chunk it inverts the check byte of both words, so the
+memory finds the syndrome FF, which has weight 8 and is no column, and reads
+the chunk as poison. This is a property of the memory's code with one known
+weakness. A later single-bit memory error in data bit i of such a word gives
+the syndrome FF XOR column(i), which is a data column whenever the complement
+of column(i) is one. In the memory code this holds for data bits 48 to 63,
+whose columns are the complements of each other in pairs (bit i pairs with
+bit 111 - i). Such an error makes the memory flip the paired bit and read the
+word as corrected, so the word loses its poison. A single error in a check
+bit or in data bits 0 to 47 leaves the word uncorrectable. The slice cannot
+prevent this, and it is recorded here as a property of the memory's code.
+
+5.4 Error injection
+-------------------
+
+The testbench cannot reach inside the design, so every error case is made by
+the injection register. An armed data injection flips one or two chosen bits
+of one stored 72-bit word of the next line written in a chosen bank. The bits
+are flipped after encoding and may be anywhere in the word, data bits 0 to 63
+or check bits at 64 to 71. A tag injection flips instead the parity bit of
+the entry written by the bank's next tag-word write. The register and the
+rules for arming are given in *Irvine-LLC ports and registers*, section 5.
+
+6. Pipeline and latency
+=======================
+
+6.1 Reservation template
+------------------------
+
+The scheduler dispatches at most one operation every two cycles. Every
+operation but ERR uses the same slots of the target bank's tag and data ports,
+the write bus, the return bus, the read port and the victim port, so the
+scheduler dispatches when the slots are free and the bank pipelines never
+stall. In the table below, tn is the n-th rising edge after the edge that
+loads the dispatch register (t0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Edge
+     - Place
+     - Register or access
+   * - t0
+     - top, spine base
+     - dispatch register
+   * - t1
+     - bank
+     - input register (valid, op, full mask, set, tag)
+   * - t2
+     - bank
+     - tag SRAM read at the set
+   * - t3
+     - bank
+     - compare register: hit, hit way, allocation way, victim flags, stored
+       poison, parity failures. PLRU update.
+   * - t4
+     - bank
+     - data and check SRAM read in group way[0] at {set, way[2:1]} of the hit
+       or victim way
+   * - t5
+     - bank
+     - syndrome register (eight syndromes and the raw line)
+   * - t6, t7
+     - bank
+     - output register, beat 0 then beat 1. It is zero outside these slots.
+   * - t7, t8
+     - top
+     - return register, beat 0 then beat 1, fed by the AND-OR chain of all
+       banks with no register in between
+   * - t8, t9
+     - top
+     - read port register (the response at t8, beat 1 of a HIT at t9), victim
+       port register and merge register
+   * - t9, t10
+     - bank
+     - write-bus register, beat 0 then beat 1
+   * - t10
+     - bank
+     - tag SRAM read again at the set (tag-writing operations)
+   * - t11
+     - bank
+     - tag word and line written (hit or allocation)
+
+An ERR operation uses no bank slot, and its response leaves at t8 as every
+other response does.
+
+6.2 Read hit latency
+--------------------
+
+Cycle 0 is the cycle in which ``req_valid`` and ``req_ready`` are both high,
+and edge n is the rising edge that ends cycle n - 1. An uncontended READ hit
+passes the registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Edge
+     - Slot
+     - Register
+     - Place
+   * - 1
+     -
+     - request port register
+     - band, west of the lanes
+   * - 2
+     - t0
+     - dispatch register, after hazard check, bank decode and reservation
+     - spine base
+   * - 3
+     - t1
+     - bank input register, after one spine flight
+     - bank port edge
+   * - 4
+     - t2
+     - tag SRAM clocked
+     - bank
+   * - 5
+     - t3
+     - compare register
+     - bank
+   * - 6
+     - t4
+     - data and check SRAMs clocked
+     - bank
+   * - 7
+     - t5
+     - syndrome register
+     - bank pair channels
+   * - 8
+     - t6
+     - bank output register, corrected beat 0
+     - bank port edge
+   * - 9
+     - t7
+     - return register, after one spine flight
+     - spine base
+   * - 10
+     - t8
+     - read port register, beat 0 on ``rd_data``
+     - band, in the lanes
+   * - 11
+     - t9
+     - read port register, beat 1
+     - band, in the lanes
+
+Beat 0 is on ``rd_data`` in cycle 10 and the mesh stop samples it at edge 11.
+The read hit latency, counted from the edge that accepts the request to the
+edge that samples beat 0, is therefore 10 cycles against the limit of 12.
+The two spare cycles would allow a repeater stage in each spine flight, but
+those stages are not built. The testbench prints
+``FIGURE read_hit_latency_cycles`` for an idle farthest bank. It prints
+``FIGURE read_line_interval_cycles`` as (last line - first line) / (lines -
+1), taken at the first beat of each line, over a steady burst of 512 read hits
+to different lines spread over all banks.
+
+6.3 Read credits
+----------------
+
+The read channel carries one beat a cycle, so a line every two cycles is its
+full rate. A READ takes both read credits of its line when it is dispatched,
+in cycle 1, and beat 1 leaves in cycle 11. If the mesh stop returns each
+credit r cycles after the beat it received, the credit of beat 1 is high on
+``rd_credit`` in cycle 11 + r. The slice registers it at edge 12 + r and adds
+it to the counter at edge 13 + r, so the pair can be spent again in cycle 13 +
+r. The loop from one dispatch to the first dispatch that can reuse the same
+credits is therefore L = 12 + r cycles. At one line every two cycles, the
+lines dispatched in one loop hold 2 x ceil(L/2) credits, which is the number
+the channel needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Case
+     - L
+     - Credits needed
+     - Rate with the credits granted
+   * - r = 3, no repeater stages (as built)
+     - 15
+     - 16
+     - 2.0 cycles a line with 20
+   * - r = 3, both repeater stages
+     - 17
+     - 18
+     - 2.0 with 20, 2.125 with 16
+   * - largest r that 20 credits cover, as built
+     - 20
+     - 20
+     - r up to 8
+
+The mesh stop therefore grants 20 read credits, and the counters hold up to
+31. With both repeater stages, 16 credits would carry eight lines in 17
+cycles, a line every 2.125 cycles. The testbench grants 20 and returns each
+credit three cycles after its beat.
+
+6.4 Other rates
+---------------
+
+FILL, full-mask SNOOP and EVICT take two victim credits at dispatch. The top
+gives them back when the bank reports that no victim leaves, which closes a
+loop of about 9 cycles. When a victim leaves, the mesh stop returns them
+after the victim beats, in a loop of about 15 cycles at r = 3. With the four
+victim credits that the mesh stop grants, these operations dispatch at most
+two per loop, about one every 4.5 cycles without victims and one every 7.5
+cycles when each of them evicts a dirty line. The fill and write buffers hold
+two lines each, and a line's buffers are freed when its operation reads them
+at t8 and t9. With a mesh stop that answers a credit at once, each of these
+channels carries about one line every 6.5 cycles. These rates are estimates,
+and no target is set for them.
+
+6.5 SRAM stages
+---------------
+
+The SRAMs have a clock-to-output delay of 218 ps and a setup time of 50 ps in
+their typical-only views, and they take a 10% derate. The tag stage (t2 to
+t3) carries about 240 ps of SRAM, the parity check of eight entries, eight
+25-bit compares, the way-disable mask and the way encoders. The syndrome stage
+(t4 to t5) carries the same SRAM delay and an XOR tree of 29 inputs. Each has
+about 600 ps left for logic and wire after the uncertainty and register
+overheads. These figures are estimates, since they rest on the typical-only
+views.
+
+7. Units and memories
+=====================
+
+7.1 Units
+---------
+
+The units and their first cell estimates are listed below. Every module sits
+in a file of its own name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 45 15
+
+   * - Level
+     - Modules
+     - Function
+     - Cells
+   * - bank
+     - ``llc_bank_tag``
+     - tag SRAM, parity, compares, PLRU (64 x 7 flops), way disables, tag
+       write, sweep
+     - 6,000
+   * - bank
+     - ``llc_bank_data``, ``llc_bank_encoder``
+     - write-beat capture, eight encoders, data and check SRAMs
+     - 6,000
+   * - bank
+     - ``llc_bank_read``, ``llc_bank_decoder``
+     - eight decoders, correction, poison, beat output
+     - 7,000
+   * - bank
+     - ``llc_bank_ctrl``
+     - operation sequencing, error events, injection
+     - 2,000
+   * - top
+     - ``llc_request_port``, ``llc_hazard_table``, ``llc_scheduler``
+     - ordering, reservation, dispatch, response
+     - 3,500
+   * - top
+     - ``llc_fill_buffer``, ``llc_write_buffer``
+     - two lines each, credits
+     - 4,500
+   * - top
+     - ``llc_merge_xbar``
+     - byte merge of write or snoop data with bank or fill data
+     - 3,000
+   * - top
+     - ``llc_victim_encoder``, ``llc_memory_encoder``
+     - memory code, poison marking, victim port
+     - 2,000
+   * - top
+     - ``llc_return_path``, ``llc_read_port``
+     - return register, read port, read credits
+     - 1,500
+   * - top
+     - ``llc_csr``, ``llc_axi_port``, ``llc_clock_divider``,
+       ``llc_reset_sync``
+     - AXI4-Lite slave, registers, counters, error log, clocks and resets
+     - 2,000
+
+7.2 Memories
+------------
+
+Each bank holds the SRAMs below. Data group g (way[0] = g) is four 256x128
+SRAMs, one per chunk, and one 256x64 SRAM for the check bytes. Together they
+hold a line and its 64 check bits at address {set, way[2:1]}. Every SRAM sits
+behind a wrapper (``llc_sram_256x128``, ``llc_sram_256x64``,
+``llc_sram_64x256``). ``fakeram7_64x256`` ships no simulation model, so a
+model of it is kept with the simulation sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 18 10 22
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Area (um²)
+   * - data
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 11,235.8
+   * - check bytes
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - 1,404.5
+   * - tags
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1
+     - 1,556.1
+   * - total
+     -
+     -
+     - 11
+     - 14,196.4
+
+The bank's cell area is estimated from its registers. It has about 3,500
+scan flops (PLRU, pipeline registers, the syndrome register with the raw
+line, the write beats and the output register) at 0.36 um² each, and about
+17,500 other cells at about 0.09 um², which gives about 3,000 um². The top
+has about 5,000 flops.
+
+8. Floorplan
+============
+
+8.1 Placement grid
+------------------
+
+A bank must land on the top's tracks both as placed (R0) and mirrored (MY).
+Every level builds its tracks at half a pitch from its origin, so a mirrored
+track falls on a track again when the outline is a whole number of pitches.
+The bank width and the x origins of the banks are multiples of 1.728 um, the
+least common multiple of the site width (0.054 um) and the vertical pitches
+of M1 and M3 (0.036 um), M5 (0.048 um) and M7 (0.064 um). M7 is included
+because the top routes over the banks on M7, so every bank sees those tracks
+at the same offsets. The bank height is a multiple of 8.64 um, the least
+common multiple of the row height (0.27 um) and the horizontal pitches of M4
+(0.048 um) and M6 (0.064 um), and the y origins of the banks are multiples of
+0.192 um, so the bank pins on M4 and M6 stay on track.
+
+8.2 Bank outline
+----------------
+
+The bank's starting utilization is 54%, counted as cells plus macros over the
+core area. The outline follows from the estimates of section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - SRAM area
+     - 14,196 um²
+   * - Cell area, first estimate
+     - about 3,000 um²
+   * - Core area at 54%
+     - 31,845 um²
+   * - Height, 21 x 8.64 um
+     - 181.440 um
+   * - Width, 102 x 1.728 um
+     - 176.256 um
+   * - Core area
+     - 31,980 um²
+   * - Utilization
+     - 53.8%
+
+The bank's die equals its core, because the bank has no power ring and its
+pins lie on the die edge. The outline is recomputed by the same rule from the
+synthesized cell area, and it joins the limits at RTL freeze.
+
+8.3 Bank arrangement
+--------------------
+
+The bank's port edge is its west edge in R0. Every SRAM stands in R0 or MY
+with its pin edge facing logic, because its pins are all on one M4 edge and
+are blocked by a neighbour's back. The x budget below runs from the port edge
+eastward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Span
+     - Width (um)
+     - Contents
+   * - Port logic
+     - 40.126
+     - port registers, output register, tag logic, control
+   * - Tag and check column
+     - 33.250
+     - tag SRAM in the middle, check SRAM of group 0 to the north and of
+       group 1 to the south, pins facing west
+   * - Gap
+     - 2.000
+     - backs of the column and of pair A, no cells
+   * - Pair A
+     - 48.440
+     - chunk 0 SRAM (MY), 15 um channel, chunk 1 SRAM (R0)
+   * - Gap
+     - 2.000
+     - backs of pairs A and B, no cells
+   * - Pair B
+     - 48.440
+     - chunk 2 SRAM (MY), 15 um channel, chunk 3 SRAM (R0)
+   * - Edge margin
+     - 2.000
+     - back of the chunk 3 SRAM to the east edge
+   * - Total
+     - 176.256
+     -
+
+Each pair is one beat, and its channel holds that beat's write capture, four
+encoders and four decoders. The 15 um channel keeps every row segment in it
+long enough for a tap cell. Group 0 takes the north 84 um of the pair columns
+and group 1 the south 84 um, which leaves a strip of 13.44 um between them for
+cells and east-west wires. The tag SRAM sits at the middle of the column,
+next to the request pins and the clock pin at the middle of the port edge.
+
+The SRAMs block M1 to M4 and M5 runs north-south, so only M6 carries the
+traffic between the pair channels and the port logic across them. The two
+pairs of a group share one write bus, from which each captures its own beat,
+and one read path on which pair B's beat follows pair A's. About 600 wires
+cross each group's 84 um, against 1,312 M6 tracks before straps. The strip
+between the groups adds tracks on M2 to M6.
+
+8.4 Die outline
+---------------
+
+The die is a band along the whole south edge, a spine rising from the band's
+centre and four banks on each side of the spine. Banks 0 to 3 stand in the
+west column and banks 4 to 7 in the east column, each column numbered from
+south to north, so banks 3 and 7 are the farthest. With fewer banks, the west
+column takes the first ceil(``NUM_BANKS``/2) of them. The east column is
+placed R0 with its port edge facing west, and the west column is placed MY,
+so its port edge faces east and keeps the pin order along the edge. The main
+sizes are derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure (um)
+   * - Band height, 4 x 8.64
+     - 34.560
+   * - Four bank rows, 4 x 181.44
+     - 725.760
+   * - Three gaps between rows, 3 x 1.92
+     - 5.760
+   * - Die height
+     - 766.080
+   * - Two bank columns, 2 x 176.256
+     - 352.512
+   * - Spine, 24 x 1.728
+     - 41.472
+   * - Die width
+     - 393.984
+   * - Die area
+     - 0.302 mm²
+
+The band height is a whole number of rows and of M4 and M6 pitches, so the
+bank origins (y = 34.56, 217.92, 401.28 and 584.64 um) stay on the grid. It
+gives 720 M4 and 540 M6 tracks along the band. Each half of the band carries
+about 550 horizontal wires (half of the return fan-out and of the write
+bus, the scan wires to its end of the edge, and the request or AXI4-Lite
+wires), which is less than half of those tracks. The 1.92 um gaps keep the
+boundary shapes of neighbouring banks apart and are well within the 10 um
+limit for channels. The spine is top-level placement area, not a channel.
+
+8.5 Pins
+--------
+
+Every slice port is on the south edge, in the mesh stop's byte-lane order.
+The data field is 32 byte lanes from west to east. Lane b holds fill byte b,
+write byte b with ``wr_mask[b]``, read byte b, and victim byte b with
+``vic_check[b]``, which is bit b mod 8 of the check byte of word b div 8.
+Poison, headers and credits of each channel follow the lanes. The request
+port lies west of the lanes, the clock pin at the centre of the edge below
+the spine, and AXI4-Lite, resets and test ports east of the lanes. The scan
+data pins take the two ends, the chains of the west banks at the west end.
+The integration notes give the exact order. Each bank's ports face the spine
+in the same byte-lane order, so lane b holds write-bus byte b and return-bus
+byte b.
+
+The pin groups of the south edge are counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Pins
+     - Place
+   * - ``scan_in``, ``scan_out``
+     - 304
+     - both ends
+   * - request port
+     - 53
+     - west
+   * - 32 byte lanes of 34 pins
+     - 1,088
+     - centre
+   * - poison, headers and credits of the four channels
+     - 70
+     - east of the lanes
+   * - AXI4-Lite with ``axi_irq`` and ``clk_axi_phase``
+     - 108
+     - east
+   * - ``clk``, ``rst_n``, ``rst_axi_n``, ``test_mode``, ``scan_en``
+     - 5
+     - centre and east
+   * - total
+     - 1,628
+     -
+
+The bank's pin groups are counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Pins
+   * - write bus (``wr_valid``, ``wr_last``, ``wr_data``, ``wr_poison``)
+     - 260
+   * - return bus (``rd_data``, ``rd_poison``, ``rd_hit``, ``rd_victim``,
+       ``rd_noway``, ``rd_tag``)
+     - 286
+   * - request and ``req_ready``
+     - 37
+   * - way disables and injection (``cfg_``)
+     - 28
+   * - error events (``err_``)
+     - 34
+   * - ``scan_in``, ``scan_out``
+     - 32
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 4
+   * - total
+     - 681
+
+Both edges are compared with their tracks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 12 18
+
+   * - Edge
+     - Length (um)
+     - Tracks
+     - Pins
+     - Pins per track
+   * - slice south edge
+     - 393.984
+     - M5 8,208, M7 6,156
+     - 1,628
+     - 0.20 of M5 alone
+   * - bank port edge
+     - 181.440
+     - M4 3,780, M6 2,835
+     - 681
+     - 0.18 of M4 alone
+
+Either edge holds its pins on one layer at one pin in five tracks, and the
+second layer is left for the wires that leave the pins.
+
+8.6 Spine
+---------
+
+The spine holds the scheduler and hazard table at its base, the request and
+write buses going up, the return path coming down, the clock trunk, and the
+scan and reset wiring. The return path is one AND-OR chain. A bank's output
+register is zero outside its reserved slots, and each row ORs its two banks
+into the bus coming down. The error-event fields ride on the same chain. The
+wires at the base of the spine, where it is most crowded, are counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires
+     - Count
+   * - request bus (35 common, a valid per bank)
+     - 43
+   * - write bus (258 common, a valid per bank, last)
+     - 267
+   * - return chain (286 bus bits, 34 error-event bits)
+     - 320
+   * - way disables, 8 per bank
+     - 64
+   * - injection (an arm per bank, 19 common)
+     - 27
+   * - bank ready (one per bank), reset, ``test_mode``, ``scan_en``, clock
+       trunk
+     - 12
+   * - scan chains in and out, 32 per bank
+     - 256
+   * - total
+     - 989
+
+The spine of 41.472 um offers 1,152 M3, 864 M5 and 648 M7 tracks, 2,664 in
+all, so the chain uses 37% of them and 65% of M5 and M7 alone. Eight separate
+return buses would need 8 x 320 wires plus the other 669, about 3,230, which
+is more than the spine has.
+
+8.7 Layers
+----------
+
+The partitions route on M1 to M6. The top routes signals on M1 to M7, and
+over the banks on M7 only. M8 and M9 carry power. Bank pins are on M4 and M6
+of the port edge, and slice pins on M5 and M7 of the south edge.
+
+9. Power
+========
+
+The bank's grid is the M1 and M2 rails with M5 and M6 straps, and the bank's
+supply pins are its M6 straps. The SRAM rings on M4 are joined by M5 straps
+over each macro. The top's grid adds M7 landing straps, an M8 and M9 mesh and
+connections down to each bank's M6. The slice is fed from a flip-chip bump
+array with VDD and VSS bumps 50 um apart on each rail. That gives about 8 x
+15 bumps per rail over the die and about 12 over each bank, and they are
+given to sign-off as power sources.
+
+The static IR limit is 3% on each rail. A bank cell is fed through the top's
+grid to the bank's pins and then through the bank's own grid, and the two
+drops add along that path. The limit is therefore divided between the
+levels as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Limit
+     - Path
+   * - bank
+     - 1% (7 mV)
+     - from the bank's M6 supply pins to its cells and SRAMs
+   * - top
+     - 2% (14 mV)
+     - from the bumps to the bank pins and the top's own cells
+   * - both
+     - 3% (21 mV)
+     - from the bumps to any cell
+
+The millivolt figures are at the typical 0.70 V supply. The SRAM powers taken
+for the IR analysis are estimates from the typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Power each
+     - Per bank
+     - Slice
+   * - ``fakeram_256x128``
+     - 2.0 mW
+     - 16.0 mW
+     - 128.0 mW
+   * - ``fakeram7_64x256``
+     - 2.0 mW
+     - 2.0 mW
+     - 16.0 mW
+   * - ``fakeram_256x64``
+     - 1.2 mW
+     - 2.4 mW
+     - 19.2 mW
+   * - total
+     -
+     - 20.4 mW
+     - 163.2 mW
+
+The cells' power comes from the workload run of the testbench on the final
+netlist.
+
+10. Clock
+=========
+
+The clock enters at the centre of the south edge. The top's tree is a trunk up
+the spine with a tap at each bank row, and each tap drives the clock pins of
+the row's two banks, which sit at the middle of their port edges. The band
+is fed from the base of the trunk. Each bank's own tree is built once, and
+the top balances its taps to the bank's measured insertion delay. The
+divider's clock gate sits at the base of the trunk, so ``clk_axi`` starts
+where the band's tree does.
+
+Skew is held to 100 ps across both levels and measured flat by the project's
+own script. It is divided into 50 ps inside a bank and 50 ps at the top,
+counted between the top's registers and the bank clock pins after each pin
+is credited with the bank's insertion delay. A first estimate of the
+insertion delay is 150 ps inside a bank and 300 ps from the clock pin to the
+farthest tap.
+
+Clock gates are the ASAP7 ICG behind the wrapper ``llc_clock_gate``, with
+its test enable on ``scan_en``.
+
+11. Scan
+========
+
+Every flop but the four synchronizer flops is a scan flop. Chains hold at most
+250 flops and never cross a partition boundary. The chains are counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Chains
+     - Length
+   * - each bank
+     - 16
+     - about 220 (about 3,500 flops)
+   * - top
+     - 24
+     - about 210 (about 5,000 flops)
+   * - slice
+     - 16 x ``NUM_BANKS`` + 24
+     - 152 at 8 banks
+
+Each bank brings its chains to its own ``scan_`` ports, and the top wires
+each of them straight to a slice port. Bank b owns chains 16b to 16b + 15,
+and the last 24 are the top's. ``scan_out`` is tied low in the RTL and the
+flow stitches the chains. A load of 250 flops takes 2.5 us at 100 MHz.
+
+12. Sign-off
+============
+
+The levels are ``llc_bank`` and ``llc_slice``, configured by
+``signoff/llc_bank.toml`` and ``signoff/llc_slice.toml``, which include the
+locked limits files of the same names. The locked limits are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Limit
+     - Bank
+     - Top
+   * - planned cells (synthesis may reach 1.5 times)
+     - 42,000
+     - 33,000
+   * - ``clk`` period, ``func``
+     - 0.94 ns
+     - 0.94 ns
+   * - ``clk_axi`` period, ``func``
+     -
+     - 1.88 ns
+   * - period in ``shift``
+     - 10 ns
+     - 10 ns
+   * - uncertainty, hold and setup
+     - 10 ps and 30 ps
+     - 10 ps and 30 ps
+   * - input budgets (``req_``, ``wr_``, ``fill_``)
+     - set by the project
+     - 330, 380 and 420 ps
+   * - output budgets (``rd_``, ``vic_``)
+     - set by the project
+     - 470 and 510 ps
+   * - ``axi_`` budgets
+     -
+     - half the ``clk_axi`` period
+   * - other ports
+     -
+     - 330 ps in, 470 ps out, BUFx4 driver, 4 fF load
+   * - port budgets in ``shift``
+     -
+     - 25% of the period
+   * - longest ``set_max_delay``
+     -
+     - 0.94 ns
+   * - static IR drop
+     - 1%
+     - 2%
+   * - signal and supply layers
+     - M6 and M6
+     - M7 and M9
+   * - SRAM power
+     - 2.0, 2.0 and 1.2 mW
+     - as the bank
+   * - ``bench_read_hit_latency_cycles``
+     -
+     - at most 12
+   * - ``bench_read_line_interval_cycles``
+     -
+     - at most 2.0
+
+The planned cells in the limits are twice the first estimates of section 1.
+Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with extracted
+parasitics, 5% OCV and a 10% derate on the SRAMs. The bank's port budgets are
+the project's own. They are set from the floorplan and revised once from flat
+timing with extracted parasitics across both levels, and one set serves all
+eight placements, near and far, plain and mirrored.
+
+The project's own scripts measure the targets below, which the sign-off
+command does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Limit
+   * - bank starting utilization
+     - 54%
+   * - channels between banks
+     - at most 10 um
+   * - SLVT cells
+     - at most 35% of cells
+   * - clock skew across both levels
+     - 100 ps
+   * - scan chains
+     - at most 250 flops, none across a partition boundary
+   * - flat timing across both levels
+     - setup and hold met in every placement
+
+13. Risks
+=========
+
+The eight banks' read data meets in the spine's AND-OR chain and fans out to
+the byte lanes of the south edge, across the grouping of the other channels.
+The spine and band are therefore bit-sliced in the pin order, and the return
+path ends in registers placed in their lanes. The two spine flights (dispatch
+register to bank input register, and bank output register to return
+register) cover about 650 um each for the farthest banks in one cycle. The
+write bus is longer still, from the merge register in the outermost lane to
+the farthest bank, about 180 um across and 640 um up. Placed timing of these
+paths is checked from the first run, because no repeater stage is built.
+
+The tag stage carries the SRAM, eight compares and the way encoders in one
+cycle, and the syndrome stage the SRAM and a 29-input XOR tree. Both rest on
+the SRAMs' typical-only views.
+
+One set of bank constraints serves near, far, plain and mirrored contexts, so
+the budgets take the worst context and flat timing checks all eight.
+
+The planned cell counts in the locked limits are twice the first estimates.
+If synthesis comes near them, the bank outline grows by the rule of section
+8.2 and the die with it.
+
+The rates of FILL, WRITE and SNOOP are set by the two-line buffers and the
+four victim credits (section 6.4). No target covers them.

@@ -1,0 +1,168 @@
+// ----------------------------------------------------------------------------
+// llc_write_buffer.v  Write and snoop data, two lines, credits
+// ----------------------------------------------------------------------------
+
+module llc_write_buffer (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         grant_enable,
+
+  // Channel
+  input  wire         wr_valid,
+  input  wire         wr_last,
+  input  wire [255:0] wr_data,
+  input  wire [31:0]  wr_mask,
+  input  wire [1:0]   wr_poison,
+  output reg          wr_credit,
+
+  // Scheduler
+  output wire         line_ready,
+  output wire         line_full,
+  input  wire         claim,
+  input  wire         free,
+  input  wire         read_beat_next,
+
+  // Selected beat of the oldest line in use
+  output wire [255:0] out_data,
+  output wire [31:0]  out_mask,
+  output wire [1:0]   out_poison
+);
+
+  // --------------------------------------------------------------------------
+  // Line pointers
+  // --------------------------------------------------------------------------
+
+  // Beats are stored by slot {line, beat}. Lines are claimed by requests and
+  // released after their merge in arrival order, so one bit each suffices.
+  reg        arrival_line;
+  reg        claim_line;
+  reg        read_line;
+  reg  [1:0] lines_buffered;
+
+  wire       line_arrives;
+
+  assign line_arrives = wr_valid & wr_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_line   <= 1'b0;
+      claim_line     <= 1'b0;
+      read_line      <= 1'b0;
+      lines_buffered <= 2'd0;
+    end else begin
+      arrival_line   <= arrival_line ^ line_arrives;
+      claim_line     <= claim_line ^ claim;
+      read_line      <= read_line ^ free;
+      lines_buffered <= lines_buffered + {1'b0, line_arrives} - {1'b0, claim};
+    end
+  end
+
+  assign line_ready = lines_buffered != 2'd0;
+
+  // --------------------------------------------------------------------------
+  // Beat slots
+  // --------------------------------------------------------------------------
+
+  wire [3:0] slot_clk;
+  wire [3:0] slot_full;
+  wire [7:0] slot_poison;
+
+  // One-hot slot select, registered so that its wide fan-out starts at a
+  // flip-flop: beat 0 of the oldest line at t7, beat 1 at t8.
+  reg  [3:0] read_select;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= 4'b0001;
+    end else begin
+      read_select <= 4'b0001 << {read_line ^ free, read_beat_next};
+    end
+  end
+
+  genvar s;
+  genvar lane;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : slot
+      wire      load;
+      reg       full;
+      reg [1:0] poison;
+
+      assign load = wr_valid & (arrival_line == s[1]) & (wr_last == s[0]);
+
+      llc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[s])
+      );
+
+      always @(posedge slot_clk[s]) begin
+        full   <= &wr_mask;
+        poison <= wr_poison;
+      end
+
+      assign slot_full[s]           = full;
+      assign slot_poison[2*s+1:2*s] = poison;
+    end
+
+    // Byte lanes
+    for (lane = 0; lane < 32; lane = lane + 1) begin : byte_lane
+      wire [31:0] lane_data;
+      wire [3:0]  lane_mask;
+
+      for (s = 0; s < 4; s = s + 1) begin : slot
+        reg [7:0] data;
+        reg       mask;
+
+        always @(posedge slot_clk[s]) begin
+          data <= wr_data[8*lane+7:8*lane];
+          mask <= wr_mask[lane];
+        end
+
+        assign lane_data[8*s+7:8*s] = data;
+        assign lane_mask[s]         = mask;
+      end
+
+      assign out_data[8*lane+7:8*lane] = ({8{read_select[0]}} & lane_data[7:0])
+                                       | ({8{read_select[1]}} & lane_data[15:8])
+                                       | ({8{read_select[2]}} & lane_data[23:16])
+                                       | ({8{read_select[3]}} & lane_data[31:24]);
+      assign out_mask[lane]            = |(read_select & lane_mask);
+    end
+  endgenerate
+
+  assign out_poison = ({2{read_select[0]}} & slot_poison[1:0])
+                    | ({2{read_select[1]}} & slot_poison[3:2])
+                    | ({2{read_select[2]}} & slot_poison[5:4])
+                    | ({2{read_select[3]}} & slot_poison[7:6]);
+  assign line_full  = slot_full[{claim_line, 1'b0}] & slot_full[{claim_line, 1'b1}];
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  // Four beat credits once the banks are ready, then two for every line
+  // released, sent as one pulse a cycle.
+  reg        granted;
+  reg  [2:0] credits_owed;
+
+  wire       grant;
+  wire [2:0] credits_added;
+
+  assign grant         = grant_enable & !granted;
+  assign credits_added = (grant ? 3'd4 : 3'd0) + (free ? 3'd2 : 3'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      granted      <= 1'b0;
+      credits_owed <= 3'd0;
+      wr_credit    <= 1'b0;
+    end else begin
+      granted      <= granted | grant_enable;
+      credits_owed <= credits_owed + credits_added - {2'd0, credits_owed != 3'd0};
+      wr_credit    <= credits_owed != 3'd0;
+    end
+  end
+
+endmodule

@@ -33,3 +33,47 @@ sdc  = ["constraints/llc_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/llc_bank_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, set from the floorplan for the farthest placement
+# ----------------------------------------------------------------------------
+# Time outside the bank: clock-to-output at the top's register, about 780 um
+# of repeated spine wire, the last repeater and 40 ps of skew between levels.
+# The same pin order serves R0 and MY placements. The issue register and the
+# return register sit at the spine base; the merge, control and error
+# registers in the south band, a little farther.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.50]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4
+
+[[timing.port]]
+name     = "wr_*"
+modes    = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name     = "cfg_*"
+modes    = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name      = "err_*"
+modes     = ["func"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name      = "req_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.51]

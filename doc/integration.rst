@@ -1,0 +1,263 @@
+=================
+Integration notes
+=================
+
+1. Slice south edge
+===================
+
+Every port of the slice is on the south edge, on M5, in the bit order of the
+mesh stop beside the slice. The four data channels are interleaved in 32 byte
+lanes, lane 0 in the west. Lane b carries fill byte b, write byte b with its
+mask bit, read byte b, and victim byte b with ``vic_check[b]``, which is bit b
+mod 8 of the check byte of word b div 8. Poison, headers and credits of each
+channel follow the lanes. The request port lies west of the lanes, and the
+AXI4-Lite port, resets and test ports east of them. The scan chains of banks 0
+to 3 (west column) and the top's chains 128 to 139 take the west end, those of
+banks 4 to 7 (east column) and chains 140 to 151 the east end.
+
+The clock pin is placed on the M5 track nearest the centre of the edge, at the
+base of the spine, where the clock trunk starts. The pins before it in the
+table are spread evenly over the west half of the edge, from 2 um inside the
+west corner, and the pins after it over the east half, to 2 um inside the east
+corner, each on the nearest M5 track. The west half holds 749 pins and the
+east half 878.
+
+The south-edge pin groups, from west to east, are listed below. Within a row
+the pins run from west to east in the order written, and a range
+``name[a:b]`` runs from index a to index b. The pin script of the slice reads
+this table.
+
+===  =================  ======================================================================  =====
+Row  Group              Pins                                                                    Count
+===  =================  ======================================================================  =====
+1    Scan, west         scan_in[0:63] scan_out[0:63] scan_in[128:139] scan_out[128:139]         152
+2    Request            req_valid req_ready req_op[0:2] req_addr[0:39] req_id[0:7]              53
+3    Lane 0             fill_data[0:7] wr_data[0:7] wr_mask[0] rd_data[0:7] vic_data[0:7]       34
+                        vic_check[0]
+4    Lane 1             fill_data[8:15] wr_data[8:15] wr_mask[1] rd_data[8:15] vic_data[8:15]   34
+                        vic_check[1]
+5    Lane 2             fill_data[16:23] wr_data[16:23] wr_mask[2] rd_data[16:23]               34
+                        vic_data[16:23] vic_check[2]
+6    Lane 3             fill_data[24:31] wr_data[24:31] wr_mask[3] rd_data[24:31]               34
+                        vic_data[24:31] vic_check[3]
+7    Lane 4             fill_data[32:39] wr_data[32:39] wr_mask[4] rd_data[32:39]               34
+                        vic_data[32:39] vic_check[4]
+8    Lane 5             fill_data[40:47] wr_data[40:47] wr_mask[5] rd_data[40:47]               34
+                        vic_data[40:47] vic_check[5]
+9    Lane 6             fill_data[48:55] wr_data[48:55] wr_mask[6] rd_data[48:55]               34
+                        vic_data[48:55] vic_check[6]
+10   Lane 7             fill_data[56:63] wr_data[56:63] wr_mask[7] rd_data[56:63]               34
+                        vic_data[56:63] vic_check[7]
+11   Lane 8             fill_data[64:71] wr_data[64:71] wr_mask[8] rd_data[64:71]               34
+                        vic_data[64:71] vic_check[8]
+12   Lane 9             fill_data[72:79] wr_data[72:79] wr_mask[9] rd_data[72:79]               34
+                        vic_data[72:79] vic_check[9]
+13   Lane 10            fill_data[80:87] wr_data[80:87] wr_mask[10] rd_data[80:87]              34
+                        vic_data[80:87] vic_check[10]
+14   Lane 11            fill_data[88:95] wr_data[88:95] wr_mask[11] rd_data[88:95]              34
+                        vic_data[88:95] vic_check[11]
+15   Lane 12            fill_data[96:103] wr_data[96:103] wr_mask[12] rd_data[96:103]           34
+                        vic_data[96:103] vic_check[12]
+16   Lane 13            fill_data[104:111] wr_data[104:111] wr_mask[13] rd_data[104:111]        34
+                        vic_data[104:111] vic_check[13]
+17   Lane 14            fill_data[112:119] wr_data[112:119] wr_mask[14] rd_data[112:119]        34
+                        vic_data[112:119] vic_check[14]
+18   Lane 15            fill_data[120:127] wr_data[120:127] wr_mask[15] rd_data[120:127]        34
+                        vic_data[120:127] vic_check[15]
+19   Clock              clk                                                                     1
+20   Lane 16            fill_data[128:135] wr_data[128:135] wr_mask[16] rd_data[128:135]        34
+                        vic_data[128:135] vic_check[16]
+21   Lane 17            fill_data[136:143] wr_data[136:143] wr_mask[17] rd_data[136:143]        34
+                        vic_data[136:143] vic_check[17]
+22   Lane 18            fill_data[144:151] wr_data[144:151] wr_mask[18] rd_data[144:151]        34
+                        vic_data[144:151] vic_check[18]
+23   Lane 19            fill_data[152:159] wr_data[152:159] wr_mask[19] rd_data[152:159]        34
+                        vic_data[152:159] vic_check[19]
+24   Lane 20            fill_data[160:167] wr_data[160:167] wr_mask[20] rd_data[160:167]        34
+                        vic_data[160:167] vic_check[20]
+25   Lane 21            fill_data[168:175] wr_data[168:175] wr_mask[21] rd_data[168:175]        34
+                        vic_data[168:175] vic_check[21]
+26   Lane 22            fill_data[176:183] wr_data[176:183] wr_mask[22] rd_data[176:183]        34
+                        vic_data[176:183] vic_check[22]
+27   Lane 23            fill_data[184:191] wr_data[184:191] wr_mask[23] rd_data[184:191]        34
+                        vic_data[184:191] vic_check[23]
+28   Lane 24            fill_data[192:199] wr_data[192:199] wr_mask[24] rd_data[192:199]        34
+                        vic_data[192:199] vic_check[24]
+29   Lane 25            fill_data[200:207] wr_data[200:207] wr_mask[25] rd_data[200:207]        34
+                        vic_data[200:207] vic_check[25]
+30   Lane 26            fill_data[208:215] wr_data[208:215] wr_mask[26] rd_data[208:215]        34
+                        vic_data[208:215] vic_check[26]
+31   Lane 27            fill_data[216:223] wr_data[216:223] wr_mask[27] rd_data[216:223]        34
+                        vic_data[216:223] vic_check[27]
+32   Lane 28            fill_data[224:231] wr_data[224:231] wr_mask[28] rd_data[224:231]        34
+                        vic_data[224:231] vic_check[28]
+33   Lane 29            fill_data[232:239] wr_data[232:239] wr_mask[29] rd_data[232:239]        34
+                        vic_data[232:239] vic_check[29]
+34   Lane 30            fill_data[240:247] wr_data[240:247] wr_mask[30] rd_data[240:247]        34
+                        vic_data[240:247] vic_check[30]
+35   Lane 31            fill_data[248:255] wr_data[248:255] wr_mask[31] rd_data[248:255]        34
+                        vic_data[248:255] vic_check[31]
+36   Fill header        fill_poison[0:1] fill_valid fill_last fill_credit                       5
+37   Write header       wr_poison[0:1] wr_valid wr_last wr_credit                               5
+38   Read header        rd_poison[0:1] rd_valid rd_last rd_id[0:7] rd_status[0:1] rd_credit     15
+39   Victim header      vic_poison[0:1] vic_valid vic_last vic_addr[0:39] vic_credit            45
+40   AXI4-Lite          axi_awvalid axi_awready axi_awaddr[0:11] axi_wvalid axi_wready          108
+                        axi_wdata[0:31] axi_wstrb[0:3] axi_bvalid axi_bready axi_bresp[0:1]
+                        axi_arvalid axi_arready axi_araddr[0:11] axi_rvalid axi_rready
+                        axi_rdata[0:31] axi_rresp[0:1] axi_irq clk_axi_phase
+41   Resets and test    rst_n rst_axi_n test_mode scan_en                                       4
+42   Scan, east         scan_in[64:127] scan_out[64:127] scan_in[140:151] scan_out[140:151]     152
+===  =================  ======================================================================  =====
+
+2. Bank port edge
+=================
+
+The bank partition ``llc_bank`` has all its signal pins on its west edge, the
+port edge. In the east column the bank is placed R0, so the port edge faces
+west onto the spine. In the west column it is placed MY, so the edge faces
+east and keeps its order from south to north. Lane b of the edge carries byte
+b of the write bus and byte b of the return bus, as the spine does.
+
+The pins are on M4. They are spread evenly from 2 um above the south end of
+the edge to 2 um below its north end, each on the nearest M4 track, in the
+order of the table. Within a row the pins run from south to north in the order
+written, and a range ``name[a:b]`` runs from index a to index b. Rows 1 to 20
+and rows 22 to 41 hold 340 pins each, so the clock pin is the middle of the
+edge. The supply pins are the M6 straps of the bank's grid.
+
+The bank's pin groups along the port edge, from south to north, are listed
+below. The pin script of the bank reads this table.
+
+===  ===================  ==============================================================  =====
+Row  Group                Pins                                                            Count
+===  ===================  ==============================================================  =====
+1    Scan chains 0 to 7   scan_in[0:7] scan_out[0:7]                                      16
+2    Lane 0               wr_data[0:7] rd_data[0:7]                                       16
+3    Lane 1               wr_data[8:15] rd_data[8:15]                                     16
+4    Lane 2               wr_data[16:23] rd_data[16:23]                                   16
+5    Lane 3               wr_data[24:31] rd_data[24:31]                                   16
+6    Lane 4               wr_data[32:39] rd_data[32:39]                                   16
+7    Lane 5               wr_data[40:47] rd_data[40:47]                                   16
+8    Lane 6               wr_data[48:55] rd_data[48:55]                                   16
+9    Lane 7               wr_data[56:63] rd_data[56:63]                                   16
+10   Lane 8               wr_data[64:71] rd_data[64:71]                                   16
+11   Lane 9               wr_data[72:79] rd_data[72:79]                                   16
+12   Lane 10              wr_data[80:87] rd_data[80:87]                                   16
+13   Lane 11              wr_data[88:95] rd_data[88:95]                                   16
+14   Lane 12              wr_data[96:103] rd_data[96:103]                                 16
+15   Lane 13              wr_data[104:111] rd_data[104:111]                               16
+16   Lane 14              wr_data[112:119] rd_data[112:119]                               16
+17   Lane 15              wr_data[120:127] rd_data[120:127]                               16
+18   Write beat header    wr_valid wr_last wr_poison[0:1]                                 4
+19   Return beat header   rd_poison[0:1] rd_hit rd_victim rd_noway rd_tag[0:24]           30
+20   Error events         err_valid err_type[0:1] err_set[0:5] err_way[0:2]               34
+                          err_word[0:2] err_syndrome[0:7] err_ce_count[0:2]
+                          err_ue_count[0:2] err_tag_count[0:3] err_inject_done
+21   Clock                clk                                                             1
+22   Reset and test       rst_n test_mode scan_en                                         3
+23   Request              req_valid req_op[0:2] req_full req_set[0:5] req_tag[0:24]       37
+                          req_ready
+24   Configuration        cfg_way_disable[0:7] cfg_inject_arm cfg_inject_tag              28
+                          cfg_inject_double cfg_inject_word[0:2] cfg_inject_bit0[0:6]
+                          cfg_inject_bit1[0:6]
+25   Lane 16              wr_data[128:135] rd_data[128:135]                               16
+26   Lane 17              wr_data[136:143] rd_data[136:143]                               16
+27   Lane 18              wr_data[144:151] rd_data[144:151]                               16
+28   Lane 19              wr_data[152:159] rd_data[152:159]                               16
+29   Lane 20              wr_data[160:167] rd_data[160:167]                               16
+30   Lane 21              wr_data[168:175] rd_data[168:175]                               16
+31   Lane 22              wr_data[176:183] rd_data[176:183]                               16
+32   Lane 23              wr_data[184:191] rd_data[184:191]                               16
+33   Lane 24              wr_data[192:199] rd_data[192:199]                               16
+34   Lane 25              wr_data[200:207] rd_data[200:207]                               16
+35   Lane 26              wr_data[208:215] rd_data[208:215]                               16
+36   Lane 27              wr_data[216:223] rd_data[216:223]                               16
+37   Lane 28              wr_data[224:231] rd_data[224:231]                               16
+38   Lane 29              wr_data[232:239] rd_data[232:239]                               16
+39   Lane 30              wr_data[240:247] rd_data[240:247]                               16
+40   Lane 31              wr_data[248:255] rd_data[248:255]                               16
+41   Scan chains 8 to 15  scan_in[8:15] scan_out[8:15]                                    16
+===  ===================  ==============================================================  =====
+
+2.1 Outline
+-----------
+
+The outline is sized so that the synthesized cells and the SRAMs fill 54% of
+the core. Its height is set by the SRAMs: two 84 um data SRAMs stacked, a
+channel of about 13 um between the groups, and one row at each end, rounded up
+to a multiple of 8.64 um (cell row, M4 and M6 pitches). The width follows from
+the area and is a multiple of 1.728 um (site, M1, M3, M5 and M7 pitches), so
+the bank lands on the slice's tracks in both orientations.
+
+The synthesized standard cells of each unit are listed below (ASAP7 at SS,
+LVT and RVT, before port buffers, taps and timing repair).
+
+=====================  ===========
+Unit                   Cells
+=====================  ===========
+``llc_bank_tag``       3,997
+``llc_bank_data``      3,563
+``llc_bank_read``      6,638
+``llc_bank_ctrl``      1,386
+``llc_bank`` itself    17
+Total                  15,601
+=====================  ===========
+
+The figures of the derivation are listed below.
+
+=======================================================  ============
+Item                                                     Value
+=======================================================  ============
+Standard cells after synthesis                           15,601
+Standard-cell area                                       2,160.7 um2
+SRAM area (8 x 1,404.5, 2 x 702.2 and 1,556.1 um2)       14,196.4 um2
+Core area at 54%                                         30,290.9 um2
+Height (21 x 8.64 um)                                    181.440 um
+Core height (less one 0.27 um row at each end)           180.900 um
+Width (30,290.9 / 180.9 = 167.45, nearest 1.728 step)    167.616 um
+Starting utilization                                     53.9%
+=======================================================  ============
+
+2.2 Port budgets
+----------------
+
+Every port budget is the part of the 940 ps cycle spent outside the bank, for
+the farthest bank of the slice, whose port edge lies about 780 um up the spine
+from the issue and return registers at the spine base and about 790 um from
+the south band. The figures hold for both columns and both orientations,
+because the pin order along the port edge is the same in all of them. The
+budgets count from the mean clock arrival at the bank's registers, and the
+minimum outside delay is taken as zero.
+
+The budgets rest on the following figures at SS, with the 5% derate.
+
+====================================================  ================
+Element                                               Delay
+====================================================  ================
+Repeated M7 wire (BUFx12f every 150 to 250 um)        48 ps per 100 um
+Clock-to-output of a slice register                   75 ps
+Setup of a slice register                             25 ps
+Last repeater and tap into the bank pin               30 ps
+OR3 of the return chain in place of a repeater        15 ps a row
+Clock skew between the levels                         40 ps
+====================================================  ================
+
+The budget of each pin group is derived below. The bank keeps 940 - 30 - 530 =
+380 ps from an input pin to its register and 940 - 30 - 510 = 400 ps from its
+register to an output pin.
+
+=================  ===============================  ======================  =======
+Group              Far end                          Outside the bank (ps)   Budget
+=================  ===============================  ======================  =======
+``req_`` inputs    issue register, spine base       75 + 375 + 30 + 40      520 ps
+``rst_n``          reset register, spine base       75 + 375 + 30 + 40      520 ps
+``wr_`` inputs     merge register, south band       75 + 380 + 30 + 40      530 ps
+``cfg_`` inputs    control registers, south band    75 + 380 + 30 + 40      530 ps
+``rd_`` outputs    return register, spine base      375 + 4 x 15 + 25 + 40  500 ps
+``err_`` outputs   control registers, south band    380 + 4 x 15 + 25 + 40  510 ps
+``req_ready``      ready register, south band       380 + 4 x 15 + 25 + 40  510 ps
+=================  ===============================  ======================  =======
+
+In scan shift a quarter of the 10 ns period lies outside the bank on every
+port. The scan ports, ``scan_en`` and ``test_mode`` are held to the ``cfg_``
+and ``err_`` budgets in functional mode, where they carry no function.

@@ -1,0 +1,164 @@
+# ----------------------------------------------------------------------------
+# llc_bank.mk  Flow stages of the bank partition
+# ----------------------------------------------------------------------------
+# Included from the top Makefile, which sets BUILD and FLOW_HOME. Every stage
+# depends on a content stamp of its inputs (scripts/stamp.sh), never on dates.
+
+BANK_DIR      := $(BUILD)/llc_bank
+BANK_STAMPS   := $(BANK_DIR)/stamps
+BANK_REPORTS  := $(BANK_DIR)/reports
+BANK_LOGS     := $(BANK_DIR)/logs
+BANK_ORFS     := $(BANK_DIR)/orfs
+BANK_RESULTS  := $(BANK_ORFS)/results/asap7/llc_bank/base
+BANK_THREADS  ?= 6
+PLATFORM_COPY := $(BUILD)/platform/asap7
+
+BANK_RTL      := $(sort $(wildcard rtl/llc_bank*.v) $(wildcard rtl/llc_sram_*.v)) \
+                 rtl/llc_clock_gate.v
+BANK_SDC      := constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc
+BANK_COMMON   := flow/common/asap7.tcl flow/llc_bank/setup.tcl
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command
+# line: its own list, plus DFFHQx4, which has no scan twin.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BANK_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(abspath flow/llc_bank/config.mk) \
+                   WORK_HOME=$(abspath $(BANK_ORFS)) \
+                   NUM_CORES=$(BANK_THREADS) \
+                   DONT_USE_CELLS="$(BANK_DONT_USE)"
+
+# One openroad session a stage, logged under the script's name
+define bank_openroad
+	@mkdir -p $(BANK_LOGS) $(BANK_REPORTS)
+	start=$$(date +%s); \
+	BANK_THREADS=$(BANK_THREADS) \
+	  openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/$(1).tcl \
+	  2>&1 | tee $(BANK_LOGS)/$(1).log; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BANK_LOGS)/$(1).log
+endef
+
+FORCE:
+
+.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-gpl llc_bank-place llc_bank-picture \
+        llc_bank-views llc_bank-check llc_bank-check-bad platform FORCE
+
+# ----------------------------------------------------------------------------
+# Platform copy
+# ----------------------------------------------------------------------------
+platform: $(PLATFORM_COPY)/config.mk
+
+$(BUILD)/platform/stamp: FORCE
+	@scripts/stamp.sh $@ flow/common/platform.sh
+
+$(PLATFORM_COPY)/config.mk: $(BUILD)/platform/stamp
+	flow/common/platform.sh $(PLATFORM_COPY)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+llc_bank-synth: $(BANK_DIR)/1_synth.v
+
+$(BANK_STAMPS)/synth: FORCE
+	@scripts/stamp.sh $@ $(BANK_RTL) flow/llc_bank/config.mk $(BANK_SDC) flow/common/platform.sh
+
+$(BANK_DIR)/1_synth.v: $(BANK_STAMPS)/synth $(PLATFORM_COPY)/config.mk
+	@mkdir -p $(BANK_REPORTS) $(BANK_LOGS)
+	rm -rf $(BANK_ORFS)
+	$(BANK_ORFS_MAKE) synth 2>&1 | tee $(BANK_LOGS)/1_synth.log
+	cp $(BANK_RESULTS)/1_2_yosys.v $@.new
+	cp $(BANK_ORFS)/reports/asap7/llc_bank/base/synth_stat.txt $(BANK_REPORTS)/1_synth_stat.txt
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, SRAMs, pins, taps and grid
+# ----------------------------------------------------------------------------
+llc_bank-floorplan: $(BANK_DIR)/2_4_pdn.odb
+
+$(BANK_STAMPS)/floorplan: $(BANK_DIR)/1_synth.v FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/1_synth.v flow/llc_bank/floorplan.tcl $(BANK_COMMON) $(BANK_SDC)
+
+$(BANK_DIR)/2_1_floorplan.odb: $(BANK_STAMPS)/floorplan
+	$(call bank_openroad,floorplan)
+
+$(BANK_STAMPS)/macros: $(BANK_DIR)/2_1_floorplan.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/2_1_floorplan.odb flow/llc_bank/macros.tcl $(BANK_COMMON)
+
+$(BANK_DIR)/2_2_macros.odb: $(BANK_STAMPS)/macros
+	$(call bank_openroad,macros)
+
+# Only the bank's pin order counts, not the rest of the integration notes
+$(BANK_STAMPS)/pins: $(BANK_DIR)/2_2_macros.odb FORCE
+	@python3 flow/common/pin_table.py doc/integration.rst "2. Bank port edge" > $(BANK_DIR)/pin_order.txt
+	@scripts/stamp.sh $@ $(BANK_DIR)/2_2_macros.odb flow/llc_bank/pins.tcl $(BANK_COMMON) \
+	  flow/common/pin_table.py $(BANK_DIR)/pin_order.txt
+
+$(BANK_DIR)/2_3_pins.odb: $(BANK_STAMPS)/pins
+	$(call bank_openroad,pins)
+
+$(BANK_STAMPS)/pdn: $(BANK_DIR)/2_3_pins.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/2_3_pins.odb flow/llc_bank/pdn.tcl $(BANK_COMMON)
+
+$(BANK_DIR)/2_4_pdn.odb: $(BANK_STAMPS)/pdn
+	$(call bank_openroad,pdn)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# llc_bank-gpl is the CI gate: it stops on a constraint that matches nothing,
+# an unconstrained endpoint, an illegal SRAM or an unconnected supply pin.
+llc_bank-gpl: $(BANK_DIR)/3_1_global_place.odb
+
+$(BANK_STAMPS)/global_place: $(BANK_DIR)/2_4_pdn.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/2_4_pdn.odb flow/llc_bank/global_place.tcl $(BANK_COMMON) $(BANK_SDC)
+
+$(BANK_DIR)/3_1_global_place.odb: $(BANK_STAMPS)/global_place
+	$(call bank_openroad,global_place)
+
+llc_bank-place: $(BANK_DIR)/3_place.odb
+
+$(BANK_STAMPS)/place: $(BANK_DIR)/3_1_global_place.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/3_1_global_place.odb flow/llc_bank/place.tcl $(BANK_COMMON) $(BANK_SDC)
+
+$(BANK_DIR)/3_place.odb: $(BANK_STAMPS)/place
+	$(call bank_openroad,place)
+
+# Layout picture for the documents, drawn by the GUI under a virtual display
+llc_bank-picture: $(BANK_DIR)/3_place.odb
+	mkdir -p doc/images
+	BANK_THREADS=$(BANK_THREADS) BANK_PICTURE=doc/images/llc_bank_placed.png \
+	  xvfb-run -a -s "-screen 0 1600x1600x24" \
+	  openroad -gui -no_init flow/llc_bank/picture.tcl 2>&1 | tee $(BANK_LOGS)/picture.log
+	test -s doc/images/llc_bank_placed.png
+
+# ----------------------------------------------------------------------------
+# Views for the slice: abstract and one timing model a corner
+# ----------------------------------------------------------------------------
+BANK_VIEWS := $(BANK_DIR)/views
+
+llc_bank-views: $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_SS.lib \
+                $(BANK_VIEWS)/llc_bank_TT.lib $(BANK_VIEWS)/llc_bank_FF.lib
+
+$(BANK_STAMPS)/views: $(BANK_DIR)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/3_place.odb flow/llc_bank/views.tcl $(BANK_COMMON) $(BANK_SDC)
+
+$(BANK_VIEWS)/llc_bank.lef: $(BANK_VIEWS)/llc_bank_SS.lib
+
+$(BANK_VIEWS)/llc_bank_%.lib: $(BANK_STAMPS)/views
+	@mkdir -p $(BANK_LOGS)
+	BANK_THREADS=$(BANK_THREADS) BANK_CORNER=$* \
+	  openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/views.tcl \
+	  2>&1 | tee $(BANK_LOGS)/views_$*.log
+
+# ----------------------------------------------------------------------------
+# Floorplan checker
+# ----------------------------------------------------------------------------
+# llc_bank-check holds the placed bank to its floorplan; llc_bank-check-bad
+# shows the checker failing on a damaged placement of tests/cases.
+llc_bank-check: $(BANK_DIR)/3_place.odb
+	python3 tests/check_floorplan.py --def $(BANK_DIR)/3_place.def
+
+llc_bank-check-bad:
+	python3 tests/check_floorplan.py --def tests/cases/llc_bank_bad_floorplan.def \
+	  --expect-fail "utilization" "stands R90" "has its pins toward" "within 2.0 um of SRAM" \
+	                "against the table's order" "not on the west edge"

@@ -44,14 +44,30 @@
       "rtl/llc_axi_port.v",
       "rtl/llc_csr.v",
       "rtl/llc_slice.v",
+      "tb/llc_codes.sv",
+      "tb/llc_ref_model.sv",
+      "tb/llc_mesh_stop.sv",
+      "tb/llc_axi_master.sv",
+      "tb/llc_bench_if.sv",
       "tb/llc_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.bank[7].u_bank",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=way_disable",
+      "+test=credits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,22 +29,73 @@
     "rtl/llc_slice.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.94, "target_ns": 0.94}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.94,
+      "target_ns": 0.94
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "llc_slice_tb",
-    "files": ["tb/llc_slice_tb.sv"],
+    "files": [
+      "tb/llc_codes.sv",
+      "tb/llc_ref_model.sv",
+      "tb/llc_mesh_stop.sv",
+      "tb/llc_axi_master.sv",
+      "tb/llc_bench_if.sv",
+      "tb/llc_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=way_disable",
+      "+test=credits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/llc_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/llc_slice/config.mk", "sdc": ["constraints/llc_slice_func.sdc"]},
-  "goal": {"figure": "bench_read_line_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/llc_slice/config.mk",
+    "sdc": [
+      "constraints/llc_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_line_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2514 @@
+// ----------------------------------------------------------------------------
+// llc_slice_tb.sv  Self-checking testbench of the slice
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+package llc_bench_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import llc_codes_pkg::*;
+  import llc_ref_pkg::*;
+  import llc_mesh_pkg::*;
+  import llc_axi_pkg::*;
+
+  typedef struct {
+    bit [39:0] addr;
+    longint    done;
+    int        writes;
+    int        latency;
+  } fill_read_t;
+
+  class llc_bench;
+
+    // ------------------------------------------------------------------------
+    // Bench state
+    // ------------------------------------------------------------------------
+    virtual llc_bench_if vif;
+
+    // Values for the slice inputs, copied by the bench top every cycle
+    logic         drive_req_valid;
+    logic [2:0]   drive_req_op;
+    logic [39:0]  drive_req_addr;
+    logic [7:0]   drive_req_id;
+    logic         drive_rst_n;
+    logic         drive_rst_axi_n;
+    bit           started;
+    bit           verbose;
+
+    llc_ref_model model;
+    llc_mesh_stop mesh;
+    llc_axi_master axi;
+    longint       cycle;
+    real          period_ns;
+    string        test_name;
+    int           seed;
+    longint       max_cycles;
+    int           errors;
+    bit           finishing;
+
+    request_t     request_queue     [$];
+    expect_t      expected          [$];
+    victim_t      expected_victims  [$];
+    fill_read_t   fill_reads        [$];
+    bit [255:0]   id_busy;
+    int           next_id;
+    longint       next_seq;
+    int           set_pending       [512];
+    int           set_victims       [512];
+    int           set_fill_reads    [512];
+    int           bank_pending      [8];
+    int           bank_victims      [8];
+    bit [7:0]     bank_hold;
+
+    bit           hit_open;
+    expect_t      hit_beat;
+    int           request_gap;
+    int           gap_percent;
+    int           gap_max;
+
+    // Progress and figures
+    longint       last_progress;
+    logic         seen_rst_n;
+    logic         seen_rst_axi_n;
+    longint       core_fall;
+    longint       core_rise;
+    longint       axi_fall;
+    realtime      axi_fall_time;
+    longint       first_ready_edge;
+    longint       first_accept_edge;
+    longint       burst_edges       [$];
+    longint       probe_accept_edge;
+    longint       probe_beat_edge;
+    longint       probe_seq;
+    bit           probe_armed;
+    int           responses;
+    int           victims_matched;
+    int           stale_discards;
+    int           accepted;
+
+    // Last response seen for each line, for directed checks
+    bit [1:0]     line_status [bit [33:0]];
+    bit [511:0]   line_data   [bit [33:0]];
+    bit [3:0]     line_poison [bit [33:0]];
+    int           victim_seen [bit [39:0]];
+    longint       response_cycle [longint];
+    bit           credit_leak_seen;
+    bit [511:0]   victim_last [bit [39:0]];
+
+    // Random traffic
+    bit [63:0]    random_state;
+    bit           stop_traffic;
+    int           traffic_running;
+    bit           stop_events;
+    int           events_running;
+    int           queue_limit;
+    bit [5:0]     pool_sets [8][3];
+    bit [24:0]    pool_tags [12];
+    bit [5:0]     slice_number;
+    int           op_weights [7];
+
+    // ------------------------------------------------------------------------
+    // Reporting
+    // ------------------------------------------------------------------------
+    function void fail(string message);
+      errors++;
+      $display("BENCH FAIL %0.2f ns cycle %0d: %s", $realtime, cycle, message);
+    endfunction
+
+    function int total_errors();
+      return errors + mesh.errors + axi.errors;
+    endfunction
+
+    function void finish_bench();
+      finishing = 1'b1;
+      $display("summary: test %s, %0d cycles, %0d requests, %0d responses, %0d victims, %0d stale fills discarded",
+               test_name, cycle, accepted, responses, victims_matched, stale_discards);
+      $display("FIGURE cycles %0d", cycle);
+      if (total_errors() == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors", total_errors());
+      end
+      $finish;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random numbers, independent of the simulator's own generator
+    // ------------------------------------------------------------------------
+    function bit [63:0] random64();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state;
+    endfunction
+
+    function int random_below(int limit);
+      bit [63:0] value;
+      value = random64();
+      if (limit <= 1) begin
+        return 0;
+      end
+      return int'(value[62:32] % limit);
+    endfunction
+
+    function bit [511:0] random_line();
+      bit [511:0] line;
+      for (int i = 0; i < 8; i++) begin
+        line[64 * i +: 64] = random64();
+      end
+      return line;
+    endfunction
+
+    function bit [63:0] random_mask();
+      bit [63:0] mask;
+      int        kind;
+      int        start;
+      kind = random_below(10);
+      mask = '0;
+      case (kind)
+        0, 1: begin
+          mask = '1;
+        end
+        2, 3: begin
+          mask[16 * random_below(4) +: 16] = 16'hFFFF;
+          if (random_below(2) == 1) begin
+            mask[16 * random_below(4) +: 16] = 16'hFFFF;
+          end
+        end
+        4, 5, 6: begin
+          mask = random64();
+        end
+        7, 8: begin
+          start = random_below(60);
+          for (int i = 0; i <= random_below(4); i++) begin
+            mask[start + i] = 1'b1;
+          end
+        end
+        default: begin
+          mask = '0;
+        end
+      endcase
+      return mask;
+    endfunction
+
+    function bit [3:0] random_poison();
+      if (random_below(8) == 0) begin
+        return 4'd1 << random_below(4);
+      end
+      return 4'd0;
+    endfunction
+
+    function bit [39:0] line_addr(int bank, int set, int tag, int slice);
+      bit [39:0] addr;
+      addr[5:0]   = slice[5:0];
+      addr[8:6]   = bank[2:0];
+      addr[14:9]  = set[5:0];
+      addr[39:15] = tag[24:0];
+      return addr;
+    endfunction
+
+    function int set_index_of(bit [39:0] addr);
+      return {addr[8:6], addr[14:9]};
+    endfunction
+
+    function bit [511:0] merge_bytes(bit [511:0] old_data, bit [511:0] new_data, bit [63:0] mask);
+      bit [511:0] data;
+      for (int i = 0; i < 64; i++) begin
+        data[8 * i +: 8] = mask[i] ? new_data[8 * i +: 8] : old_data[8 * i +: 8];
+      end
+      return data;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Requests
+    // ------------------------------------------------------------------------
+    function void enqueue_full(bit [2:0] op, bit [39:0] addr, bit [511:0] data, bit [63:0] mask,
+                               bit [3:0] poison, bit from_memory, bit burst);
+      request_t request;
+      int       index;
+      request.op          = op;
+      request.addr        = addr;
+      request.id          = 8'd0;
+      request.has_id      = 1'b0;
+      request.data        = data;
+      request.mask        = mask;
+      request.poison      = poison;
+      request.from_memory = from_memory;
+      request.burst       = burst;
+      request.seq         = next_seq;
+      next_seq++;
+      request_queue.push_back(request);
+      index = set_index_of(addr);
+      set_pending[index]++;
+      bank_pending[addr[8:6]]++;
+      if (op == OP_WRITE || op == OP_SNOOP) begin
+        mesh.push_write(data, mask, poison);
+      end
+      if (op == OP_FILL) begin
+        mesh.push_fill(data, poison);
+      end
+    endfunction
+
+    function void enqueue(bit [2:0] op, bit [39:0] addr, bit [511:0] data, bit [63:0] mask,
+                          bit [3:0] poison);
+      enqueue_full(op, addr, data, mask, poison, 1'b0, 1'b0);
+    endfunction
+
+    function void issue_read(bit [39:0] addr);
+      enqueue(OP_READ, addr, '0, '0, 4'd0);
+    endfunction
+
+    function void issue_write(bit [39:0] addr, bit [511:0] data, bit [63:0] mask, bit [3:0] poison);
+      enqueue(OP_WRITE, addr, data, mask, poison);
+    endfunction
+
+    function void issue_snoop(bit [39:0] addr, bit [511:0] data, bit [63:0] mask, bit [3:0] poison);
+      enqueue(OP_SNOOP, addr, data, mask, poison);
+    endfunction
+
+    function void issue_fill(bit [39:0] addr, bit [511:0] data, bit [3:0] poison);
+      enqueue(OP_FILL, addr, data, '1, poison);
+    endfunction
+
+    function void issue_evict(bit [39:0] addr);
+      enqueue(OP_EVICT, addr, '0, '0, 4'd0);
+    endfunction
+
+    // Memory read for a fill; the line is released to the slice later
+    function void mesh_fill(bit [39:0] addr, int latency);
+      fill_read_t read;
+      read.addr    = addr;
+      read.done    = cycle + latency;
+      read.writes  = mesh.memory.writes(addr[39:6]);
+      read.latency = latency;
+      fill_reads.push_back(read);
+      set_fill_reads[set_index_of(addr)]++;
+    endfunction
+
+    // Stale-fill rule: a line that left on the victim channel since the read
+    // began makes the read stale, so it is read again. A fill is released only
+    // when nothing older is pending on its set, which keeps the line from
+    // leaving between release and acceptance.
+    function void service_fill_reads();
+      fill_read_t read;
+      bit [511:0] data;
+      bit [3:0]   poison;
+      int         index;
+      int         i;
+      i = 0;
+      while (i < fill_reads.size()) begin
+        read  = fill_reads[i];
+        index = set_index_of(read.addr);
+        if (cycle < read.done) begin
+          i++;
+        end else if (mesh.memory.writes(read.addr[39:6]) != read.writes) begin
+          stale_discards++;
+          read.done     = cycle + read.latency;
+          read.writes   = mesh.memory.writes(read.addr[39:6]);
+          fill_reads[i] = read;
+          i++;
+        end else if (set_pending[index] != 0 || set_victims[index] != 0) begin
+          i++;
+        end else begin
+          mesh.memory.read(read.addr[39:6], data, poison);
+          enqueue_full(OP_FILL, read.addr, data, '1, poison, 1'b1, 1'b0);
+          set_fill_reads[index]--;
+          fill_reads.delete(i);
+        end
+      end
+    endfunction
+
+    function bit allocate_id(output bit [7:0] id);
+      for (int i = 0; i < 256; i++) begin
+        if (!id_busy[(next_id + i) % 256]) begin
+          id          = (next_id + i) % 256;
+          next_id     = (next_id + i + 1) % 256;
+          id_busy[id] = 1'b1;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Acceptance: the model runs in arrival order
+    // ------------------------------------------------------------------------
+    function void accept(request_t request);
+      result_t    result;
+      expect_t    entry;
+      victim_t    victim;
+      bit [511:0] data;
+      bit [3:0]   poison;
+      int         index;
+      int         tag_before;
+
+      if (request.from_memory) begin
+        mesh.memory.read(request.addr[39:6], data, poison);
+        if (data != request.data || poison != request.poison) begin
+          fail($sformatf("stale fill of line 0x%010h reached the slice", request.addr));
+        end
+      end
+
+      tag_before = model.tag_count;
+      result     = model.process(request);
+      index      = set_index_of(request.addr);
+      if (verbose) begin
+        $display("cycle %0d accept id %0d op %0d addr 0x%010h bank %0d set %0d: status %0d victim %0d tag errors %0d",
+                 cycle + 1, request.id, request.op, request.addr, request.addr[8:6], request.addr[14:9],
+                 result.status, result.victim, model.tag_count - tag_before);
+      end
+      entry.id           = request.id;
+      entry.seq          = request.seq;
+      entry.line         = request.addr[39:6];
+      entry.set_index    = index;
+      entry.op           = request.op;
+      entry.status       = result.status;
+      entry.data         = result.data;
+      entry.poison       = result.poison;
+      entry.accept_cycle = cycle + 1;
+      entry.burst        = request.burst;
+      expected.push_back(entry);
+
+      if (result.victim) begin
+        victim.addr      = result.victim_addr;
+        victim.data      = result.victim_data;
+        victim.poison    = result.victim_poison;
+        victim.check     = '0;
+        victim.seq       = request.seq;
+        victim.set_index = index;
+        expected_victims.push_back(victim);
+        set_victims[index]++;
+        bank_victims[request.addr[8:6]]++;
+      end
+
+      accepted++;
+      last_progress = cycle;
+      if (first_accept_edge < 0) begin
+        first_accept_edge = cycle + 1;
+      end
+      if (probe_armed && request.seq == probe_seq) begin
+        probe_accept_edge = cycle + 1;
+      end
+    endfunction
+
+    function void release_entry(expect_t entry);
+      id_busy[entry.id] = 1'b0;
+      set_pending[entry.set_index]--;
+      bank_pending[entry.set_index / 64]--;
+      responses++;
+      last_progress = cycle;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Response channel scoreboard
+    // ------------------------------------------------------------------------
+    function void monitor_read();
+      int      found;
+      expect_t entry;
+
+      if (hit_open) begin
+        entry    = hit_beat;
+        hit_open = 1'b0;
+        if (vif.rd_valid !== 1'b1) begin
+          fail($sformatf("id %0d: second beat of the HIT not in the cycle after the first", entry.id));
+          release_entry(entry);
+          return;
+        end
+        if (vif.rd_id !== entry.id || vif.rd_status !== ST_HIT || vif.rd_last !== 1'b1) begin
+          fail($sformatf("id %0d: second beat has id %0d status %0d last %0d", entry.id, vif.rd_id, vif.rd_status,
+                         vif.rd_last));
+        end
+        if (vif.rd_data !== entry.data[511:256]) begin
+          fail($sformatf("id %0d line 0x%09h: beat 1 data\n  seen     %h\n  expected %h", entry.id, entry.line,
+                         vif.rd_data, entry.data[511:256]));
+        end
+        if (vif.rd_poison !== entry.poison[3:2]) begin
+          fail($sformatf("id %0d line 0x%09h: beat 1 poison %b, expected %b", entry.id, entry.line,
+                         vif.rd_poison, entry.poison[3:2]));
+        end
+        line_data[entry.line][511:256] = vif.rd_data;
+        line_poison[entry.line][3:2]   = vif.rd_poison;
+        release_entry(entry);
+        return;
+      end
+
+      if (vif.rd_valid !== 1'b1) begin
+        return;
+      end
+
+      found = -1;
+      for (int i = 0; i < expected.size(); i++) begin
+        if (found < 0 && expected[i].id == vif.rd_id) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("response with id %0d status %0d that no request expects", vif.rd_id, vif.rd_status));
+        return;
+      end
+      entry = expected[found];
+      expected.delete(found);
+
+      for (int i = 0; i < expected.size(); i++) begin
+        if (expected[i].line == entry.line && expected[i].seq < entry.seq) begin
+          fail($sformatf("line 0x%09h: id %0d answered before the older id %0d", entry.line, entry.id,
+                         expected[i].id));
+        end
+      end
+
+      line_status[entry.line]   = vif.rd_status;
+      response_cycle[entry.seq] = cycle;
+      if (vif.rd_status !== entry.status) begin
+        fail($sformatf("id %0d op %0d line 0x%09h: status %0d, expected %0d", entry.id, entry.op, entry.line,
+                       vif.rd_status, entry.status));
+      end
+
+      if (probe_armed && entry.seq == probe_seq) begin
+        probe_beat_edge = cycle + 1;
+        probe_armed     = 1'b0;
+      end
+      if (entry.burst) begin
+        burst_edges.push_back(cycle + 1);
+      end
+
+      if (entry.status == ST_HIT) begin
+        if (vif.rd_last !== 1'b0) begin
+          fail($sformatf("id %0d: first beat of a HIT has rd_last set", entry.id));
+        end
+        if (vif.rd_data !== entry.data[255:0]) begin
+          fail($sformatf("id %0d line 0x%09h: beat 0 data\n  seen     %h\n  expected %h", entry.id, entry.line,
+                         vif.rd_data, entry.data[255:0]));
+        end
+        if (vif.rd_poison !== entry.poison[1:0]) begin
+          fail($sformatf("id %0d line 0x%09h: beat 0 poison %b, expected %b", entry.id, entry.line,
+                         vif.rd_poison, entry.poison[1:0]));
+        end
+        line_data[entry.line]        = '0;
+        line_data[entry.line][255:0] = vif.rd_data;
+        line_poison[entry.line]      = 4'd0;
+        line_poison[entry.line][1:0] = vif.rd_poison;
+        hit_open                     = 1'b1;
+        hit_beat                     = entry;
+        return;
+      end
+
+      if (vif.rd_last !== 1'b1) begin
+        fail($sformatf("id %0d: one-beat response without rd_last", entry.id));
+      end
+      if (vif.rd_data !== '0 || vif.rd_poison !== 2'd0) begin
+        fail($sformatf("id %0d: one-beat response with nonzero rd_data or rd_poison", entry.id));
+      end
+      release_entry(entry);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Victim scoreboard: matched on all 40 address bits
+    // ------------------------------------------------------------------------
+    function void match_victims();
+      victim_t seen;
+      int      found;
+      while (mesh.victims.size() > 0) begin
+        seen  = mesh.victims.pop_front();
+        found = -1;
+        for (int i = 0; i < expected_victims.size(); i++) begin
+          if (found < 0 && expected_victims[i].addr == seen.addr) begin
+            found = i;
+          end
+        end
+        if (victim_seen.exists(seen.addr)) begin
+          victim_seen[seen.addr] = victim_seen[seen.addr] + 1;
+        end else begin
+          victim_seen[seen.addr] = 1;
+        end
+        victim_last[seen.addr] = seen.data;
+        if (found < 0) begin
+          fail($sformatf("victim 0x%010h that no request expects", seen.addr));
+        end else begin
+          if (!response_cycle.exists(expected_victims[found].seq) ||
+              response_cycle[expected_victims[found].seq] != seen.beat_cycle) begin
+            fail($sformatf("victim 0x%010h: first beat not in the cycle of its operation's response", seen.addr));
+          end
+          if (seen.data !== expected_victims[found].data) begin
+            fail($sformatf("victim 0x%010h data\n  seen     %h\n  expected %h", seen.addr, seen.data,
+                           expected_victims[found].data));
+          end
+          if (seen.poison !== expected_victims[found].poison) begin
+            fail($sformatf("victim 0x%010h poison %b, expected %b", seen.addr, seen.poison,
+                           expected_victims[found].poison));
+          end
+          set_victims[expected_victims[found].set_index]--;
+          bank_victims[expected_victims[found].set_index / 64]--;
+          expected_victims.delete(found);
+          victims_matched++;
+          last_progress = cycle;
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Request port driver
+    // ------------------------------------------------------------------------
+    // Inputs change mid-cycle. vif.req_ready is a register output, so a request
+    // driven while it is high is taken at the next rising edge.
+    function void drive_request();
+      request_t request;
+      bit [7:0] id;
+      if (request_gap > 0 || request_queue.size() == 0) begin
+        if (request_gap > 0) begin
+          request_gap--;
+        end
+        drive_req_valid = 1'b0;
+        return;
+      end
+      request = request_queue[0];
+      if (!request.has_id) begin
+        if (!allocate_id(id)) begin
+          drive_req_valid = 1'b0;
+          return;
+        end
+        request.id       = id;
+        request.has_id   = 1'b1;
+        request_queue[0] = request;
+      end
+      drive_req_valid = 1'b1;
+      drive_req_op    = request.op;
+      drive_req_addr  = request.addr;
+      drive_req_id    = request.id;
+      if (vif.req_ready === 1'b1) begin
+        void'(request_queue.pop_front());
+        accept(request);
+        if (gap_percent > 0 && random_below(100) < gap_percent) begin
+          request_gap = 1 + random_below(gap_max);
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reset windows: nothing may be accepted or granted
+    // ------------------------------------------------------------------------
+    // Reset edges as the slice sees them. In the cycle counted d the first
+    // edge after a change of a reset input has just passed, so the outputs
+    // of edge n are seen at cycle d + n - 1.
+    function void track_resets();
+      if (vif.rst_n !== seen_rst_n) begin
+        if (vif.rst_n === 1'b1) begin
+          core_rise = cycle;
+        end else begin
+          core_fall = cycle;
+        end
+        seen_rst_n = vif.rst_n;
+      end
+      if (vif.rst_axi_n !== seen_rst_axi_n) begin
+        if (vif.rst_axi_n !== 1'b1) begin
+          axi_fall      = cycle;
+          axi_fall_time = $realtime - period_ns;
+        end
+        seen_rst_axi_n = vif.rst_axi_n;
+      end
+    endfunction
+
+    // Nothing is accepted or granted while a domain is in reset. The top is
+    // reset by edge 4 after rst_n falls (one edge of that for a metastable
+    // synchronizer), the AXI4-Lite readies follow at the next clk_axi edge,
+    // the sweep ends no earlier than edge 71 after rst_n rises and no later
+    // than edge 81, and the AXI4-Lite domain is reset by edge 5.
+    function void check_reset_windows();
+      bit core_reset;
+      bit core_closed;
+      bit axi_closed;
+      core_reset  = vif.rst_n !== 1'b1 && cycle - core_fall >= 3;
+      core_closed = core_reset || (vif.rst_n === 1'b1 && cycle - core_rise < 69);
+      axi_closed  = (vif.rst_n !== 1'b1 && cycle - core_fall >= 6) ||
+                    (vif.rst_n === 1'b1 && cycle - core_rise < 69) ||
+                    (vif.rst_axi_n !== 1'b1 && cycle - axi_fall >= 4);
+      if (core_closed) begin
+        if (vif.req_ready === 1'b1) begin
+          fail("req_ready high during core reset or tag sweep");
+        end
+        if (vif.fill_credit === 1'b1 || vif.wr_credit === 1'b1) begin
+          fail("fill or write credit granted during core reset or tag sweep");
+        end
+      end
+      if (core_reset && (vif.rd_valid === 1'b1 || vif.vic_valid === 1'b1)) begin
+        fail("read or victim beat during core reset");
+      end
+      if (axi_closed && (vif.axi_awready === 1'b1 || vif.axi_wready === 1'b1 || vif.axi_arready === 1'b1)) begin
+        fail("AXI4-Lite ready high while a domain is in reset");
+      end
+      if (vif.rst_axi_n !== 1'b1 && cycle - axi_fall >= 4) begin
+        if (vif.axi_bvalid === 1'b1 || vif.axi_rvalid === 1'b1 || vif.axi_irq === 1'b1) begin
+          fail("AXI4-Lite bvalid, rvalid or irq high during the AXI4-Lite reset");
+        end
+      end
+      if (vif.rst_n === 1'b1 && first_ready_edge < 0 && cycle - core_rise > 81) begin
+        fail($sformatf("req_ready still low %0d cycles after the core reset ended", cycle - core_rise));
+        first_ready_edge = cycle;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Cycle process
+    // ------------------------------------------------------------------------
+    // Called by the bench top at every falling clock edge, in this order:
+    // mesh stop, responses, victims, fills, requests
+    function void step();
+      bit in_reset;
+      cycle++;
+      if (finishing) begin
+        return;
+      end
+      in_reset = (vif.rst_n !== 1'b1) || (drive_rst_n !== 1'b1);
+      track_resets();
+      check_reset_windows();
+      axi.monitor();
+      mesh.step(cycle, in_reset);
+      if (!in_reset) begin
+        if (first_ready_edge < 0 && vif.req_ready === 1'b1) begin
+          first_ready_edge = cycle + 1;
+        end
+        monitor_read();
+        match_victims();
+        service_fill_reads();
+        drive_request();
+      end else begin
+        drive_req_valid = 1'b0;
+      end
+      if (cycle > max_cycles) begin
+        fail($sformatf("watchdog: %0d cycles", cycle));
+        finish_bench();
+      end
+      if (all_idle()) begin
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > 3000) begin
+        fail("watchdog: no progress for 3000 cycles");
+        report_outstanding();
+        finish_bench();
+      end
+      if (total_errors() > 30) begin
+        fail("too many failures");
+        finish_bench();
+      end
+    endfunction
+
+    function void report_outstanding();
+      $display("  queued %0d, expected responses %0d, expected victims %0d, fill reads %0d, mesh idle %0d",
+               request_queue.size(), expected.size(), expected_victims.size(), fill_reads.size(),
+               mesh.channels_idle());
+      $display("  mesh stop: fill lines %0d, write lines %0d, fill credits %0d, write credits %0d",
+               mesh.fill_lines.size(), mesh.write_lines.size(), mesh.fill_credits, mesh.write_credits);
+      $display("  mesh stop: read credits at the slice %0d, victim credits at the slice %0d, pending %0d and %0d",
+               mesh.read_credits, mesh.victim_credits, mesh.read_pending, mesh.victim_pending);
+      for (int i = 0; i < expected.size() && i < 8; i++) begin
+        $display("  waiting: id %0d op %0d line 0x%09h accepted at edge %0d", expected[i].id, expected[i].op,
+                 expected[i].line, expected[i].accept_cycle);
+      end
+      for (int i = 0; i < expected_victims.size() && i < 8; i++) begin
+        $display("  waiting: victim 0x%010h", expected_victims[i].addr);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Waiting
+    // ------------------------------------------------------------------------
+    task wait_cycles(int count);
+      repeat (count) begin
+        @(negedge vif.clk);
+      end
+    endtask
+
+    function bit all_idle();
+      return request_queue.size() == 0 && expected.size() == 0 && expected_victims.size() == 0 &&
+             fill_reads.size() == 0 && mesh.channels_idle() && !hit_open;
+    endfunction
+
+    task drain(string where);
+      int waited;
+      waited = 0;
+      while (!all_idle()) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("%s: traffic did not drain", where));
+          report_outstanding();
+          finish_bench();
+        end
+      end
+      wait_cycles(4);
+      if (expected_victims.size() != 0) begin
+        fail($sformatf("%s: victims missing", where));
+        report_outstanding();
+      end
+      if (vif.rst_n === 1'b1 && !credit_leak_seen && (mesh.fill_credits != 4 || mesh.write_credits != 4)) begin
+        credit_leak_seen = 1'b1;
+        fail($sformatf("%s: idle, but the slice has returned %0d of 4 fill and %0d of 4 write credits", where,
+                       mesh.fill_credits, mesh.write_credits));
+      end
+    endtask
+
+    function bit bank_idle(int bank);
+      bit idle;
+      idle = bank_pending[bank] == 0 && bank_victims[bank] == 0;
+      for (int i = 0; i < fill_reads.size(); i++) begin
+        if (fill_reads[i].addr[8:6] == bank[2:0]) begin
+          idle = 1'b0;
+        end
+      end
+      return idle;
+    endfunction
+
+    task wait_bank_idle(int bank);
+      int waited;
+      waited = 0;
+      while (!bank_idle(bank)) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("bank %0d did not go idle", bank));
+          report_outstanding();
+          finish_bench();
+        end
+      end
+    endtask
+
+    task wait_ready(string where);
+      int waited;
+      waited = 0;
+      while (first_ready_edge < 0) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("%s: req_ready never rose after reset", where));
+          finish_bench();
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    function void clear_bench_state();
+      request_queue.delete();
+      expected.delete();
+      expected_victims.delete();
+      fill_reads.delete();
+      id_busy     = '0;
+      hit_open    = 1'b0;
+      request_gap = 0;
+      probe_armed = 1'b0;
+      bank_hold   = 8'd0;
+      for (int i = 0; i < 512; i++) begin
+        set_pending[i]    = 0;
+        set_victims[i]    = 0;
+        set_fill_reads[i] = 0;
+      end
+      for (int b = 0; b < 8; b++) begin
+        bank_pending[b] = 0;
+        bank_victims[b] = 0;
+      end
+      model.reset();
+    endfunction
+
+    // Core reset alone; the mesh stop is reset with it
+    task core_reset(int low_cycles);
+      assert_core_reset();
+      wait_cycles(low_cycles);
+      release_core_reset();
+    endtask
+
+    task assert_core_reset();
+      @(negedge vif.clk);
+      drive_rst_n = 1'b0;
+      clear_bench_state();
+    endtask
+
+    task release_core_reset();
+      drive_rst_n       = 1'b1;
+      first_ready_edge  = -1;
+      first_accept_edge = -1;
+      last_progress     = cycle;
+    endtask
+
+    task power_up();
+      drive_rst_n     = 1'b0;
+      drive_rst_axi_n = 1'b0;
+      wait_cycles(12);
+      drive_rst_axi_n   = 1'b1;
+      drive_rst_n       = 1'b1;
+      first_ready_edge  = -1;
+      first_accept_edge = -1;
+      last_progress     = cycle;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Control registers
+    // ------------------------------------------------------------------------
+    task csr_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strobe);
+      bit [1:0] resp;
+      bit       ok;
+      axi.write(addr, data, strobe, resp, ok);
+      if (!ok) begin
+        fail($sformatf("write of register 0x%03h did not complete", addr));
+      end else if (resp != 2'b00) begin
+        fail($sformatf("write of register 0x%03h answered %0d, expected OKAY", addr, resp));
+      end
+    endtask
+
+    task csr_read(bit [11:0] addr, output bit [31:0] data);
+      bit [1:0] resp;
+      bit       ok;
+      axi.read(addr, data, resp, ok);
+      if (!ok) begin
+        fail($sformatf("read of register 0x%03h did not complete", addr));
+      end else if (resp != 2'b00) begin
+        fail($sformatf("read of register 0x%03h answered %0d, expected OKAY", addr, resp));
+      end
+    endtask
+
+    task csr_expect(bit [11:0] addr, bit [31:0] expected_value, bit [31:0] mask, string what);
+      bit [31:0] data;
+      csr_read(addr, data);
+      if ((data & mask) !== (expected_value & mask)) begin
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, addr, data,
+                       expected_value, mask));
+      end
+    endtask
+
+    // Counters read [15:0] and zero above
+    task check_count(input bit [11:0] addr, input int count, input string what, output bit [31:0] data);
+      csr_read(addr, data);
+      if (data !== 32'(count)) begin
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected %0d", what, addr, data, count));
+      end
+    endtask
+
+    // After a mismatch the model takes the slice's value, so that one fault
+    // is reported once
+    task check_counters(string where);
+      bit [31:0] data;
+      check_count(REG_CE_COUNT, model.ce_count, {where, " CE_COUNT"}, data);
+      model.ce_count = int'(data[15:0]);
+      check_count(REG_UE_COUNT, model.ue_count, {where, " UE_COUNT"}, data);
+      model.ue_count = int'(data[15:0]);
+      check_count(REG_TAG_COUNT, model.tag_count, {where, " TAG_COUNT"}, data);
+      model.tag_count = int'(data[15:0]);
+      check_count(REG_REQ_ERR_COUNT, model.req_err_count, {where, " REQ_ERR_COUNT"}, data);
+      model.req_err_count = int'(data[15:0]);
+      csr_expect(REG_IRQ_STATUS, 32'(model.irq_status), 32'hFFFF_FFFF, {where, " IRQ_STATUS"});
+    endtask
+
+    // Counters clear on any write, whatever the strobes
+    task clear_counters();
+      csr_write(REG_CE_COUNT, 32'd0, 4'h0);
+      csr_write(REG_UE_COUNT, 32'hFFFF_FFFF, 4'h1);
+      csr_write(REG_TAG_COUNT, 32'd0, 4'h8);
+      csr_write(REG_REQ_ERR_COUNT, 32'd5, 4'hF);
+      csr_write(REG_IRQ_STATUS, 32'hF, 4'h1);
+      model.clear_counters();
+      model.irq_status = 4'd0;
+    endtask
+
+    task clear_log();
+      csr_write(REG_ERR_LOG0, 32'd0, 4'hF);
+      model.clear_log();
+    endtask
+
+    task check_log(string where);
+      bit [31:0] log0;
+      bit [31:0] log1;
+      bit [31:0] want;
+      csr_read(REG_ERR_LOG0, log0);
+      csr_read(REG_ERR_LOG1, log1);
+      want = 32'd0;
+      if (model.log_events > 0) begin
+        want[0]     = 1'b1;
+        want[1]     = model.log_events > 1;
+        want[3:2]   = model.log_type[1:0];
+        want[6:4]   = model.log_bank[2:0];
+        want[12:7]  = model.log_set[5:0];
+        want[15:13] = model.log_way[2:0];
+        want[18:16] = model.log_word[2:0];
+      end
+      if (log0 !== want) begin
+        fail($sformatf("%s: ERR_LOG0 0x%08h, expected 0x%08h (%0d errors since the clear)", where, log0, want,
+                       model.log_events));
+      end
+      if (log1 !== 32'(model.log_syndrome)) begin
+        fail($sformatf("%s: ERR_LOG1 0x%08h, expected syndrome 0x%02h", where, log1, model.log_syndrome));
+      end
+    endtask
+
+    // Injection: the next line (or tag entry) written in the bank
+    task inject(bit tag, bit double_bit, int bank, int word, int bit0, int bit1);
+      bit [31:0] value;
+      value        = 32'd0;
+      value[0]     = 1'b1;
+      value[1]     = tag;
+      value[2]     = double_bit;
+      value[6:4]   = bank[2:0];
+      value[10:8]  = word[2:0];
+      value[22:16] = bit0[6:0];
+      value[30:24] = bit1[6:0];
+      csr_write(REG_INJECT, value, 4'hF);
+      wait_cycles(4);
+      model.arm_injection(tag, double_bit, bank, word, bit0, bit1);
+      if (verbose) begin
+        $display("cycle %0d injection armed: tag %0d double %0d bank %0d word %0d bits %0d %0d", cycle, tag,
+                 double_bit, bank, word, bit0, bit1);
+      end
+    endtask
+
+    task expect_injection_applied(string where);
+      if (model.inject_armed) begin
+        fail($sformatf("%s: the model did not apply the injection", where));
+      end
+      csr_expect(REG_INJECT, 32'd0, 32'd1, {where, " INJECT arm cleared"});
+    endtask
+
+    // Way disables of one bank, with its traffic held meanwhile
+    task set_way_disable(int bank, bit [7:0] value);
+      bit [31:0] data;
+      bank_hold[bank] = 1'b1;
+      wait_bank_idle(bank);
+      data = {4{value}};
+      csr_write(bank < 4 ? REG_WAY_DISABLE0 : REG_WAY_DISABLE1, data, 4'b0001 << (bank % 4));
+      wait_cycles(4);
+      model.way_disable[bank] = value;
+      bank_hold[bank]         = 1'b0;
+    endtask
+
+    task check_way_disables(string where);
+      bit [31:0] low_banks;
+      bit [31:0] high_banks;
+      low_banks  = {model.way_disable[3], model.way_disable[2], model.way_disable[1], model.way_disable[0]};
+      high_banks = {model.way_disable[7], model.way_disable[6], model.way_disable[5], model.way_disable[4]};
+      csr_expect(REG_WAY_DISABLE0, low_banks, 32'hFFFF_FFFF, {where, " WAY_DISABLE0"});
+      csr_expect(REG_WAY_DISABLE1, high_banks, 32'hFFFF_FFFF, {where, " WAY_DISABLE1"});
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Directed checks on the last response of a line
+    // ------------------------------------------------------------------------
+    function void expect_line(bit [39:0] addr, bit [1:0] status, bit [511:0] data, bit [3:0] poison,
+                              string what);
+      bit [33:0] line;
+      line = addr[39:6];
+      if (!line_status.exists(line)) begin
+        fail($sformatf("%s: no response seen for line 0x%09h", what, line));
+        return;
+      end
+      if (line_status[line] !== status) begin
+        fail($sformatf("%s: line 0x%09h answered status %0d, expected %0d", what, line, line_status[line], status));
+        return;
+      end
+      if (status == ST_HIT && line_data[line] !== data) begin
+        fail($sformatf("%s: line 0x%09h data\n  seen     %h\n  expected %h", what, line, line_data[line], data));
+      end
+      if (status == ST_HIT && line_poison[line] !== poison) begin
+        fail($sformatf("%s: line 0x%09h poison %b, expected %b", what, line, line_poison[line], poison));
+      end
+    endfunction
+
+    function void expect_victim(bit [39:0] addr, int count, bit [511:0] data, string what);
+      int seen_count;
+      seen_count = victim_seen.exists(addr) ? victim_seen[addr] : 0;
+      if (seen_count != count) begin
+        fail($sformatf("%s: %0d victims at 0x%010h, expected %0d", what, seen_count, addr, count));
+        return;
+      end
+      if (count > 0 && victim_last[addr] !== data) begin
+        fail($sformatf("%s: victim 0x%010h data\n  seen     %h\n  expected %h", what, addr, victim_last[addr], data));
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random traffic against the model
+    // ------------------------------------------------------------------------
+    function void choose_pools();
+      for (int b = 0; b < 8; b++) begin
+        for (int i = 0; i < 3; i++) begin
+          pool_sets[b][i] = random_below(64);
+          for (int j = 0; j < i; j++) begin
+            if (pool_sets[b][j] == pool_sets[b][i]) begin
+              pool_sets[b][i] = pool_sets[b][i] + 6'd1 + j[5:0];
+            end
+          end
+        end
+      end
+      for (int i = 0; i < 12; i++) begin
+        pool_tags[i] = random64();
+      end
+    endfunction
+
+    function bit [39:0] random_addr(int bank);
+      return line_addr(bank, pool_sets[bank][random_below(3)], pool_tags[random_below(11)],
+                       random_below(4) == 0 ? random_below(64) : slice_number);
+    endfunction
+
+    task random_traffic(int count, bit [7:0] banks);
+      int        bank;
+      bit [39:0] addr;
+      int        pick;
+      int        op_choice;
+      int        total;
+      int        attempts;
+
+      traffic_running++;
+      total = 0;
+      for (int i = 0; i < 7; i++) begin
+        total += op_weights[i];
+      end
+      for (int n = 0; n < count && !stop_traffic; n++) begin
+        while (request_queue.size() >= queue_limit && !stop_traffic) begin
+          @(negedge vif.clk);
+        end
+
+        addr     = '0;
+        bank     = -1;
+        attempts = 0;
+        while (bank < 0 && !stop_traffic) begin
+          bank = random_below(8);
+          addr = random_addr(bank);
+          if (!banks[bank] || bank_hold[bank] || set_fill_reads[set_index_of(addr)] != 0) begin
+            bank = -1;
+            attempts++;
+            if (attempts % 16 == 0) begin
+              @(negedge vif.clk);
+            end
+          end
+        end
+        if (stop_traffic) begin
+          break;
+        end
+
+        pick      = random_below(total);
+        op_choice = 0;
+        while (pick >= op_weights[op_choice]) begin
+          pick -= op_weights[op_choice];
+          op_choice++;
+        end
+        case (op_choice)
+          0: begin
+            issue_read(addr);
+          end
+          1: begin
+            issue_write(addr, random_line(), random_mask(), random_poison());
+          end
+          2: begin
+            if (random_below(2) == 0) begin
+              issue_snoop(addr, random_line(), '1, random_poison());
+            end else begin
+              issue_snoop(addr, random_line(), random_mask(), random_poison());
+            end
+          end
+          3: begin
+            mesh_fill(addr, 6 + random_below(30));
+          end
+          4: begin
+            issue_evict(addr);
+          end
+          5: begin
+            enqueue(3'd5 + random_below(3), addr, '0, '0, 4'd0);
+          end
+          default: begin
+            issue_fill(addr, random_line(), random_poison());
+          end
+        endcase
+        if (random_below(4) == 0) begin
+          wait_cycles(1 + random_below(3));
+        end
+      end
+      traffic_running--;
+    endtask
+
+    task stop_random_traffic();
+      stop_traffic = 1'b1;
+      while (traffic_running > 0) begin
+        @(negedge vif.clk);
+      end
+      stop_traffic = 1'b0;
+    endtask
+
+    // Injections and way-disable changes among the traffic
+    task random_events(int count, bit allow_tag);
+      int bank;
+      int kind;
+      int bit0;
+      int bit1;
+      int pause;
+      events_running++;
+      for (int n = 0; n < count && !stop_events; n++) begin
+        pause = 150 + random_below(150);
+        for (int i = 0; i < pause && !stop_events; i++) begin
+          @(negedge vif.clk);
+        end
+        if (stop_events) begin
+          break;
+        end
+        bank = random_below(8);
+        kind = random_below(10);
+        if (kind < 4) begin
+          set_way_disable(bank, random_below(3) == 0 ? 8'hFF : (8'd1 << random_below(8)) | (8'd1 << random_below(8)));
+        end else if (kind < 5) begin
+          set_way_disable(bank, 8'd0);
+        end else begin
+          bank_hold[bank] = 1'b1;
+          wait_bank_idle(bank);
+          bit0 = random_below(72);
+          bit1 = (bit0 + 1 + random_below(71)) % 72;
+          if (kind == 9 && allow_tag) begin
+            inject(1'b1, 1'b0, bank, 0, 0, 0);
+          end else begin
+            inject(1'b0, kind >= 8, bank, random_below(8), bit0, bit1);
+          end
+          bank_hold[bank] = 1'b0;
+        end
+      end
+      events_running--;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: workload, latency and sustained read rate
+    // ------------------------------------------------------------------------
+    task test_workload();
+      bit [39:0] lines [8][8];
+      bit [39:0] probe;
+      real       interval;
+      int        latency;
+
+      // Eight lines in every bank through the memory path
+      for (int b = 0; b < 8; b++) begin
+        for (int i = 0; i < 8; i++) begin
+          lines[b][i] = line_addr(b, 8 * i + b, 25'h0A000 + 16 * i + b, slice_number);
+          mesh_fill(lines[b][i], 12 + random_below(12));
+        end
+      end
+      drain("workload fill");
+
+      // Idle farthest bank, one READ hit
+      wait_cycles(30);
+      probe       = lines[7][3];
+      probe_seq   = next_seq;
+      probe_armed = 1'b1;
+      issue_read(probe);
+      drain("latency probe");
+      latency = int'(probe_beat_edge - probe_accept_edge);
+      $display("FIGURE read_hit_latency_cycles %0d", latency);
+      if (latency > 12) begin
+        fail($sformatf("read hit latency %0d cycles, the bound is 12", latency));
+      end else if (latency != 10) begin
+        $display("note: read hit latency %0d cycles, the latency template gives 10", latency);
+      end
+
+      // Steady burst of 512 READ hits over all banks
+      $display("FIGURE activity_start_ns %0.1f", $realtime);
+      burst_edges.delete();
+      for (int n = 0; n < 512; n++) begin
+        enqueue_full(OP_READ, lines[n % 8][(n / 8) % 8], '0, '0, 4'd0, 1'b0, 1'b1);
+      end
+      drain("read burst");
+      if (burst_edges.size() != 512) begin
+        fail($sformatf("read burst: %0d of 512 responses timed", burst_edges.size()));
+      end else begin
+        interval = real'(burst_edges[511] - burst_edges[0]) / 511.0;
+        $display("FIGURE read_line_interval_cycles %0.2f", interval);
+        if (interval > 2.0) begin
+          fail($sformatf("read line interval %0.3f cycles, the bound is 2.0", interval));
+        end
+      end
+
+      // Mixed traffic over all banks
+      gap_percent = 20;
+      gap_max     = 3;
+      random_traffic(500, 8'hFF);
+      drain("mixed traffic");
+      $display("FIGURE activity_end_ns %0.1f", $realtime);
+      check_counters("workload");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: ordering and hazards
+    // ------------------------------------------------------------------------
+    task test_ordering();
+      bit [39:0]  addr;
+      bit [39:0]  other;
+      bit [39:0]  lines [8];
+      bit [511:0] base  [8];
+      bit [511:0] data;
+      bit [511:0] second;
+      bit [511:0] merged;
+      bit [63:0]  mask;
+      bit [63:0]  mask2;
+      bit [39:0]  set_lines [8];
+      bit [511:0] set_data  [8];
+      bit [39:0]  snoop_line;
+      int         victim_way;
+      int         way;
+      bit [3:0]   poison;
+      int         answered_before;
+
+      // Partial WRITE then READ of the same line, back to back, every bank
+      for (int b = 0; b < 8; b++) begin
+        lines[b] = line_addr(b, 5 + b, 25'h1000 + b, slice_number);
+        base[b]  = random_line();
+        issue_fill(lines[b], base[b], 4'd0);
+      end
+      drain("partial write setup");
+      for (int b = 0; b < 8; b++) begin
+        data = random_line();
+        mask = random64() & random64();
+        issue_write(lines[b], data, mask, 4'd0);
+        issue_read(lines[b]);
+        base[b] = merge_bytes(base[b], data, mask);
+      end
+      drain("partial write then read");
+      for (int b = 0; b < 8; b++) begin
+        expect_line(lines[b], ST_HIT, base[b], 4'd0, $sformatf("write then read, bank %0d", b));
+      end
+
+      // Two partial writes and a partial snoop, then READ, back to back
+      for (int b = 0; b < 8; b++) begin
+        data   = random_line();
+        second = random_line();
+        mask   = random64();
+        mask2  = random64() & random64();
+        issue_write(lines[b], data, mask, 4'd0);
+        issue_snoop(lines[b], second, mask2, 4'd0);
+        issue_read(lines[b]);
+        base[b] = merge_bytes(merge_bytes(base[b], data, mask), second, mask2);
+      end
+      drain("write, snoop, read chains");
+      for (int b = 0; b < 8; b++) begin
+        expect_line(lines[b], ST_HIT, base[b], 4'd0, $sformatf("write, snoop, read, bank %0d", b));
+      end
+
+      // SNOOP then FILL of the same line: the fill must not replace the newer data
+      addr   = line_addr(2, 40, 25'h0BEEF, slice_number);
+      data   = random_line();
+      second = random_line();
+      issue_snoop(addr, data, '1, 4'd0);
+      issue_fill(addr, second, 4'd0);
+      issue_read(addr);
+      drain("snoop then fill");
+      expect_line(addr, ST_HIT, data, 4'd0, "snoop then fill, read");
+      other      = addr;
+      other[5:0] = slice_number ^ 6'h15;
+      issue_evict(other);
+      drain("snoop then fill, evict");
+      expect_victim(other, 1, data, "snoop then fill, evict");
+
+      // The same with the line already cached clean
+      addr = line_addr(6, 41, 25'h0CAFE, slice_number);
+      issue_fill(addr, random_line(), 4'd0);
+      data = random_line();
+      issue_snoop(addr, data, '1, 4'd0);
+      issue_fill(addr, random_line(), 4'd0);
+      issue_read(addr);
+      drain("fill, snoop hit, fill");
+      expect_line(addr, ST_HIT, data, 4'd0, "fill, snoop hit, fill, read");
+
+      // Full-mask SNOOP miss into a full set whose PLRU way holds a dirty line
+      for (int w = 0; w < 8; w++) begin
+        set_lines[w] = line_addr(3, 17, 25'h2000 + w, slice_number);
+        set_data[w]  = random_line();
+        issue_fill(set_lines[w], set_data[w], 4'd0);
+      end
+      drain("full set");
+      data = random_line();
+      mask = 64'h0000_00FF_0000_FF00;
+      issue_write(set_lines[5], data, mask, 4'd0);
+      set_data[5] = merge_bytes(set_data[5], data, mask);
+      issue_read(set_lines[4]);
+      issue_read(set_lines[6]);
+      issue_read(set_lines[7]);
+      issue_read(set_lines[0]);
+      drain("plru order");
+      way        = model.find_way(set_lines[5]);
+      victim_way = model.plru_victim(model.plru[3][17], 8'hFF);
+      if (way != 5 || victim_way != 5) begin
+        fail($sformatf("full set: model places the dirty line in way %0d and points PLRU at way %0d, expected 5", way,
+                       victim_way));
+      end
+      snoop_line = line_addr(3, 17, 25'h2100, slice_number ^ 6'h2A);
+      data       = random_line();
+      issue_snoop(snoop_line, data, '1, 4'd0);
+      issue_read(snoop_line);
+      drain("snoop miss into full set");
+      addr      = set_lines[5];
+      addr[5:0] = snoop_line[5:0];
+      expect_victim(addr, 1, set_data[5], "snoop miss into full set, dirty PLRU way");
+      expect_line(snoop_line, ST_HIT, data, 4'd0, "snoop miss into full set, read");
+      issue_read(set_lines[5]);
+      drain("evicted line");
+      expect_line(set_lines[5], ST_MISS, '0, 4'd0, "evicted dirty line");
+
+      // Set blocking: different lines of one set, back to back
+      for (int w = 0; w < 6; w++) begin
+        set_lines[w] = line_addr(4, 33, 25'h3000 + w, slice_number);
+      end
+      issue_fill(set_lines[0], random_line(), 4'd0);
+      issue_read(set_lines[1]);
+      issue_fill(set_lines[1], random_line(), 4'd0);
+      issue_write(set_lines[0], random_line(), random_mask(), 4'd0);
+      issue_read(set_lines[0]);
+      issue_evict(set_lines[1]);
+      issue_read(set_lines[1]);
+      issue_snoop(set_lines[2], random_line(), '1, 4'd0);
+      issue_read(set_lines[2]);
+      issue_fill(set_lines[3], random_line(), 4'd0);
+      issue_evict(set_lines[2]);
+      issue_read(set_lines[3]);
+      issue_read(set_lines[0]);
+      drain("set blocking");
+
+      // A request whose line is late holds up the requests behind it, even
+      // those whose lines are buffered on the other channel
+      drain("before the late fill line");
+      mesh.hold_fill  = 1'b1;
+      answered_before = responses;
+      for (int w = 0; w < 8; w++) begin
+        set_lines[w] = line_addr(0, 27, 25'h3100 + w, slice_number);
+      end
+      issue_fill(set_lines[0], random_line(), 4'd0);
+      issue_snoop(set_lines[1], random_line(), '1, 4'd0);
+      issue_fill(set_lines[2], random_line(), 4'd0);
+      issue_write(set_lines[1], random_line(), random_mask(), 4'd0);
+      issue_read(set_lines[0]);
+      wait_cycles(60);
+      if (responses != answered_before) begin
+        fail("requests behind a FILL whose line is not buffered were answered");
+      end
+      mesh.hold_fill = 1'b0;
+      for (int w = 0; w < 3; w++) begin
+        issue_read(set_lines[w]);
+      end
+      drain("line not yet buffered");
+
+      // Dense writers over every bank, then same-line chains
+      for (int n = 0; n < 48; n++) begin
+        addr = line_addr(n % 8, 50 + (n / 8) % 4, 25'h4000 + n / 32, slice_number);
+        case (n % 4)
+          0: begin
+            issue_fill(addr, random_line(), random_poison());
+          end
+          1: begin
+            issue_write(addr, random_line(), random_mask(), random_poison());
+          end
+          2: begin
+            issue_snoop(addr, random_line(), '1, random_poison());
+          end
+          default: begin
+            issue_write(addr, random_line(), '1, 4'd0);
+          end
+        endcase
+      end
+      for (int n = 0; n < 64; n++) begin
+        addr = line_addr(n % 8, 50 + (n / 8) % 4, 25'h4000 + n / 32, slice_number);
+        issue_read(addr);
+      end
+      drain("dense writers");
+
+      addr = line_addr(1, 60, 25'h5000, slice_number);
+      for (int n = 0; n < 40; n++) begin
+        case (random_below(6))
+          0: begin
+            issue_read(addr);
+          end
+          1: begin
+            issue_write(addr, random_line(), random_mask(), random_poison());
+          end
+          2: begin
+            issue_snoop(addr, random_line(), random_below(2) == 0 ? '1 : random_mask(), random_poison());
+          end
+          3: begin
+            issue_fill(addr, random_line(), random_poison());
+          end
+          4: begin
+            issue_evict(addr);
+          end
+          default: begin
+            issue_read(addr);
+          end
+        endcase
+      end
+      drain("same-line chain");
+
+      // Late fill after the newer line was evicted: the stale data is discarded
+      addr = line_addr(5, 22, 25'h6000, slice_number);
+      mesh_fill(addr, 10);
+      drain("stale fill setup");
+      data = random_line();
+      mask = 64'h00FF_0000_F0F0_000F;
+      issue_write(addr, data, mask, 4'd0);
+      drain("stale fill, write");
+      mesh.memory.read(addr[39:6], second, poison);
+      merged = merge_bytes(second, data, mask);
+      begin
+        int discards_before;
+        discards_before = stale_discards;
+        mesh_fill(addr, 30);
+        issue_evict(addr);
+        drain("stale fill, evict during the memory read");
+        issue_read(addr);
+        drain("stale fill, read");
+        if (stale_discards != discards_before + 1) begin
+          fail($sformatf("stale fill: %0d fills discarded, expected 1", stale_discards - discards_before));
+        end
+      end
+      expect_victim(addr, 1, merged, "stale fill, victim");
+      expect_line(addr, ST_HIT, merged, 4'd0, "stale fill, read returns the current data");
+      if (second == merged) begin
+        fail("stale fill: the test data does not tell old from new");
+      end
+
+      check_counters("ordering");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: error correction, poison and injection
+    // ------------------------------------------------------------------------
+    task test_errors();
+      bit [39:0]  addr;
+      bit [511:0] data;
+      bit [511:0] raw;
+      bit [511:0] expect_data;
+      bit [63:0]  mask;
+      int         bank;
+      int         word;
+      int         set;
+      int         way;
+      bit [39:0]  set_lines [4];
+      bit [511:0] line_values [4];
+      bit [39:0]  other;
+
+      clear_log();
+
+      // Every one of the 72 stored bits, corrected and logged
+      for (int position = 0; position < 72; position++) begin
+        bank = position % 8;
+        word = (position / 8 + position) % 8;
+        set  = position % 64;
+        addr = line_addr(bank, set, 25'h7000 + position, slice_number);
+        data = random_line();
+        inject(1'b0, 1'b0, bank, word, position, 0);
+        issue_fill(addr, data, 4'd0);
+        drain("single-bit injection, fill");
+        if (position % 9 == 0) begin
+          expect_injection_applied($sformatf("bit %0d", position));
+        end
+        issue_read(addr);
+        drain("single-bit injection, read");
+        expect_line(addr, ST_HIT, data, 4'd0, $sformatf("single-bit error at stored bit %0d", position));
+        check_log($sformatf("single-bit error at stored bit %0d", position));
+        clear_log();
+      end
+      check_counters("single-bit errors");
+
+      // Bit numbers of 72 or more flip nothing, two equal bits flip once
+      addr = line_addr(5, 63, 25'h7080, slice_number);
+      data = random_line();
+      inject(1'b0, 1'b1, 5, 2, 100, 72);
+      issue_fill(addr, data, 4'd0);
+      issue_read(addr);
+      drain("injection beyond bit 71");
+      expect_line(addr, ST_HIT, data, 4'd0, "injection beyond bit 71");
+      expect_injection_applied("injection beyond bit 71");
+      addr = line_addr(5, 62, 25'h7081, slice_number);
+      inject(1'b0, 1'b1, 5, 5, 33, 33);
+      issue_fill(addr, data, 4'd0);
+      issue_read(addr);
+      drain("double injection of one bit");
+      expect_line(addr, ST_HIT, data, 4'd0, "double injection of one bit");
+      check_log("double injection of one bit");
+      clear_log();
+      check_counters("injections that flip one bit or none");
+
+      // Double-bit errors: poison, counted, logged, never scrubbed
+      for (int k = 0; k < 3; k++) begin
+        int bit0;
+        int bit1;
+        bank = 2 + k;
+        word = 1 + 3 * k;
+        bit0 = k == 0 ? 3 : (k == 1 ? 10 : 64);
+        bit1 = k == 0 ? 40 : (k == 1 ? 66 : 71);
+        addr = line_addr(bank, 30 + k, 25'h7100 + k, slice_number);
+        data = random_line();
+        inject(1'b0, 1'b1, bank, word, bit0, bit1);
+        issue_fill(addr, data, 4'd0);
+        drain("double-bit injection, fill");
+        issue_read(addr);
+        drain("double-bit injection, read");
+        raw = data;
+        if (bit0 < 64) begin
+          raw[64 * word + bit0] = ~raw[64 * word + bit0];
+        end
+        if (bit1 < 64) begin
+          raw[64 * word + bit1] = ~raw[64 * word + bit1];
+        end
+        expect_line(addr, ST_HIT, raw, 4'd1 << (word / 2), $sformatf("double-bit error %0d", k));
+        check_log($sformatf("double-bit error %0d", k));
+        clear_log();
+        issue_read(addr);
+        drain("double-bit injection, second read");
+        expect_line(addr, ST_HIT, raw, 4'd1 << (word / 2), $sformatf("double-bit error %0d, read again", k));
+      end
+      check_counters("double-bit errors");
+
+      // Partial write into the damaged chunk: poison kept
+      addr = line_addr(1, 12, 25'h7200, slice_number);
+      data = random_line();
+      inject(1'b0, 1'b1, 1, 2, 5, 17);
+      issue_fill(addr, data, 4'd0);
+      raw              = data;
+      raw[64 * 2 + 5]  = ~raw[64 * 2 + 5];
+      raw[64 * 2 + 17] = ~raw[64 * 2 + 17];
+      mask             = 64'h0000_0000_000F_0000;
+      expect_data      = random_line();
+      issue_write(addr, expect_data, mask, 4'd0);
+      issue_read(addr);
+      drain("partial write into a damaged chunk");
+      expect_line(addr, ST_HIT, merge_bytes(raw, expect_data, mask), 4'b0010, "partial write into the damaged chunk");
+
+      // Partial write into another chunk: the damaged chunk stays poisoned
+      addr = line_addr(1, 13, 25'h7201, slice_number);
+      data = random_line();
+      inject(1'b0, 1'b1, 1, 6, 0, 63);
+      issue_fill(addr, data, 4'd0);
+      raw              = data;
+      raw[64 * 6 + 0]  = ~raw[64 * 6 + 0];
+      raw[64 * 6 + 63] = ~raw[64 * 6 + 63];
+      mask             = 64'h0000_0000_0000_00F0;
+      expect_data      = random_line();
+      issue_write(addr, expect_data, mask, 4'd0);
+      issue_read(addr);
+      drain("partial write into another chunk");
+      expect_line(addr, ST_HIT, merge_bytes(raw, expect_data, mask), 4'b1000,
+                  "partial write beside the damaged chunk");
+
+      // Whole-chunk write over the damaged chunk: poison cleared
+      addr = line_addr(1, 14, 25'h7202, slice_number);
+      data = random_line();
+      inject(1'b0, 1'b1, 1, 4, 20, 30);
+      issue_fill(addr, data, 4'd0);
+      mask        = 64'h0000_FFFF_0000_0000;
+      expect_data = random_line();
+      issue_write(addr, expect_data, mask, 4'd0);
+      issue_read(addr);
+      drain("whole-chunk write over the damaged chunk");
+      expect_line(addr, ST_HIT, merge_bytes(data, expect_data, mask), 4'b0000, "whole-chunk write clears poison");
+
+      // Incoming poison only where the write has mask bits
+      addr = line_addr(6, 15, 25'h7300, slice_number);
+      data = random_line();
+      issue_fill(addr, data, 4'd0);
+      mask        = 64'h0000_0000_0000_000F;
+      expect_data = random_line();
+      issue_write(addr, expect_data, mask, 4'b0100);
+      issue_read(addr);
+      drain("poison bit of a chunk with no mask bits");
+      data = merge_bytes(data, expect_data, mask);
+      expect_line(addr, ST_HIT, data, 4'b0000, "poison bit of a chunk with no mask bits");
+      mask        = 64'h0000_0000_00F0_0000;
+      expect_data = random_line();
+      issue_write(addr, expect_data, mask, 4'b0010);
+      issue_read(addr);
+      drain("poison bit of a partly written chunk");
+      data = merge_bytes(data, expect_data, mask);
+      expect_line(addr, ST_HIT, data, 4'b0010, "poison bit of a partly written chunk");
+      mask        = 64'hFFFF_0000_0000_0000;
+      expect_data = random_line();
+      issue_write(addr, expect_data, mask, 4'b1000);
+      issue_read(addr);
+      drain("poison bit of a whole chunk");
+      data = merge_bytes(data, expect_data, mask);
+      expect_line(addr, ST_HIT, data, 4'b1010, "poison bit of a whole chunk");
+
+      // Poisoned victims decode as uncorrectable in memory, and fill back poisoned
+      other      = addr;
+      other[5:0] = 6'h3F;
+      issue_evict(other);
+      drain("poisoned victim");
+      expect_victim(other, 1, data, "poisoned victim");
+      mesh_fill(addr, 15);
+      drain("poisoned line from memory");
+      issue_read(addr);
+      drain("poisoned line from memory, read");
+      expect_line(addr, ST_HIT, data, 4'b1010, "poisoned line filled from memory");
+
+      addr = line_addr(0, 16, 25'h7400, slice_number);
+      data = random_line();
+      inject(1'b0, 1'b1, 0, 3, 8, 9);
+      issue_fill(addr, data, 4'd0);
+      issue_write(addr, random_line(), 64'h0000_0000_0000_0001, 4'd0);
+      issue_evict(addr);
+      drain("double-bit error leaves as poison");
+      if (mesh.poisoned_words_checked == 0) begin
+        fail("no poisoned victim word reached the memory decoder");
+      end
+      check_counters("poison");
+
+      // Tag parity: READ never repairs, the next tag write does
+      bank = 3;
+      set  = 9;
+      for (int w = 0; w < 4; w++) begin
+        set_lines[w]   = line_addr(bank, set, 25'h7500 + w, slice_number);
+        line_values[w] = random_line();
+        if (w == 3) begin
+          drain("tag parity setup");
+          inject(1'b1, 1'b0, bank, 0, 0, 0);
+        end
+        issue_fill(set_lines[w], line_values[w], 4'd0);
+      end
+      drain("tag parity injection");
+      expect_injection_applied("tag parity");
+      clear_log();
+      issue_read(set_lines[3]);
+      issue_read(line_addr(bank, 20, 25'h7600, slice_number));
+      drain("tag parity, read");
+      expect_line(set_lines[3], ST_MISS, '0, 4'd0, "line with bad tag parity");
+      check_log("tag parity, read");
+      issue_read(set_lines[3]);
+      drain("tag parity, second read");
+      expect_line(set_lines[3], ST_MISS, '0, 4'd0, "line with bad tag parity, read again");
+      check_counters("tag parity, two reads");
+
+      // Operations that write no tag word leave the failed way to be counted again
+      issue_write(line_addr(bank, set, 25'h7700, slice_number), random_line(), '1, 4'd0);
+      issue_snoop(line_addr(bank, set, 25'h7701, slice_number), random_line(), 64'hFF, 4'd0);
+      issue_fill(set_lines[0], random_line(), 4'd0);
+      issue_evict(line_addr(bank, set, 25'h7702, slice_number));
+      drain("tag parity, operations without a tag write");
+      check_counters("tag parity, WRITE miss, partial SNOOP miss, FILL hit and EVICT miss");
+      data = random_line();
+      issue_fill(set_lines[3], data, 4'd0);
+      drain("tag parity, fill");
+      way = model.find_way(set_lines[3]);
+      if (way != 3) begin
+        fail($sformatf("tag parity: model refilled into way %0d, expected the failed way 3", way));
+      end
+      for (int w = 0; w < 4; w++) begin
+        issue_read(set_lines[w]);
+      end
+      drain("tag parity, reads after fill");
+      for (int w = 0; w < 3; w++) begin
+        expect_line(set_lines[w], ST_HIT, line_values[w], 4'd0, $sformatf("tag parity, way %0d kept", w));
+      end
+      expect_line(set_lines[3], ST_HIT, data, 4'd0, "tag parity, refilled line");
+      check_counters("tag parity");
+
+      // Interrupt line
+      csr_write(REG_IRQ_ENABLE, 32'h7, 4'hF);
+      wait_cycles(8);
+      if (vif.axi_irq !== 1'b1) begin
+        fail("axi_irq low with CE, UE and TAG status enabled");
+      end
+      csr_write(REG_IRQ_STATUS, 32'h7, 4'hF);
+      model.irq_status = model.irq_status & 4'b1000;
+      wait_cycles(8);
+      if (vif.axi_irq !== 1'b0) begin
+        fail("axi_irq high after IRQ_STATUS was cleared");
+      end
+      csr_expect(REG_IRQ_STATUS, 32'd0, 32'h7, "IRQ_STATUS after clear");
+
+      // Counters clear on any write
+      clear_counters();
+      check_counters("counters cleared");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: core reset alone
+    // ------------------------------------------------------------------------
+    task test_core_reset();
+      bit [39:0] addr;
+      bit [31:0] status;
+      bit [1:0]  resp;
+      bit        ok;
+
+      // Every set of every bank reads invalid after the sweep
+      for (int b = 0; b < 8; b++) begin
+        for (int s = 0; s < 64; s++) begin
+          issue_read(line_addr(b, s, random_below(1 << 25), slice_number));
+        end
+      end
+      drain("reads after the sweep");
+      for (int b = 0; b < 8; b++) begin
+        for (int s = 0; s < 64; s += 9) begin
+          issue_fill(line_addr(b, s, 25'h8000 + s, slice_number), random_line(), 4'd0);
+        end
+      end
+      drain("fills after the sweep");
+      check_counters("after the sweep");
+
+      // Control state that the reset must clear
+      enqueue(3'd6, line_addr(0, 0, 0, slice_number), '0, '0, 4'd0);
+      drain("reserved opcode");
+      set_way_disable(3, 8'h0F);
+      csr_write(REG_IRQ_ENABLE, 32'h8, 4'hF);
+      check_counters("before the core reset");
+
+      for (int round = 0; round < 2; round++) begin
+        fork
+          random_traffic(100000, 8'hFF);
+        join_none
+        wait_cycles(round == 0 ? 250 : 333);
+        stop_random_traffic();
+        $display("core reset %0d with %0d requests queued, %0d answers and %0d victims open", round,
+                 request_queue.size(), expected.size(), expected_victims.size());
+        if (expected.size() == 0) begin
+          fail("core reset test: no traffic in flight at the reset");
+        end
+
+        // The STATUS read waits, with its ready low, until the sweep ends
+        assert_core_reset();
+        wait_cycles(8);
+        fork
+          begin
+            axi.read(REG_STATUS, status, resp, ok);
+          end
+        join_none
+        wait_cycles(4 + 5 * round);
+        release_core_reset();
+        issue_read(line_addr(7, 63, 25'h1234, slice_number));
+        wait_ready("core reset");
+        wait_cycles(2);
+        if (first_accept_edge != first_ready_edge) begin
+          fail($sformatf("request held from reset accepted at edge %0d, req_ready first high at edge %0d",
+                         first_accept_edge, first_ready_edge));
+        end
+        while (axi.busy) begin
+          @(negedge vif.clk);
+        end
+        if (!ok || status[0] !== 1'b1) begin
+          fail($sformatf("STATUS read across the core reset: ok %0d, value 0x%08h", ok, status));
+        end
+        drain("first request after the core reset");
+        expect_line(line_addr(7, 63, 25'h1234, slice_number), ST_MISS, '0, 4'd0,
+                    "first request after the core reset");
+        check_counters("after the core reset");
+        check_way_disables("after the core reset");
+        csr_expect(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "IRQ_ENABLE after the core reset");
+        if (vif.axi_irq !== 1'b0) begin
+          fail("axi_irq high after the core reset cleared IRQ_ENABLE");
+        end
+        csr_expect(REG_STATUS, 32'd1, 32'd1, "STATUS after the core reset");
+
+        gap_percent = 10;
+        gap_max     = 4;
+        random_traffic(250, 8'hFF);
+        drain("traffic after the core reset");
+        check_counters("traffic after the core reset");
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: AXI4-Lite reset alone
+    // ------------------------------------------------------------------------
+    task test_axi_reset();
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] seen;
+      bit [1:0]  resp;
+      bit        ok;
+      bit        write_ok;
+      bit [1:0]  write_resp;
+      bit        landed;
+
+      // Counters and registers that the AXI reset must keep
+      enqueue(3'd5, line_addr(0, 1, 0, slice_number), '0, '0, 4'd0);
+      enqueue(3'd7, line_addr(1, 1, 0, slice_number), '0, '0, 4'd0);
+      drain("reserved opcodes");
+      csr_write(REG_IRQ_ENABLE, 32'h9, 4'hF);
+      set_way_disable(4, 8'h81);
+      set_way_disable(6, 8'h3C);
+
+      // Banks 4 to 7 are held while their register may change
+      bank_hold   = 8'hF0;
+      gap_percent = 10;
+      gap_max     = 3;
+      fork
+        random_traffic(100000, 8'h0F);
+      join_none
+
+      old_value = {model.way_disable[7], model.way_disable[6], model.way_disable[5], model.way_disable[4]};
+      for (int k = 0; k < 8; k++) begin
+        new_value       = random64();
+        new_value       = new_value & 32'h7F7F_7F7F;
+        axi.data_delay  = (k % 2 == 1) ? 3 : 0;
+        axi.ready_delay = (k % 4 == 2) ? 4 : 0;
+        fork
+          begin
+            axi.write(REG_WAY_DISABLE1, new_value, 4'hF, write_resp, write_ok);
+          end
+        join_none
+        wait_cycles(1 + 2 * k);
+        @(negedge vif.clk);
+        drive_rst_axi_n = 1'b0;
+        wait_cycles(16 + k);
+        while (axi.busy) begin
+          @(negedge vif.clk);
+        end
+        drive_rst_axi_n = 1'b1;
+
+        // The write takes effect only when both AW and W were taken before
+        // the reset fell; the first access comes in the first clk_axi cycle
+        // after the reset
+        landed = axi.address_taken >= 0.0 && axi.address_taken < axi_fall_time &&
+                 axi.data_taken >= 0.0 && axi.data_taken < axi_fall_time;
+        axi.read(REG_WAY_DISABLE1, seen, resp, ok);
+        if (!ok || resp != 2'b00) begin
+          fail($sformatf("AXI reset %0d: first read after it did not complete (ok %0d, resp %0d)", k, ok, resp));
+        end else if (seen !== (landed ? new_value : old_value)) begin
+          fail($sformatf("AXI reset %0d: WAY_DISABLE1 reads 0x%08h, expected the %s value 0x%08h", k, seen,
+                         landed ? "new" : "old", landed ? new_value : old_value));
+        end else if (landed) begin
+          $display("AXI reset %0d: AW and W taken before the reset, the write took effect", k);
+        end else begin
+          $display("AXI reset %0d: AW %0d, W %0d taken before the reset, the write had no effect", k,
+                   axi.address_taken >= 0.0 && axi.address_taken < axi_fall_time,
+                   axi.data_taken >= 0.0 && axi.data_taken < axi_fall_time);
+        end
+        model.way_disable[4] = seen[7:0];
+        model.way_disable[5] = seen[15:8];
+        model.way_disable[6] = seen[23:16];
+        model.way_disable[7] = seen[31:24];
+        old_value            = seen;
+      end
+
+      axi.data_delay  = 0;
+      axi.ready_delay = 0;
+
+      // An AXI reset during a read
+      fork
+        begin
+          axi.read(REG_REQ_ERR_COUNT, seen, resp, ok);
+        end
+      join_none
+      wait_cycles(3);
+      @(negedge vif.clk);
+      drive_rst_axi_n = 1'b0;
+      wait_cycles(14);
+      while (axi.busy) begin
+        @(negedge vif.clk);
+      end
+      drive_rst_axi_n = 1'b1;
+      csr_expect(REG_IRQ_ENABLE, 32'h9, 32'hF, "IRQ_ENABLE kept over the AXI reset");
+      stop_random_traffic();
+      drain("traffic across the AXI resets");
+      bank_hold = 8'd0;
+      check_way_disables("after the AXI resets");
+      check_counters("after the AXI resets");
+
+      random_traffic(200, 8'hFF);
+      drain("traffic on every bank");
+      check_counters("end of the AXI reset test");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: way disables
+    // ------------------------------------------------------------------------
+    task test_way_disable();
+      bit [39:0]  addr;
+      bit [39:0]  lines [6];
+      bit [511:0] values [6];
+      bit [511:0] data;
+      bit [31:0]  read_value;
+      bit [1:0]   resp;
+      bit         ok;
+
+      // Identification registers, reserved bits and address bits [1:0]
+      csr_expect(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG");
+      csr_expect(REG_CONFIG + 12'd3, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG with address bits [1:0] set");
+      csr_write(REG_CONFIG, 32'h1234_5678, 4'hF);
+      csr_expect(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG after a write");
+      csr_expect(REG_STATUS, 32'd1, 32'hFFFF_FFFF, "STATUS");
+      csr_write(REG_IRQ_ENABLE, 32'hFFFF_FFF0, 4'hF);
+      csr_expect(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "IRQ_ENABLE reserved bits");
+      csr_write(REG_INJECT, 32'hFFFF_FFFE, 4'hF);
+      csr_expect(REG_INJECT, 32'h7F7F_0776, 32'hFFFF_FFFF, "INJECT fields");
+      csr_write(REG_INJECT, 32'hFFFF_0000, 4'h3);
+      csr_expect(REG_INJECT, 32'h7F7F_0000, 32'hFFFF_FFFF, "INJECT with two bytes strobed");
+      csr_write(REG_INJECT, 32'd0, 4'hF);
+      csr_write(REG_ERR_LOG1, 32'hFFFF_FFFF, 4'hF);
+      csr_expect(REG_ERR_LOG1, 32'd0, 32'hFFFF_FFFF, "ERR_LOG1 after a write");
+      axi.read(12'h018, read_value, resp, ok);
+      if (!ok || resp != 2'b10 || read_value != 32'd0) begin
+        fail($sformatf("read of the unmapped 0x018: ok %0d resp %0d data 0x%08h, expected SLVERR and 0", ok, resp,
+                       read_value));
+      end
+      axi.read(12'h0FC, read_value, resp, ok);
+      if (!ok || resp != 2'b10 || read_value != 32'd0) begin
+        fail($sformatf("unmapped read: ok %0d resp %0d data 0x%08h, expected SLVERR and 0", ok, resp, read_value));
+      end
+      axi.write(12'h0F8, 32'hFFFF_FFFF, 4'hF, resp, ok);
+      if (!ok || resp != 2'b10) begin
+        fail($sformatf("unmapped write: ok %0d resp %0d, expected SLVERR", ok, resp));
+      end
+
+      // Lines cached before bank 5 loses all its ways
+      for (int i = 0; i < 4; i++) begin
+        lines[i]  = line_addr(5, 7, 25'h9000 + i, slice_number);
+        values[i] = random_line();
+        issue_fill(lines[i], values[i], 4'd0);
+      end
+      drain("bank 5 lines");
+      gap_percent = 10;
+      gap_max     = 3;
+      fork
+        random_traffic(100000, 8'hDF);
+      join_none
+      set_way_disable(5, 8'hFF);
+
+      // Disabled ways still hit
+      bank_hold[5] = 1'b1;
+      issue_read(lines[0]);
+      data = random_line();
+      issue_write(lines[1], data, 64'h0000_0000_FFFF_0000, 4'd0);
+      values[1] = merge_bytes(values[1], data, 64'h0000_0000_FFFF_0000);
+      issue_read(lines[1]);
+      wait_bank_idle(5);
+      expect_line(lines[0], ST_HIT, values[0], 4'd0, "line in a disabled way");
+      expect_line(lines[1], ST_HIT, values[1], 4'd0, "write into a disabled way");
+
+      // No way to allocate: FILL answers ERR, a full SNOOP goes to memory
+      addr = line_addr(5, 7, 25'h9100, slice_number ^ 6'h0C);
+      issue_fill(addr, random_line(), 4'd0);
+      wait_bank_idle(5);
+      expect_line(addr, ST_ERR, '0, 4'd0, "fill with every way disabled");
+      data = random_line();
+      issue_snoop(addr, data, '1, 4'b0100);
+      wait_bank_idle(5);
+      expect_line(addr, ST_DONE, '0, 4'd0, "snoop miss with every way disabled");
+      expect_victim(addr, 1, data, "snoop miss with every way disabled");
+      issue_snoop(addr, random_line(), 64'h0000_0000_0000_FFFF, 4'd0);
+      issue_read(addr);
+      wait_bank_idle(5);
+      expect_line(addr, ST_MISS, '0, 4'd0, "no line allocated with every way disabled");
+      issue_evict(lines[1]);
+      issue_read(lines[1]);
+      wait_bank_idle(5);
+      expect_victim(lines[1], 1, values[1], "evict from a disabled way");
+      expect_line(lines[1], ST_MISS, '0, 4'd0, "evicted from a disabled way");
+      bank_hold[5] = 1'b0;
+      set_way_disable(5, 8'h00);
+
+      // Half the ways of bank 2 disabled: allocation and PLRU use the rest
+      set_way_disable(2, 8'h0F);
+      bank_hold[2] = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        lines[i]  = line_addr(2, 44, 25'h9200 + i, slice_number);
+        values[i] = random_line();
+        issue_snoop(lines[i], values[i], '1, 4'd0);
+      end
+      for (int i = 0; i < 6; i++) begin
+        issue_read(lines[i]);
+      end
+      wait_bank_idle(2);
+      for (int i = 0; i < 6; i++) begin
+        if (model.find_way(lines[i]) >= 0 && model.find_way(lines[i]) < 4) begin
+          fail($sformatf("model allocated a disabled way for line %0d", i));
+        end
+      end
+      bank_hold[2] = 1'b0;
+      set_way_disable(2, 8'b1010_0101);
+      set_way_disable(2, 8'b0111_1111);
+      set_way_disable(7, 8'b1111_1110);
+      set_way_disable(0, 8'b0101_0101);
+
+      // Reserved opcodes answer ERR and take no data
+      stop_random_traffic();
+      drain("way disable changes");
+      enqueue(3'd5, line_addr(1, 2, 3, slice_number), '0, '0, 4'd0);
+      data = random_line();
+      addr = line_addr(1, 2, 25'h9300, slice_number);
+      issue_fill(addr, data, 4'd0);
+      enqueue(3'd6, line_addr(1, 2, 3, slice_number), '0, '0, 4'd0);
+      enqueue(3'd7, line_addr(1, 2, 3, slice_number), '0, '0, 4'd0);
+      issue_read(addr);
+      drain("reserved opcodes");
+      expect_line(addr, ST_HIT, data, 4'd0, "data after reserved opcodes");
+
+      csr_write(REG_IRQ_ENABLE, 32'h8, 4'hF);
+      wait_cycles(8);
+      if (vif.axi_irq !== 1'b1) begin
+        fail("axi_irq low with REQ_ERR status enabled");
+      end
+
+      // IRQ_STATUS bits clear only where their byte is strobed
+      csr_write(REG_IRQ_STATUS, 32'hF, 4'h0);
+      csr_expect(REG_IRQ_STATUS, 32'(model.irq_status), 32'hFFFF_FFFF, "IRQ_STATUS after an unstrobed clear");
+      csr_write(REG_IRQ_STATUS, 32'h8, 4'h1);
+      model.irq_status[IRQ_REQ_ERR] = 1'b0;
+      csr_expect(REG_IRQ_STATUS, 32'(model.irq_status), 32'hFFFF_FFFF, "IRQ_STATUS after a strobed clear");
+      wait_cycles(8);
+      if (vif.axi_irq !== 1'b0) begin
+        fail("axi_irq high after its enabled status bit was cleared");
+      end
+      check_way_disables("way disable test");
+      check_counters("way disable test");
+
+      random_traffic(300, 8'hFF);
+      drain("traffic with ways disabled");
+      check_counters("end of the way disable test");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: credits
+    // ------------------------------------------------------------------------
+    // Counts the read credits that the slice holds: one-beat EVICT misses with
+    // the mesh stop's returns held stall once the credits run out.
+    task count_read_credits(int requests, output int answered);
+      int answered_before;
+      mesh.hold_read_returns = 1'b1;
+      answered_before        = responses;
+      for (int n = 0; n < requests; n++) begin
+        issue_evict(line_addr(n % 8, (n / 8) + 1, 25'h0A_0000 + n, slice_number));
+      end
+      wait_cycles(400);
+      answered               = responses - answered_before;
+      mesh.hold_read_returns = 1'b0;
+      mesh.release_read_returns();
+      drain("credit count");
+    endtask
+
+    task test_credits();
+      int         answered;
+      bit [39:0]  addr;
+      bit [39:0]  lines [8];
+
+      // With the grant rule every credit counts
+      count_read_credits(24, answered);
+      if (answered != 20) begin
+        fail($sformatf("slice used %0d read credits, the mesh stop granted 20", answered));
+      end
+
+      // No read credits at all
+      mesh.read_grant = 0;
+      core_reset(8);
+      wait_ready("zero read credits");
+      mesh.hold_read_returns = 1'b1;
+      issue_evict(line_addr(0, 3, 25'h0B_0000, slice_number));
+      wait_cycles(100);
+      if (expected.size() != 1) begin
+        fail("EVICT answered with no read credit");
+      end
+      mesh.grant_read(1);
+      wait_cycles(40);
+      if (expected.size() != 0) begin
+        fail("EVICT not answered after one read credit");
+      end
+      issue_read(line_addr(1, 3, 25'h0B_0001, slice_number));
+      wait_cycles(60);
+      mesh.grant_read(1);
+      wait_cycles(80);
+      if (expected.size() != 1) begin
+        fail("READ issued with one read credit");
+      end
+      mesh.grant_read(1);
+      wait_cycles(40);
+      if (expected.size() != 0) begin
+        fail("READ not answered with two read credits");
+      end
+      issue_read(line_addr(2, 3, 25'h0B_0002, slice_number));
+      wait_cycles(80);
+      if (expected.size() != 1) begin
+        fail("READ issued with the one credit that its miss gave back");
+      end
+      mesh.grant_read(1);
+      wait_cycles(40);
+      if (expected.size() != 0) begin
+        fail("READ not answered after the credit was topped up");
+      end
+      mesh.hold_read_returns = 1'b0;
+      mesh.release_read_returns();
+      mesh.grant_read(16);
+      drain("zero read credits");
+
+      // No victim credits at all
+      mesh.read_grant   = 20;
+      mesh.victim_grant = 0;
+      core_reset(8);
+      wait_ready("zero victim credits");
+      issue_fill(line_addr(3, 4, 25'h0B_0100, slice_number), random_line(), 4'd0);
+      wait_cycles(100);
+      if (expected.size() != 1) begin
+        fail("FILL issued with no victim credit");
+      end
+      mesh.grant_victim(1);
+      wait_cycles(80);
+      if (expected.size() != 1) begin
+        fail("FILL issued with one victim credit");
+      end
+      mesh.grant_victim(1);
+      wait_cycles(40);
+      if (expected.size() != 0) begin
+        fail("FILL not answered with two victim credits");
+      end
+      mesh.grant_victim(2);
+      drain("zero victim credits");
+
+      // Dirty victims with slow victim credit returns
+      mesh.victim_grant      = 4;
+      mesh.victim_return_min = 30;
+      mesh.victim_return_max = 60;
+      mesh.read_return_delay = 9;
+      for (int w = 0; w < 8; w++) begin
+        lines[w] = line_addr(6, 20, 25'h0B_0200 + w, slice_number);
+        issue_snoop(lines[w], random_line(), '1, 4'd0);
+      end
+      for (int w = 0; w < 8; w++) begin
+        issue_snoop(line_addr(6, 20, 25'h0B_0300 + w, slice_number), random_line(), '1, 4'd0);
+        issue_read(lines[w]);
+      end
+      drain("slow victim credits");
+      random_traffic(200, 8'hFF);
+      drain("traffic with slow credit returns");
+      mesh.victim_return_min = 4;
+      mesh.victim_return_max = 10;
+      mesh.read_return_delay = 3;
+
+      // Read credit counter saturates at 31
+      mesh.read_grant = 40;
+      core_reset(8);
+      wait_ready("read credit saturation");
+      wait_cycles(60);
+      count_read_credits(36, answered);
+      if (answered != 31) begin
+        fail($sformatf("slice used %0d read credits after 40 were granted, expected 31", answered));
+      end
+
+      // Grants right at the end of reset are lost without the rule
+      mesh.read_grant       = 20;
+      mesh.early_read_grant = 1'b1;
+      core_reset(8);
+      wait_ready("early grants");
+      wait_cycles(40);
+      mesh.early_read_grant = 1'b0;
+      count_read_credits(24, answered);
+      // Grants start at edge 2 after rst_n rises and the top counts from edge 5
+      // (6 with a metastable synchronizer), so three or four are lost
+      $display("grants from the end of reset without the rule: %0d of 20 read credits usable", answered);
+      if (answered < 16 || answered > 17) begin
+        fail($sformatf("grants from edge 2 after the core reset: %0d usable, expected 16 or 17", answered));
+      end
+      mesh.grant_read(20 - answered);
+      wait_cycles(30);
+
+      // With the rule again after a fresh reset
+      core_reset(8);
+      wait_ready("grant rule");
+      count_read_credits(24, answered);
+      if (answered != 20) begin
+        fail($sformatf("with the grant rule the slice used %0d read credits, expected 20", answered));
+      end
+      random_traffic(200, 8'hFF);
+      drain("traffic after the credit tests");
+      check_counters("credits");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: random mixed traffic
+    // ------------------------------------------------------------------------
+    task test_random();
+      mesh.gap_percent       = 10 + random_below(20);
+      mesh.victim_return_min = 2 + random_below(6);
+      mesh.victim_return_max = mesh.victim_return_min + random_below(30);
+      gap_percent            = random_below(30);
+      gap_max                = 4;
+      axi.ready_delay        = random_below(3);
+      fork
+        random_events(8, 1'b1);
+      join_none
+      random_traffic(1200, 8'hFF);
+      stop_events = 1'b1;
+      while (events_running > 0) begin
+        @(negedge vif.clk);
+      end
+      stop_events = 1'b0;
+      drain("random traffic");
+      while (axi.busy) begin
+        @(negedge vif.clk);
+      end
+      wait_cycles(300);
+      drain("random traffic end");
+      check_counters("random traffic");
+      check_log("random traffic");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------------
+    task run();
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      verbose = $test$plusargs("verbose");
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 0.94;
+      end
+      random_state = 64'h5DEECE66D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+      void'(random64());
+      if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+        max_cycles = 12000;
+      end
+      model             = new();
+      mesh              = new(vif);
+      axi               = new(vif);
+      cycle             = 0;
+      errors            = 0;
+      finishing         = 1'b0;
+      next_id           = 0;
+      next_seq          = 0;
+      accepted          = 0;
+      responses         = 0;
+      victims_matched   = 0;
+      stale_discards    = 0;
+      credit_leak_seen  = 1'b0;
+      stop_traffic      = 1'b0;
+      traffic_running   = 0;
+      stop_events       = 1'b0;
+      events_running    = 0;
+      probe_seq         = -1;
+      queue_limit       = 4;
+      gap_percent       = 0;
+      gap_max           = 1;
+      slice_number      = 6'd0 + random_below(64);
+      op_weights[0]     = 30;
+      op_weights[1]     = 15;
+      op_weights[2]     = 12;
+      op_weights[3]     = 22;
+      op_weights[4]     = 12;
+      op_weights[5]     = 2;
+      op_weights[6]     = 7;
+      seen_rst_n        = 1'b0;
+      seen_rst_axi_n    = 1'b0;
+      core_fall         = 0;
+      core_rise         = 0;
+      axi_fall          = 0;
+      axi_fall_time     = 0.0;
+      probe_accept_edge = 0;
+      probe_beat_edge   = 0;
+      first_ready_edge  = -1;
+      first_accept_edge = -1;
+      last_progress     = 0;
+      mesh.random_state = random64();
+      clear_bench_state();
+      choose_pools();
+      drive_req_valid = 1'b0;
+      drive_req_op    = 3'd0;
+      drive_req_addr  = '0;
+      drive_req_id    = 8'd0;
+      started         = 1'b1;
+      $display("test %s, seed %0d, clock %0.3f ns, slice number %0d", test_name, seed, period_ns, slice_number);
+
+      power_up();
+      if (test_name == "core_reset") begin
+        issue_read(line_addr(4, 0, 25'h0ABC, slice_number));
+      end
+      wait_ready("power-up");
+      wait_cycles(2);
+      if (test_name == "core_reset" && first_accept_edge != first_ready_edge) begin
+        fail($sformatf("request held from power-up accepted at edge %0d, req_ready first high at edge %0d",
+                       first_accept_edge, first_ready_edge));
+      end
+      check_counters("after power-up");
+
+      case (test_name)
+        "workload": begin
+          test_workload();
+        end
+        "ordering": begin
+          test_ordering();
+        end
+        "errors": begin
+          test_errors();
+        end
+        "core_reset": begin
+          test_core_reset();
+        end
+        "axi_reset": begin
+          test_axi_reset();
+        end
+        "way_disable": begin
+          test_way_disable();
+        end
+        "credits": begin
+          test_credits();
+        end
+        "random": begin
+          test_random();
+        end
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+        end
+      endcase
+      drain("end of test");
+      finish_bench();
+    endtask
+
+  endclass
+
+endpackage
+
+// ----------------------------------------------------------------------------
+// Bench top
+// ----------------------------------------------------------------------------
+module llc_slice_tb;
+  import llc_bench_pkg::*;
+
+  llc_bench_if bus ();
+  wire  [151:0] scan_out;
+  llc_bench     bench;
+  real          period_ns;
+
+  // Clock from the period plusarg
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.94;
+    end
+    bus.clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      bus.clk = ~bus.clk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slice inputs from the bench classes
+  // --------------------------------------------------------------------------
+  // The classes compute input values and this module drives them, so every
+  // change is an ordinary write that the simulator schedules logic from.
+  initial begin
+    bus.rst_n       = 1'b0;
+    bus.rst_axi_n   = 1'b0;
+    bus.req_valid   = 1'b0;
+    bus.fill_valid  = 1'b0;
+    bus.wr_valid    = 1'b0;
+    bus.rd_credit   = 1'b0;
+    bus.vic_credit  = 1'b0;
+    bus.axi_awvalid = 1'b0;
+    bus.axi_wvalid  = 1'b0;
+    bus.axi_bready  = 1'b0;
+    bus.axi_arvalid = 1'b0;
+    bus.axi_rready  = 1'b0;
+  end
+
+  // Core side: sampled and driven mid-cycle
+  always @(negedge bus.clk) begin
+    if (bench != null && bench.started) begin
+      bench.step();
+      bus.rst_n       = bench.drive_rst_n;
+      bus.rst_axi_n   = bench.drive_rst_axi_n;
+      bus.req_valid   = bench.drive_req_valid;
+      bus.req_op      = bench.drive_req_op;
+      bus.req_addr    = bench.drive_req_addr;
+      bus.req_id      = bench.drive_req_id;
+      bus.fill_valid  = bench.mesh.drive_fill_valid;
+      bus.fill_data   = bench.mesh.drive_fill_data;
+      bus.fill_poison = bench.mesh.drive_fill_poison;
+      bus.fill_last   = bench.mesh.drive_fill_last;
+      bus.wr_valid    = bench.mesh.drive_wr_valid;
+      bus.wr_data     = bench.mesh.drive_wr_data;
+      bus.wr_mask     = bench.mesh.drive_wr_mask;
+      bus.wr_poison   = bench.mesh.drive_wr_poison;
+      bus.wr_last     = bench.mesh.drive_wr_last;
+      bus.rd_credit   = bench.mesh.drive_rd_credit;
+      bus.vic_credit  = bench.mesh.drive_vic_credit;
+    end
+  end
+
+  // AXI4-Lite: driven 50 ps after each rising edge; the master changes its
+  // values only before a clk_axi edge
+  always @(posedge bus.clk) begin
+    #0.05;
+    if (bench != null && bench.started) begin
+      bus.axi_awvalid = bench.axi.drive_awvalid;
+      bus.axi_awaddr  = bench.axi.drive_awaddr;
+      bus.axi_wvalid  = bench.axi.drive_wvalid;
+      bus.axi_wdata   = bench.axi.drive_wdata;
+      bus.axi_wstrb   = bench.axi.drive_wstrb;
+      bus.axi_bready  = bench.axi.drive_bready;
+      bus.axi_arvalid = bench.axi.drive_arvalid;
+      bus.axi_araddr  = bench.axi.drive_araddr;
+      bus.axi_rready  = bench.axi.drive_rready;
+    end
+  end
+
+  // The master's handshake outputs follow its own reset at once
+  wire axi_awvalid = bus.axi_awvalid & bus.rst_axi_n;
+  wire axi_wvalid  = bus.axi_wvalid & bus.rst_axi_n;
+  wire axi_bready  = bus.axi_bready & bus.rst_axi_n;
+  wire axi_arvalid = bus.axi_arvalid & bus.rst_axi_n;
+  wire axi_rready  = bus.axi_rready & bus.rst_axi_n;
+
+  llc_slice dut (
+    .clk           (bus.clk),
+    .rst_n         (bus.rst_n),
+    .rst_axi_n     (bus.rst_axi_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (152'd0),
+    .scan_out      (scan_out),
+    .clk_axi_phase (bus.clk_axi_phase),
+    .req_valid     (bus.req_valid),
+    .req_ready     (bus.req_ready),
+    .req_op        (bus.req_op),
+    .req_addr      (bus.req_addr),
+    .req_id        (bus.req_id),
+    .fill_valid    (bus.fill_valid),
+    .fill_last     (bus.fill_last),
+    .fill_data     (bus.fill_data),
+    .fill_poison   (bus.fill_poison),
+    .fill_credit   (bus.fill_credit),
+    .wr_valid      (bus.wr_valid),
+    .wr_last       (bus.wr_last),
+    .wr_data       (bus.wr_data),
+    .wr_mask       (bus.wr_mask),
+    .wr_poison     (bus.wr_poison),
+    .wr_credit     (bus.wr_credit),
+    .rd_valid      (bus.rd_valid),
+    .rd_last       (bus.rd_last),
+    .rd_data       (bus.rd_data),
+    .rd_poison     (bus.rd_poison),
+    .rd_id         (bus.rd_id),
+    .rd_status     (bus.rd_status),
+    .rd_credit     (bus.rd_credit),
+    .vic_valid     (bus.vic_valid),
+    .vic_last      (bus.vic_last),
+    .vic_data      (bus.vic_data),
+    .vic_check     (bus.vic_check),
+    .vic_poison    (bus.vic_poison),
+    .vic_addr      (bus.vic_addr),
+    .vic_credit    (bus.vic_credit),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (bus.axi_awready),
+    .axi_awaddr    (bus.axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (bus.axi_wready),
+    .axi_wdata     (bus.axi_wdata),
+    .axi_wstrb     (bus.axi_wstrb),
+    .axi_bvalid    (bus.axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (bus.axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (bus.axi_arready),
+    .axi_araddr    (bus.axi_araddr),
+    .axi_rvalid    (bus.axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (bus.axi_rdata),
+    .axi_rresp     (bus.axi_rresp),
+    .axi_irq       (bus.axi_irq)
+  );
+
+  // --------------------------------------------------------------------------
+  // Test sequence
+  // --------------------------------------------------------------------------
+  initial begin
+    bench     = new();
+    bench.vif = bus;
+    bench.run();
+  end
+
+endmodule

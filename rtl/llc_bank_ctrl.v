@@ -179,7 +179,6 @@ module llc_bank_ctrl (
   reg        valid2;
   reg        access2;
   reg        modify2;
-  reg        fill2;
   reg        evict2;
   reg        allocate2;
   reg [5:0]  set2;
@@ -190,7 +189,6 @@ module llc_bank_ctrl (
       valid2    <= 1'b0;
       access2   <= 1'b0;
       modify2   <= 1'b0;
-      fill2     <= 1'b0;
       evict2    <= 1'b0;
       allocate2 <= 1'b0;
     end
@@ -198,7 +196,6 @@ module llc_bank_ctrl (
       valid2    <= valid1;
       access2   <= valid1 & ((op1 == OP_READ) | (op1 == OP_WRITE) | (op1 == OP_SNOOP));
       modify2   <= valid1 & ((op1 == OP_WRITE) | (op1 == OP_SNOOP));
-      fill2     <= valid1 & (op1 == OP_FILL);
       evict2    <= valid1 & (op1 == OP_EVICT);
       allocate2 <= valid1 & ((op1 == OP_FILL) | ((op1 == OP_SNOOP) & full1));
     end
@@ -222,7 +219,6 @@ module llc_bank_ctrl (
 
   reg        access3;
   reg        modify3;
-  reg        fill3;
   reg        evict3;
   reg [5:0]  set3;
   reg [24:0] tag3;
@@ -231,13 +227,11 @@ module llc_bank_ctrl (
     if (reset) begin
       access3 <= 1'b0;
       modify3 <= 1'b0;
-      fill3   <= 1'b0;
       evict3  <= 1'b0;
     end
     else begin
       access3 <= access2;
       modify3 <= modify2;
-      fill3   <= fill2;
       evict3  <= evict2;
     end
   end
@@ -247,13 +241,13 @@ module llc_bank_ctrl (
     tag3 <= tag2;
   end
 
-  // A READ never writes. Every other operation writes the set's tag word when
-  // it changes an entry or when a way failed parity in its lookup.
-  wire       writer3     = modify3 | fill3 | evict3;
+  // The tag word is written only when an entry changes: a WRITE or SNOOP
+  // hit, an allocation or an EVICT hit. Ways that failed parity are cleared
+  // by that write alone, so a miss or a FILL hit leaves them to be counted
+  // again at the next lookup.
   wire       data_read3  = (result_hit & access3) | result_victim;
   wire       data_write3 = (result_hit & modify3) | result_allocate;
   wire       update3     = (result_hit & (modify3 | evict3)) | result_allocate;
-  wire       tag_write3  = update3 | (writer3 & (|result_fail));
 
   wire [3:0] fail_count3 = count_ones(result_fail);
 
@@ -276,12 +270,12 @@ module llc_bank_ctrl (
   // Writer context, stages 4 to 10
   // --------------------------------------------------------------------------
 
-  // Flags (reset): tag write, data write, entry update. Fields: invalidate,
-  // dirty, set, way, request tag. Stage s sits at slice s - 4.
-  localparam FLAG_BITS      = 3;
+  // Flags (reset): data write, entry update. The entry update also starts
+  // the t10 re-read and the t11 tag write. Fields: invalidate, dirty, set,
+  // way, request tag. Stage s sits at slice s - 4.
+  localparam FLAG_BITS      = 2;
   localparam UPDATE_BIT     = 0;
   localparam DATA_WRITE_BIT = 1;
-  localparam TAG_WRITE_BIT  = 2;
 
   localparam FIELD_BITS     = 36;
   localparam TAG_LSB        = 0;
@@ -300,7 +294,7 @@ module llc_bank_ctrl (
   reg  [7*FLAG_BITS-1:0]  writer_flags;
   reg  [7*FIELD_BITS-1:0] writer_fields;
 
-  wire [FLAG_BITS-1:0]    flags3  = {tag_write3, data_write3, update3};
+  wire [FLAG_BITS-1:0]    flags3  = {data_write3, update3};
   wire [FIELD_BITS-1:0]   fields3 = {evict3, modify3, set3, result_way, tag3};
 
   always @(posedge clk) begin
@@ -319,10 +313,10 @@ module llc_bank_ctrl (
   wire [5:0]  set6 = writer_fields[FIELDS6 + SET_LSB +: 6];
   wire [2:0]  way6 = writer_fields[FIELDS6 + WAY_LSB +: 3];
 
-  assign reread_valid     = writer_flags[FLAGS9 + TAG_WRITE_BIT];
+  assign reread_valid     = writer_flags[FLAGS9 + UPDATE_BIT];
   assign reread_set       = writer_fields[FIELDS9 + SET_LSB +: 6];
 
-  assign write_tag        = writer_flags[FLAGS10 + TAG_WRITE_BIT];
+  assign write_tag        = writer_flags[FLAGS10 + UPDATE_BIT];
   assign write_data       = writer_flags[FLAGS10 + DATA_WRITE_BIT];
   assign write_update     = writer_flags[FLAGS10 + UPDATE_BIT];
   assign write_invalidate = writer_fields[FIELDS10 + INVALIDATE_BIT];

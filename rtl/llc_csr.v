@@ -151,18 +151,19 @@ module llc_csr #(
   // --------------------------------------------------------------------------
 
   // A request is pending while its toggle differs from the acknowledge.
-  // Nothing is written while either domain is in reset.
+  // Nothing is written while either domain is in reset. Address bits [1:0]
+  // are ignored.
   wire       domains_up;
   wire       write_now;
   wire [9:0] write_index;
-  wire       write_aligned;
-  wire       write_any;
 
-  assign domains_up    = rst_n & axi_rst_n;
-  assign write_now     = domains_up & (write_request != write_ack);
-  assign write_index   = write_addr[11:2];
-  assign write_aligned = write_addr[1:0] == 2'd0;
-  assign write_any     = |write_strobe;
+  assign domains_up  = rst_n & axi_rst_n;
+  assign write_now   = domains_up & (write_request != write_ack);
+  assign write_index = write_addr[11:2];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [3:0] byte_offset_unused = {write_addr[1:0], read_addr[1:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // One select per word of the map
   wire [16:0] write_select;
@@ -170,7 +171,7 @@ module llc_csr #(
   genvar g;
   generate
     for (g = 0; g < 17; g = g + 1) begin : write_decode
-      assign write_select[g] = write_now & write_aligned & (write_index == g);
+      assign write_select[g] = write_now & (write_index == g);
     end
   endgenerate
 
@@ -225,8 +226,9 @@ module llc_csr #(
   // Counters
   // --------------------------------------------------------------------------
 
-  // A write clears a counter, and an event of the same cycle still counts.
-  // The clear selects behind the adder to keep the access decode short.
+  // Any write clears a counter, whatever its data and strobes, and an event
+  // of the same cycle still counts. The clear selects behind the adder to
+  // keep the access decode short.
   reg [15:0] ce_count;
   reg [15:0] ue_count;
   reg [15:0] tag_count;
@@ -249,10 +251,10 @@ module llc_csr #(
       tag_count     <= 16'd0;
       request_count <= 16'd0;
     end else begin
-      ce_count      <= (write_select[REG_CE_COUNT[4:0]] & write_any) ? {13'd0, event_ce} : count_up(ce_count, {1'b0, event_ce});
-      ue_count      <= (write_select[REG_UE_COUNT[4:0]] & write_any) ? {13'd0, event_ue} : count_up(ue_count, {1'b0, event_ue});
-      tag_count     <= (write_select[REG_TAG_COUNT[4:0]] & write_any) ? {12'd0, event_tag} : count_up(tag_count, event_tag);
-      request_count <= (write_select[REG_REQ_ERR_COUNT[4:0]] & write_any) ? {15'd0, event_request} : count_up(request_count, {3'd0, event_request});
+      ce_count      <= write_select[REG_CE_COUNT[4:0]] ? {13'd0, event_ce} : count_up(ce_count, {1'b0, event_ce});
+      ue_count      <= write_select[REG_UE_COUNT[4:0]] ? {13'd0, event_ue} : count_up(ue_count, {1'b0, event_ue});
+      tag_count     <= write_select[REG_TAG_COUNT[4:0]] ? {12'd0, event_tag} : count_up(tag_count, event_tag);
+      request_count <= write_select[REG_REQ_ERR_COUNT[4:0]] ? {15'd0, event_request} : count_up(request_count, {3'd0, event_request});
     end
   end
 
@@ -272,7 +274,8 @@ module llc_csr #(
   wire      log_clear;
   wire      log_capture;
 
-  assign log_clear   = write_select[REG_ERR_LOG0[4:0]] & write_any;
+  // Any write to ERR_LOG0 clears both log registers
+  assign log_clear   = write_select[REG_ERR_LOG0[4:0]];
   assign log_capture = event_log & (log_clear | !log_valid);
 
   always @(posedge clk) begin
@@ -305,6 +308,13 @@ module llc_csr #(
       log_way      <= event_way;
       log_word     <= event_word;
       log_syndrome <= event_syndrome;
+    end else if (log_clear) begin
+      log_type     <= 2'd0;
+      log_bank     <= 3'd0;
+      log_set      <= 6'd0;
+      log_way      <= 3'd0;
+      log_word     <= 3'd0;
+      log_syndrome <= 8'd0;
     end
   end
 
@@ -372,7 +382,7 @@ module llc_csr #(
 
   always @* begin
     read_value  = 32'd0;
-    read_mapped = read_addr[1:0] == 2'd0;
+    read_mapped = 1'b1;
     case (read_index)
       REG_CONFIG:        read_value = {8'd0, SETS_FIELD, 4'd0, WAYS_FIELD, 4'd0, BANKS_FIELD};
       REG_STATUS:        read_value = {31'd0, sweep_done};
@@ -399,33 +409,33 @@ module llc_csr #(
   // Acknowledges
   // --------------------------------------------------------------------------
 
-  // In either reset the acknowledges follow the requests, so a transfer that
-  // meets a reset ends with SLVERR and no effect, and no stale request is
-  // left when both domains come up.
+  // In either reset the acknowledges follow the requests, so no stale
+  // request is left when both domains come up. A transfer that meets a core
+  // reset still answers by the map, but its write is lost and its read
+  // returns the old or the reset value.
   wire write_mapped;
 
-  assign write_mapped = write_aligned
-                      & ((write_index == REG_CONFIG)
-                       | (write_index == REG_STATUS)
-                       | (write_index == REG_IRQ_STATUS)
-                       | (write_index == REG_IRQ_ENABLE)
-                       | (write_index == REG_WAY_DISABLE0)
-                       | (write_index == REG_WAY_DISABLE1)
-                       | (write_index == REG_CE_COUNT)
-                       | (write_index == REG_UE_COUNT)
-                       | (write_index == REG_TAG_COUNT)
-                       | (write_index == REG_REQ_ERR_COUNT)
-                       | (write_index == REG_ERR_LOG0)
-                       | (write_index == REG_ERR_LOG1)
-                       | (write_index == REG_INJECT));
+  assign write_mapped = (write_index == REG_CONFIG)
+                      | (write_index == REG_STATUS)
+                      | (write_index == REG_IRQ_STATUS)
+                      | (write_index == REG_IRQ_ENABLE)
+                      | (write_index == REG_WAY_DISABLE0)
+                      | (write_index == REG_WAY_DISABLE1)
+                      | (write_index == REG_CE_COUNT)
+                      | (write_index == REG_UE_COUNT)
+                      | (write_index == REG_TAG_COUNT)
+                      | (write_index == REG_REQ_ERR_COUNT)
+                      | (write_index == REG_ERR_LOG0)
+                      | (write_index == REG_ERR_LOG1)
+                      | (write_index == REG_INJECT);
 
   always @(posedge clk) begin
     if (!domains_up) begin
       write_ack   <= write_request;
-      write_error <= 1'b1;
+      write_error <= !write_mapped;
       read_ack    <= read_request;
-      read_error  <= 1'b1;
-      read_data   <= 32'd0;
+      read_error  <= !read_mapped;
+      read_data   <= read_value;
     end else begin
       if (write_now) begin
         write_ack   <= write_request;

@@ -29,31 +29,45 @@ step() {
   fi
 }
 
-# Sign-off verdict line must be PARTIAL or OPEN, never FAIL or ERROR
-verdict() {
-  "$@"
-  local status=$?
-  [ $status -eq 0 ] || return $status
-}
+# ----------------------------------------------------------------------------
+# Function: lock, design, bench, coverage, mutants
+# ----------------------------------------------------------------------------
+step slice_function signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
+step bank_function  signoff run signoff/llc_bank.toml --only lock,design
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, mutants
+# Bank flow through placement with its checks, top synthesis
 # ----------------------------------------------------------------------------
-step slice_function verdict signoff run signoff/llc_slice.toml --only lock,design,bench
-step bank_function  verdict signoff run signoff/llc_bank.toml --only lock,design
-
-# ----------------------------------------------------------------------------
-# Bank flow through global placement, top synthesis
-# ----------------------------------------------------------------------------
-step bank_gpl       make llc_bank-gpl
+make platform >build/ci/platform.log 2>&1
+step bank_place     make llc_bank-place
 step slice_synth    make llc_slice-synth
 
 # ----------------------------------------------------------------------------
-# Early sign-off on each level, floorplan targets
+# Early sign-off on each level
 # ----------------------------------------------------------------------------
-step bank_early     verdict signoff run signoff/llc_bank.toml --early build/llc_bank/3_1_gpl.odb
-step slice_early    verdict signoff run signoff/llc_slice.toml --early build/llc_slice/1_synth.v
-step floorplan      make check-floorplan
+step bank_early     signoff run signoff/llc_bank.toml --early build/llc_bank/3_place.odb
+step slice_early    signoff run signoff/llc_slice.toml --early build/llc_slice/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets, each checker also shown failing on a bad input
+# ----------------------------------------------------------------------------
+step floorplan      make llc_bank-check
+step floorplan_bad  make llc_bank-check-bad
+step scan_check_bad make llc_bank-check-scan-bad
+step scan_shift     make llc_bank-scan-shift SCAN_BANK_STAGE=3_place
+step scan_shift_bad make scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Documents build without warnings
+# ----------------------------------------------------------------------------
+docs() {
+  local file
+  for file in doc/*.rst runs/*.rst README.rst; do
+    [ -f "$file" ] || continue
+    python3 -m docutils --halt=2 --report=2 "$file" /dev/null || return 1
+  done
+}
+step docs docs
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

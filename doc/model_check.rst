@@ -1,0 +1,585 @@
+=============================
+Irvine-LLC protocol models
+=============================
+
+The ordering protocol of the slice was model-checked before the ordering RTL
+was written. Two Murphi models are kept in ``model/``, each at the smallest
+size at which requests collide. ``llc_messages.m`` holds the slice and the
+mesh stop as they exchange messages, and checks ownership of the newest data,
+credits, responses and deadlock. ``llc_pipeline.m`` follows the request
+pipeline edge by edge, and checks the reservation template, the hazard table
+and arrival order. Rumur turns each model into a C program that visits every
+reachable state. ``make model`` runs both outside CI.
+
+1. Message model
+================
+
+1.1 Contents
+------------
+
+The slice is a black box that obeys its specification. It holds the request
+port register, the fill and write buffers, the read and victim credit
+counters, the operations in flight and one cache way. An operation takes its
+whole effect (lookup, tag and data update, choice of victim) at dispatch, in
+arrival order, as *Irvine-LLC ports and registers*, section 8 promises. Its
+response and its victim reach the mesh stop together, later, and operations in
+flight may be answered in any order.
+
+The mesh stop presents requests on the valid/ready port, sends fill and write
+lines beat by beat in request order against credits, reads memory for fills,
+writes victims to memory, and returns read and victim credits. It obeys the
+rules of *Irvine-LLC ports and registers*, section 9, with the changes of
+section 5 below. A core reset can come once in a run, at any point. It resets
+both ends, and each end leaves reset on its own, the slice through its tag
+sweep. Way disables can change between any two lookups.
+
+Data values are reduced to one ghost bit per copy of a line, which says
+whether the copy holds the newest data. The copies are memory, the cache way,
+a memory read in progress, fill data in flight and a victim in flight. A write
+that the slice accepts (a WRITE or SNOOP hit, a full-mask SNOOP allocation or
+write-back) makes every other copy stale. A partial write keeps the state of
+the line it merges into. Every WRITE is treated as partial, since that is the
+harder case. A core reset discards the cache by design, so memory holds the
+newest data after it.
+
+The sizes of the model are compared with the design's below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Model
+     - Design
+   * - Lines, sets, ways
+     - 2 lines in 1 set of 1 way
+     - 8 banks of 64 sets of 8 ways
+   * - Requests outstanding at the mesh stop
+     - 2 (3 in one extra run)
+     - 256 IDs
+   * - Operations in flight in the slice
+     - 2
+     - 8 (hazard table)
+   * - Fill and write buffers
+     - 4 beats each
+     - 4 beats each
+   * - Read and victim credits granted
+     - 3 and 2
+     - 20 and 4
+   * - Lines queued per channel at the mesh stop
+     - 2 (3 in one extra run)
+     - unbounded
+   * - Core resets
+     - 1 per run
+     - any
+
+With one way, every allocation of one line evicts the other, so each pair of
+FILL, SNOOP and EVICT requests meets on a set. Three read credits let a READ
+run beside another operation. Two victim credits are enough because every
+operation that can send a victim writes tags and so runs alone in its set.
+
+1.2 Properties
+--------------
+
+The properties below are checked in every reachable state or step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Class
+     - Property
+     - How
+   * - Order
+     - Every request gets exactly one response, for its own operation and line,
+       and never before it was accepted
+     - The mesh stop keeps a table of outstanding IDs. A response for an ID
+       not outstanding, for another operation or line, or for a FILL never
+       sent is an error.
+   * - Data
+     - Data lines are matched to their requests
+     - At dispatch, the line at the head of the buffer must belong to the
+       request being dispatched.
+   * - Ownership
+     - A valid line holds the newest data
+     - Invariant on the cache way, so no READ can return stale data
+   * - Ownership
+     - A clean line equals memory
+     - Invariant, so dropping a clean victim loses nothing
+   * - Ownership
+     - The newest data of a line is never lost
+     - Invariant: it is in memory, in the cache way or in a victim in flight
+   * - Credits
+     - Fill and write credits match the buffers
+     - Credits at the mesh stop, beats buffered and pulses owed add up to 4
+       while both ends run. A counter above its depth or below zero is an
+       error.
+   * - Credits
+     - Read and victim credits are conserved
+     - The slice's counter, the credits held by operations and the pulses
+       owed add up to the grant.
+   * - Messages
+     - No message arrives that the receiver's state does not expect
+     - A beat reaching a slice in reset or a full buffer, and a response
+       reaching a mesh stop in reset, are errors.
+   * - Deadlock
+     - Every request can be answered and every credit can come home
+     - Liveness: from every state a state is reachable with nothing
+       outstanding and every credit back. Rumur's deadlock check also runs.
+
+The covers below must each be reached, or the run fails: a READ hit, a FILL
+that evicts a dirty line, a full-mask SNOOP with no enabled way, stale fill
+data discarded, a core reset with an operation in flight, and a response
+after a core reset.
+
+2. Pipeline model
+=================
+
+2.1 Contents
+------------
+
+The pipeline model takes one rising edge of ``clk`` per step. Its state is
+the request port register, the dispatched operations indexed by age (edges
+since t0), the hazard table with the age of each entry, and one version bit
+per tag word. In each cycle the environment may present one request, which
+is accepted at the next edge if the port register is empty. The scheduler
+dispatches the head unless one of the waits of *Irvine-LLC specification*,
+section 4.5 holds: a table entry of the same line, a table entry of a tag
+writer on the same bank and set, a full table, a dispatch at the previous
+edge, or a tag writer to the same bank dispatched 7, 8 or 9 edges earlier.
+
+Waits for a data line and for credits are not modelled on their own. The
+port register holds one request, so a head that waits for them acts as a
+request that arrives later, which the environment already produces.
+
+WRITE, SNOOP, FILL and EVICT use one template and are modelled as one kind,
+the tag writer, which always writes at t11. The other kinds are READ and ERR.
+Fields that no later slot reads are undefined: a READ drops its line after t4
+and leaves after t9, an ERR operation leaves after t8, and the version seen at
+the re-read is kept only from t10 to t11.
+
+The sizes of the model are compared with the design's below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Model
+     - Design
+   * - Hazard table entries
+     - 3
+     - 8
+   * - Banks
+     - 2
+     - 6 to 8
+   * - Lines
+     - 4: two in bank 0 set 0, one in bank 0 set 1, one in bank 1 set 0
+     - any
+   * - Operation kinds
+     - READ, tag writer, ERR
+     - READ, WRITE, SNOOP, FILL, EVICT, ERR
+
+Three entries is the smallest table that still fills in the model's sets
+and banks with three tag writers in flight, and the wait on a full table is
+reached.
+
+2.2 Slots and properties
+------------------------
+
+The slots below are checked at every edge. Each resource may be used by one
+operation per edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Resource
+     - Slots
+   * - Tag port of a bank
+     - t2 (every bank operation), t10 and t11 (tag writers)
+   * - Data port of a bank
+     - t4 (every bank operation), t11 (tag writers)
+   * - Return chain (bank output registers)
+     - t6, t7
+   * - Read port register
+     - t8 (every operation, ERR included), t9 (READ)
+   * - Victim and merge registers
+     - t8, t9
+   * - Write bus
+     - t9, t10
+
+The properties below are checked as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Class
+     - Property
+     - How
+   * - Order
+     - A tag read sees every earlier write of its set
+     - At t2, no earlier tag writer of the same bank and set may still be
+       short of its t11 write.
+   * - Order
+     - Same-line operations complete in arrival order
+     - At t4, no earlier tag writer of the same line may still be short of
+       its t11 write. Dispatch follows arrival because the port holds one
+       request.
+   * - Data
+     - A tag write never loses another operation's update
+     - The tag word version seen at the t10 re-read must still be current at
+       the t11 write.
+   * - Order
+     - The hazard entry is held until the last SRAM access
+     - Every tag writer before t11 and every READ before t4 must hold its
+       entry.
+   * - Resources
+     - Dispatches are at least two cycles apart
+     - Invariant on the ages of the operations in flight
+   * - Deadlock
+     - The head always dispatches in the end
+     - A head that never dispatches leaves the idle edge as the only step,
+       which Rumur's stuttering deadlock check reports.
+
+The covers below must each be reached: a wait on a hazard of the line, on a
+tag writer of the set, on a writer's port slots, and on a full table.
+
+3. Runs
+=======
+
+Rumur 2025.02.02 (Debian package ``rumur``) generates each verifier with 4
+threads, and ``cc -O2 -mcx16 ... -lpthread`` (GCC 12.4) compiles it. The
+targets below are defined in ``model/model.mk``, which the top Makefile
+includes.
+
+.. code-block:: sh
+
+   make model           # both models, fails on any error, deadlock or unmet cover
+   make model-mutants   # each mutant must fail with its own message
+
+The results of ``make model`` are listed below. The time is the verifier's
+own, and varies by about 20% with the load of the machine. ``make model``
+took 3 to 3.5 minutes in all, with generation and compilation, and ``make
+model-mutants`` about 4 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 28
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - ``llc_messages``
+     - 4,090,352
+     - 28,570,404
+     - 112 to 134
+     - pass (45 s exploring, the rest proving liveness)
+   * - ``llc_pipeline``
+     - 2,945,504
+     - 8,413,184
+     - 51 to 53
+     - pass
+
+The runs below were made once, outside ``make model``, to check the choices
+of size and two alternatives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 12 26
+
+   * - Run
+     - States
+     - Time (s)
+     - Result
+   * - ``llc_messages`` with 3 outstanding requests and 3 queued lines per
+       channel
+     - 19,034,644
+     - 822
+     - pass
+   * - ``llc_pipeline`` with ``EARLY_READY`` (a request may enter at the
+       edge that dispatches the head)
+     - 6,075,200
+     - 132
+     - pass
+   * - ``llc_pipeline`` without the wait for a dispatch at the previous
+       edge
+     - 2,945,504
+     - 46
+     - pass, the same state space
+   * - ``llc_pipeline`` with READ entries retiring one edge after dispatch
+       (entry check kept for tag writers)
+     - 3,708,432
+     - 57
+     - pass
+   * - ``llc_pipeline`` with 8 entries
+     - 3,119,904
+     - 57
+     - pass, at most 5 entries in use
+
+The mutants below are copies with changed constants, and ``make
+model-mutants`` requires each to fail with the message given. They show that
+the newest-data, credit, liveness, port, set-order, hazard-hold and spacing
+checks can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Mutant
+     - Change
+     - Failure reported
+   * - ``fill-no-rule``
+     - mesh stop without the stale-fill rule
+     - a valid line holds the newest data
+   * - ``fill-victim-only``
+     - stale-fill rule as first written (victim seen only)
+     - a valid line holds the newest data
+   * - ``fill-other-line``
+     - stale-fill rule without the line's own full-mask SNOOP
+     - a valid line holds the newest data
+   * - ``grant-before-ready``
+     - read and victim credits granted when the mesh stop leaves reset
+     - read credits are conserved
+   * - ``mesh-not-reset``
+     - mesh stop not reset with ``rst_n``
+     - read credits are conserved
+   * - ``mesh-late-out``
+     - mesh stop may leave reset after the sweep ends
+     - fill credits match the fill buffer
+   * - ``ready-not-seen``
+     - the handshake cycle does not count as ``req_ready`` seen
+     - liveness property violated
+   * - ``no-port-rule``
+     - no wait on a tag writer 7, 8 or 9 edges earlier
+     - two ops on one tag port in one cycle
+   * - ``writer-early-retire``
+     - tag writer's entry retires at t4
+     - hazard entry held until the op's last SRAM access
+   * - ``no-set-block``
+     - no wait on a tag writer of the same set
+     - tag read of a set ahead of an earlier op's tag write
+   * - ``early-ready-no-gap``
+     - early ``req_ready`` and no wait after a dispatch
+     - ops are at least two cycles apart
+
+The other checks were not seen to fail: data matching, the unexpected
+messages, a clean line equal to memory, the newest data never lost, the lost
+tag update and the data read order of one line. Each of them lies behind a
+check that fails first on the mutants above. Rumur's deadlock check failed
+once on a copy of the pipeline model whose scheduler never dispatches a tag
+writer to bank 1, which is not kept as a mutant.
+
+4. Findings
+===========
+
+The counterexamples are given as request sequences, and each is a testbench
+case (section 4.3). Line X and line Y are in the same bank and set. D0 is the
+memory data of X when its memory read begins, and D1 the data of a later
+full-mask SNOOP of X.
+
+4.1 Message model
+-----------------
+
+**The stale-fill rule as first written is not enough.** Without any rule, a
+fill whose memory read began before a dirty X went to memory installs D0
+(counterexample C1). The rule of *Irvine-LLC ports and registers*, section 9
+closes that case, but it only looks at victims that have already left the
+slice. An EVICT of X that is still inside the slice when the FILL of X is
+sent evicts X first and leaves the FILL to install D0 (C2). Holding the FILL
+while an EVICT of X or a FILL or full-mask SNOOP of another line of the set
+is unanswered closes C2. It leaves C3, in which the full-mask SNOOP of X
+itself goes to memory because every way is disabled, and the ways are enabled
+again before the FILL's lookup. The rule of section 5, item 1 closes all
+three, and the model holds with it.
+
+**The mesh stop must count the handshake cycle as seeing req_ready.** The
+first request is accepted in the first cycle in which ``req_ready`` is high,
+and it then waits at the head for read credits. A mesh stop that waits for a
+cycle with ``req_ready`` high before it grants them never sees one, so
+nothing is ever answered (C4).
+
+**The release of the two resets must be ordered.** The slice sends its fill
+and write credit pulses from the end of its sweep, and a pulse that reaches a
+mesh stop still in reset is lost. The FILL requests then starve (C5). In the
+same way, read credits granted before the slice leaves reset are lost (C6),
+and a mesh stop that is not reset keeps credits that the slice grants again
+(C7, which is review finding D8).
+
+4.2 Pipeline model
+------------------
+
+The template, the waits of *Irvine-LLC specification*, section 4.5 and the
+hazard lifetimes hold. Each wait is needed: without the port wait two
+operations meet on a tag port (C8), a tag writer's entry that retires at t4
+lets a later READ of the line read before the write (C9, review finding D4),
+and without the set wait a later operation looks up a set before an earlier
+tag writer has written it (C10).
+
+Three waits or holds turned out to be redundant in this template. The wait
+after a dispatch never acts while ``req_ready`` is the registered empty state
+of the port register, since a request then enters one edge after the head
+leaves and dispatches one edge later still. It is needed once ``req_ready``
+can rise early (C11). A READ's hazard entry protects nothing, because a later
+tag writer's first write at t11 always follows the READ's reads at t2 and t4.
+The tag re-read at t10 always returns the word that the t2 read saw, because
+the set wait lets no other writer of the set run in between. The re-read
+saves carrying the 256-bit set word from t2 to t11, and the set wait, not the
+re-read, keeps lookups current.
+
+4.3 Counterexamples and testbench cases
+---------------------------------------
+
+The counterexamples below are the shortest that Rumur found with one thread,
+given as the requests that the testbench sends. Cycle n is the cycle in which
+a request is accepted, counted from the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - ID
+     - Sequence
+     - Testbench case
+   * - C1
+     - A memory read of X begins (D0). SNOOP X with a full mask (D1)
+       allocates X dirty. EVICT X sends D1 to memory. Then the FILL of X with
+       D0 is sent, misses and installs D0, and READ X returns D0.
+     - The mesh stop discards D0, reads again and fills D1. READ X returns
+       D1.
+   * - C2
+     - As C1, but the FILL of X is sent while EVICT X is still in the slice
+       (SNOOP X, EVICT X and FILL X accepted back to back). The victim leaves
+       after the FILL was sent.
+     - The mesh stop holds the FILL until EVICT X is answered, then discards
+       it. A directed run also sends SNOOP X, EVICT X, FILL X (D0) and READ X
+       back to back, and expects DONE, DONE with victim D1, DONE, and HIT
+       with D0.
+   * - C3
+     - All ways of the bank disabled. A memory read of X begins (D0). SNOOP X
+       with a full mask (D1) is accepted, then the FILL of X. The SNOOP sends
+       D1 to the victim channel, the ways are enabled again, and the FILL
+       installs D0.
+     - The mesh stop holds the FILL while the SNOOP is unanswered, then
+       discards it. The way disables are cleared between the two lookups.
+   * - C4
+     - After reset the first request (SNOOP) is accepted in the first
+       ``req_ready`` cycle. The mesh stop waits for another ready cycle before
+       it grants read credits, and the SNOOP waits for credits forever.
+     - A request in the first ``req_ready`` cycle after every core reset,
+       with the credits granted after its handshake. It must be answered.
+   * - C5
+     - The slice ends its sweep and sends a fill credit pulse before the mesh
+       stop leaves reset. The pulse is lost.
+     - The testbench counts exactly 4 ``fill_credit`` and 4 ``wr_credit``
+       pulses after each core reset, none before ``req_ready`` rises.
+   * - C6
+     - The mesh stop leaves reset and grants a read credit while the slice is
+       still in reset. The credit is lost.
+     - No ``rd_credit`` or ``vic_credit`` pulse before ``req_ready`` rises,
+       then a READ hit in the first ready cycle.
+   * - C7
+     - A core reset of the slice alone while the mesh stop keeps its credits.
+     - Review finding D8: core reset in mid-traffic, then traffic with data
+       matched to requests.
+   * - C8
+     - A tag writer to bank 0 set 0 in cycle 0, and a READ to bank 0 set 1 in
+       cycle 8. Dispatched 8 edges apart, the READ's t2 meets the writer's
+       t10 re-read.
+     - A WRITE or FILL to bank b set s, then a READ and in another run a
+       WRITE to bank b set s' in cycles 7, 8 and 9. Both lines read back
+       correctly.
+   * - C9
+     - A tag writer to X in cycle 0 and READ X in cycle 5. With the entry
+       retired at t4, the READ dispatches 5 edges after the writer and reads
+       the tag before t11.
+     - A partial WRITE X in cycle 0 and READ X presented in each of cycles 1
+       to 13 in turn. The READ returns the merged line every time.
+   * - C10
+     - A tag writer to X in cycle 0 and READ Y in cycle 2. Without the set
+       wait, the READ is dispatched 2 edges after the writer and reads the
+       set's tags long before the writer's t11 write.
+     - FILL X and FILL Y back to back into a set with one invalid way, then
+       READ X and READ Y. X takes the invalid way and Y the PLRU way.
+   * - C11
+     - With early ``req_ready`` and no wait after a dispatch, READ X and
+       READ Y in cycles 0 and 1 are dispatched on adjacent edges and meet on
+       the return chain.
+     - READ hits back to back, to one bank and to two banks. Each response's
+       beats follow the previous one's two cycles later, none lost.
+
+5. Decisions for the specification
+==================================
+
+Writing the models needed the decisions below. Each must be stated in the
+specification or in *Irvine-LLC ports and registers*.
+
+1. The stale-fill rule of the mesh stop reads: the mesh stop sends a FILL of
+   line X only when no victim of X has left the slice since the memory read
+   of X began, and no request is unanswered that can send a line of X's bank
+   and set to the victim channel. Such requests are an EVICT of X and any
+   FILL or full-mask SNOOP to that bank and set, X's own included. Otherwise
+   it discards the data and reads memory again after the victim write.
+2. The first victim beat of an operation leaves in the same cycle as its
+   response (t8), and the mesh stop counts the victim from that beat. Item 1
+   relies on it.
+3. A memory read that begins after the mesh stop has taken a victim of the
+   line returns that victim's data.
+4. Requests take effect one at a time in acceptance order, different lines of
+   one set included (as *Irvine-LLC ports and registers*, section 8 says).
+   Item 1 relies on it. Only the order of responses of different lines is
+   free.
+5. The mesh stop's first grant of read and victim credits follows the first
+   cycle in which it sees ``req_ready`` high after reset, and a handshake
+   cycle counts as such a cycle.
+6. The mesh stop leaves reset no later than the cycle in which ``req_ready``
+   first rises, because the fill and write credit pulses start then and a
+   pulse that reaches an end in reset is lost.
+7. ``req_ready`` is the registered empty state of the request port
+   register, so a request is accepted only at an edge at which the register
+   is empty. The wait after a dispatch is then implied, and is kept as a
+   guard.
+8. A hazard entry retires at the edge of its operation's last SRAM access
+   (t11 for a tag writer, t4 for a READ), and the head sees it free from the
+   next cycle. A later operation on the same line or set as a tag writer is
+   therefore dispatched at least 12 edges after it. The port wait holds a
+   head that would be dispatched 7, 8 or 9 edges after a tag writer to the
+   same bank.
+9. The READ's hazard entry is not needed for order. It may stay, and the
+   testbench must not rely on the wait it causes.
+10. The tag re-read at t10 exists to spare the set word's storage. The set
+    wait keeps lookups current and must not be dropped on the strength of
+    the re-read.
+11. Way disables are sampled at t3, and a change applies to every operation
+    whose t3 follows it.
+
+6. What the models leave out
+============================
+
+The message model leaves out data values, byte masks, poison, the codes, tag
+parity and its repair, because one ghost bit per copy decides every ownership
+question. With one way it has no PLRU choice, and with one set and one bank
+no missing-bank ERR (the reserved opcode is modelled). It has no cycle
+timing: effects take place at dispatch, responses come in any order, and
+freed buffers and received beats return their credits in the same step, so
+only the grants after reset are modelled pulse by pulse. The read and victim
+channels carry whole lines. The AXI4-Lite port, its reset, the control
+registers and error injection are left out, because they do not take part in
+the ordering. One core reset per run is enough, since the state after a reset
+is the power-up state with memory as the newest copy.
+
+The pipeline model leaves out hit, miss and allocation: every tag writer
+writes at t11, which uses the most slots. It leaves out the PLRU, which is
+updated at t3 in dispatch order, and poison, merging and the data itself. It
+starts after the tag sweep, with no reset. Responses leave at t8 in dispatch
+order by construction, so their order is not checked beyond dispatch order.
+With two banks and three sets at most five entries are in use, so the plan's
+figure of at most six entries of eight is not reached by the model.
+
+Neither model reaches the design's sizes. The message model was run once with
+three outstanding requests (section 3), which took 14 minutes and found
+nothing new, and is kept at two so that ``make model`` stays under five
+minutes.

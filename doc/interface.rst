@@ -818,11 +818,16 @@ mesh stop obeys them.
 - It is reset with ``rst_n``. While ``rst_n`` is low it drives ``req_valid``,
   ``fill_valid``, ``wr_valid``, ``rd_credit`` and ``vic_credit`` low and
   forgets its credits and expected responses.
+- It leaves reset no later than the cycle in which ``req_ready`` first
+  rises.
 - It grants read and victim credits only after it first sees ``req_ready``
-  high after reset. Credits granted earlier could reach counters that are
-  still in reset and be lost. It grants at least 2 of each, 20 read credits
-  for the full read rate and 4 victim credits, and never holds more than 31
-  outstanding on either channel.
+  high after reset, and a cycle in which a request is accepted counts as
+  seeing it. Credits granted earlier could reach counters that are still in
+  reset and be lost. Waiting for a ready cycle with no request in it would
+  deadlock, because the first request takes that cycle and then waits for
+  read credits. It grants at least 2 of each, 20 read credits for the full
+  read rate and 4 victim credits, and never holds more than 31 outstanding on
+  either channel.
 - It holds a request unchanged from the raising of ``req_valid`` until the
   request is accepted.
 - It sends the lines of each data channel in the order of their requests,
@@ -832,11 +837,19 @@ mesh stop obeys them.
 - It takes every beat of the read and victim channels in the cycle in which
   it is valid, and returns one credit for each beat it has taken.
 - It matches responses to requests of different lines by ``rd_id``.
-- It discards the fill data of a line that has left on the victim channel
-  since its memory read began, and reads memory again after that victim
-  write. Otherwise a late fill could install stale data after a newer dirty
+- It sends the fill data of line X only if no victim of X has left on the
+  victim channel since the memory read of X began, and no request is
+  unanswered that can put a line of X's bank and set on the victim channel
+  (EVICT X, or any FILL or full-mask SNOOP to that set, X's own included).
+  Otherwise it discards the data and reads memory again after the victim
+  write. A late fill could otherwise install stale data after a newer dirty
   line had gone to memory, and the slice cannot tell such a fill from a
-  fresh one.
+  fresh one. The weaker rule that looks only at victims already sent misses
+  an EVICT still inside the slice and a full-mask SNOOP whose allocation
+  depends on the way disables (Irvine-LLC protocol models, section 4).
+- It counts a victim from its first beat, which leaves in the same cycle as
+  the response of the operation that caused it. A memory read that starts
+  after a victim of the line was taken returns that victim's data.
 - In the system it sends no request to a missing bank. The testbench does
   so only to test the ERR response.
 

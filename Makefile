@@ -21,6 +21,7 @@ all: llc_bank-place llc_slice-place
 -include flow/llc_bank.mk
 -include flow/llc_slice.mk
 -include flow/scan.mk
+-include flow/xcheck.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

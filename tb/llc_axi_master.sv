@@ -11,6 +11,9 @@ package llc_axi_pkg;
     int          errors;
     int          ready_delay;
     int          data_delay;
+    int          address_delay;
+    bit          vary_order;
+    bit [63:0]   random_state;
     int          timeout_edges;
     bit          write_open;
     bit          read_open;
@@ -49,6 +52,9 @@ package llc_axi_pkg;
       errors        = 0;
       ready_delay   = 0;
       data_delay    = 0;
+      address_delay = 0;
+      vary_order    = 1'b0;
+      random_state  = 64'h2545_F491_4F6C_DD1D;
       timeout_edges = 400;
       write_open    = 1'b0;
       read_open     = 1'b0;
@@ -65,6 +71,30 @@ package llc_axi_pkg;
     function void fail(string message);
       errors++;
       $display("BENCH FAIL %0.2f ns axi: %s", $realtime, message);
+    endfunction
+
+    function bit [63:0] random64();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state;
+    endfunction
+
+    // A payload is free while its valid is low, so it carries noise then.
+    // A slave register that samples outside its handshake picks it up.
+    function void scramble_idle();
+      bit [63:0] noise;
+      noise = random64();
+      if (!drive_awvalid) begin
+        drive_awaddr = noise[11:0];
+      end
+      if (!drive_wvalid) begin
+        drive_wdata = noise[63:32];
+        drive_wstrb = noise[15:12];
+      end
+      if (!drive_arvalid) begin
+        drive_araddr = noise[27:16];
+      end
     endfunction
 
     function void drop_all();
@@ -100,6 +130,9 @@ package llc_axi_pkg;
     // Responses nobody asked for; called every cycle by the bench. A response
     // taken at this edge has already closed its transaction here.
     function void monitor();
+      if (vif.clk_axi_phase === 1'b1) begin
+        scramble_idle();
+      end
       if (vif.clk_axi_phase === 1'b1 && vif.rst_axi_n === 1'b1) begin
         if (vif.axi_bvalid === 1'b1 && !write_open && write_closed != $realtime) begin
           fail("bvalid with no write outstanding");
@@ -123,9 +156,12 @@ package llc_axi_pkg;
     // ------------------------------------------------------------------------
     task write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe, output bit [1:0] resp,
                output bit ok);
-      bit address_done;
-      bit data_done;
-      int waited;
+      bit        address_done;
+      bit        data_done;
+      int        waited;
+      int        address_wait;
+      int        data_wait;
+      bit [63:0] noise;
 
       while (busy) begin
         @(negedge vif.clk);
@@ -141,16 +177,41 @@ package llc_axi_pkg;
         return;
       end
 
-      // W may follow AW by data_delay clk_axi cycles
-      drive_awaddr  = addr;
-      drive_wdata   = data;
-      drive_wstrb   = strobe;
-      drive_awvalid = 1'b1;
-      drive_wvalid  = (data_delay == 0);
-      write_open    = 1'b1;
-      address_done  = 1'b0;
-      data_done     = 1'b0;
-      waited        = 0;
+      // AW and W may come in either order, the later one some clk_axi
+      // cycles after the first
+      address_wait = address_delay;
+      data_wait    = data_delay;
+      if (vary_order) begin
+        noise = random64();
+        case (noise[2:0])
+          3'd0, 3'd1, 3'd2: begin
+            address_wait = 0;
+            data_wait    = 0;
+          end
+          3'd3, 3'd4: begin
+            address_wait = 0;
+            data_wait    = 1 + int'(noise[4:3]);
+          end
+          default: begin
+            address_wait = 1 + int'(noise[4:3]);
+            data_wait    = 0;
+          end
+        endcase
+      end
+      write_open   = 1'b1;
+      address_done = 1'b0;
+      data_done    = 1'b0;
+      waited       = 0;
+      if (address_wait == 0) begin
+        drive_awaddr  = addr;
+        drive_awvalid = 1'b1;
+      end
+      if (data_wait == 0) begin
+        drive_wdata  = data;
+        drive_wstrb  = strobe;
+        drive_wvalid = 1'b1;
+      end
+      scramble_idle();
       while (!(address_done && data_done)) begin
         axi_edge();
         if (seen_reset_n !== 1'b1) begin
@@ -169,9 +230,16 @@ package llc_axi_pkg;
           drive_wvalid = 1'b0;
         end
         waited++;
-        if (!data_done && waited == data_delay) begin
+        if (!address_done && !drive_awvalid && waited >= address_wait) begin
+          drive_awaddr  = addr;
+          drive_awvalid = 1'b1;
+        end
+        if (!data_done && !drive_wvalid && waited >= data_wait) begin
+          drive_wdata  = data;
+          drive_wstrb  = strobe;
           drive_wvalid = 1'b1;
         end
+        scramble_idle();
         if (waited > timeout_edges) begin
           fail($sformatf("write 0x%03h: no awready or wready", addr));
           abandon();
@@ -239,6 +307,7 @@ package llc_axi_pkg;
         end
       end while (seen_arready !== 1'b1);
       drive_arvalid = 1'b0;
+      scramble_idle();
 
       repeat (ready_delay) begin
         axi_edge();

@@ -1713,6 +1713,30 @@ package llc_bench_pkg;
       // Counters clear on any write
       clear_counters();
       check_counters("counters cleared");
+
+      // Every check bit of every word in every bank, one injection each. The
+      // set is scrambled per bank, so each bank logs all 64 sets from both
+      // beats.
+      clear_log();
+      for (int n = 0; n < 512; n++) begin
+        int check_bit;
+        bank      = n % 8;
+        word      = (n / 8) % 8;
+        check_bit = n / 64;
+        set       = ((8 * word + check_bit) * 37 + 11 * bank) % 64;
+        addr      = line_addr(bank, set, 25'h7800 + n, slice_number);
+        data      = random_line();
+        inject(1'b0, 1'b0, bank, word, 64 + check_bit, 0);
+        issue_fill(addr, data, 4'd0);
+        issue_read(addr);
+        drain("check-bit injection");
+        expect_injection_applied($sformatf("check bit %0d, bank %0d word %0d", check_bit, bank, word));
+        expect_line(addr, ST_HIT, data, 4'd0,
+                    $sformatf("check bit %0d error, bank %0d set %0d word %0d", check_bit, bank, set, word));
+        check_log($sformatf("check bit %0d error, bank %0d set %0d word %0d", check_bit, bank, set, word));
+        clear_log();
+      end
+      check_counters("check-bit errors");
     endtask
 
     // ------------------------------------------------------------------------
@@ -2049,6 +2073,224 @@ package llc_bench_pkg;
       random_traffic(300, 8'hFF);
       drain("traffic with ways disabled");
       check_counters("end of the way disable test");
+
+      plru_walk();
+      plru_rows();
+      check_way_disables("PLRU tests");
+      check_counters("PLRU tests");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // PLRU victim choice
+    // ------------------------------------------------------------------------
+    function bit [39:0] way_line(int bank, int set, int way);
+      bit [31:0] entry;
+      entry = model.tag_entry[bank][set][way];
+      return line_addr(bank, set, entry[24:0], slice_number);
+    endfunction
+
+    // Long directed sequences are queued a few requests ahead
+    task wait_queue(int limit);
+      while (request_queue.size() > limit) begin
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // Evicts what the model holds in the set; the model must be up to date
+    function void empty_set(int bank, int set);
+      for (int w = 0; w < 8; w++) begin
+        if (model.tag_entry[bank][set][w][25] && model.parity_good(model.tag_entry[bank][set][w])) begin
+          issue_evict(way_line(bank, set, w));
+        end
+      end
+    endfunction
+
+    // Both way-disable registers at once, with every bank idle
+    task write_way_disables(bit [7:0] values [8]);
+      drain("before a way-disable write");
+      csr_write(REG_WAY_DISABLE0, {values[3], values[2], values[1], values[0]}, 4'hF);
+      csr_write(REG_WAY_DISABLE1, {values[7], values[6], values[5], values[4]}, 4'hF);
+      wait_cycles(4);
+      for (int b = 0; b < 8; b++) begin
+        model.way_disable[b] = values[b];
+      end
+    endtask
+
+    // Every bank walks to a target way: its sibling, the other pair of its
+    // half and the other half are read, so every node on the path points
+    // at it. The target is then left enabled, or its way, pair or half is
+    // disabled, which takes each node both ways with and without the
+    // override. Every way holds a dirty line, so each choice shows on the
+    // victim channel.
+    task plru_walk();
+      bit [7:0]  disables [8];
+      bit [39:0] placed   [8];
+      int        target;
+      int        serial;
+      int        set;
+      int        way;
+      bit        aimed;
+
+      set    = 61;
+      serial = 0;
+      for (int b = 0; b < 8; b++) begin
+        disables[b] = 8'd0;
+      end
+      write_way_disables(disables);
+      for (int b = 0; b < 8; b++) begin
+        empty_set(b, set);
+      end
+      drain("PLRU walk, set emptied");
+      for (int b = 0; b < 8; b++) begin
+        for (int w = 0; w < 8; w++) begin
+          issue_snoop(line_addr(b, set, 25'h0C000 + serial, slice_number), random_line(), '1, 4'd0);
+          serial++;
+        end
+      end
+      drain("PLRU walk, set filled");
+
+      for (int step = 0; step < 32; step++) begin
+        for (int b = 0; b < 8; b++) begin
+          target = (step / 4 + 3 * b) % 8;
+          case (step % 4)
+            0:       disables[b] = 8'd0;
+            1:       disables[b] = 8'd1 << target;
+            2:       disables[b] = 8'h03 << (target & 6);
+            default: disables[b] = 8'h0F << (target & 4);
+          endcase
+        end
+        write_way_disables(disables);
+        for (int b = 0; b < 8; b++) begin
+          target = (step / 4 + 3 * b) % 8;
+          issue_read(way_line(b, set, target ^ 1));
+          issue_read(way_line(b, set, target ^ 2));
+          issue_read(way_line(b, set, target ^ 4));
+          placed[b] = line_addr(b, set, 25'h0C000 + serial, slice_number);
+          issue_snoop(placed[b], random_line(), '1, 4'd0);
+          serial++;
+        end
+        drain("PLRU walk");
+
+        // The model must have taken the way, pair or half that the step aims at
+        for (int b = 0; b < 8; b++) begin
+          target = (step / 4 + 3 * b) % 8;
+          way    = model.find_way(placed[b]);
+          case (step % 4)
+            0:       aimed = way == target;
+            1:       aimed = way == (target ^ 1);
+            2:       aimed = way >= 0 && (way / 2) == ((target / 2) ^ 1);
+            default: aimed = way >= 0 && (way / 4) != (target / 4);
+          endcase
+          if (!aimed) begin
+            fail($sformatf("PLRU walk step %0d: model placed bank %0d's line in way %0d, aimed at way %0d", step, b,
+                           way, target));
+          end
+        end
+      end
+    endtask
+
+    // Every set of every bank keeps its own PLRU row. Only the pair of ways
+    // 2k and 2k+1 (k = bank mod 4) is enabled, so one node picks each
+    // victim. The lower way holds a clean line and the upper a dirty one, so
+    // either choice shows. Just before each allocation, a READ in another
+    // set of the bank touches the way that the allocation must take, in a
+    // set whose own victim is that way too. A row that also takes the other
+    // set's update, or the result of its lookup, then picks the wrong way.
+    task plru_rows();
+      bit [7:0]  disables [8];
+      bit [24:0] tags     [8][64][2];
+      bit        upper    [8][64];
+      int        serial;
+      int        other;
+      int        way;
+
+      for (int s = 0; s < 64; s++) begin
+        wait_queue(16);
+        for (int b = 0; b < 8; b++) begin
+          empty_set(b, s);
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        disables[b] = 8'd0;
+      end
+      write_way_disables(disables);
+      for (int b = 0; b < 8; b++) begin
+        disables[b] = ~(8'h03 << (2 * (b % 4)));
+      end
+      write_way_disables(disables);
+
+      // Lower way clean, upper way dirty; the upper way was touched last.
+      // The upper line trails by one set, so that it does not wait for the
+      // tag write of the lower one.
+      serial = 0;
+      for (int s = 0; s <= 64; s++) begin
+        wait_queue(16);
+        for (int b = 0; b < 8; b++) begin
+          if (s < 64) begin
+            tags[b][s][0] = 25'h0D000 + serial;
+            tags[b][s][1] = 25'h0D001 + serial;
+            serial += 2;
+            issue_fill(line_addr(b, s, tags[b][s][0], slice_number), random_line(), 4'd0);
+            upper[b][s] = 1'b0;
+          end
+          if (s > 0) begin
+            issue_snoop(line_addr(b, s - 1, tags[b][s - 1][1], slice_number), random_line(), '1, 4'd0);
+          end
+        end
+      end
+
+      // Some sets read their lower line, which points them at the upper way
+      for (int s = 0; s < 64; s++) begin
+        wait_queue(16);
+        for (int b = 0; b < 8; b++) begin
+          if (random_below(2) == 1) begin
+            issue_read(line_addr(b, s, tags[b][s][0], slice_number));
+            upper[b][s] = 1'b1;
+          end
+        end
+      end
+      drain("PLRU rows, sets filled");
+
+      for (int s = 0; s < 64; s++) begin
+        wait_queue(16);
+        for (int b = 0; b < 8; b++) begin
+          way   = upper[b][s];
+          other = (s + 63) % 64;
+          for (int d = 63; d > 0; d--) begin
+            if (upper[b][(s + d) % 64] == way) begin
+              other = (s + d) % 64;
+              break;
+            end
+          end
+          issue_read(line_addr(b, other, tags[b][other][way], slice_number));
+          upper[b][other] = (way == 0);
+          if (s % 2 == 0) begin
+            issue_snoop(line_addr(b, s, 25'h0D000 + serial, slice_number), random_line(), '1, 4'd0);
+          end else begin
+            issue_fill(line_addr(b, s, 25'h0D000 + serial, slice_number), random_line(), 4'd0);
+          end
+          tags[b][s][way] = 25'h0D000 + serial;
+          upper[b][s]     = (way == 0);
+          serial++;
+        end
+      end
+      drain("PLRU rows");
+
+      // The bench's own view of each choice must agree with the model's
+      for (int b = 0; b < 8; b++) begin
+        for (int s = 0; s < 64; s++) begin
+          for (int w = 0; w < 2; w++) begin
+            if (model.find_way(line_addr(b, s, tags[b][s][w], slice_number)) != 2 * (b % 4) + w) begin
+              fail($sformatf("PLRU rows: bank %0d set %0d, the model does not hold tag 0x%07h in way %0d", b, s,
+                             tags[b][s][w], 2 * (b % 4) + w));
+            end
+          end
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        disables[b] = 8'd0;
+      end
+      write_way_disables(disables);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2215,6 +2457,7 @@ package llc_bench_pkg;
       gap_percent            = random_below(30);
       gap_max                = 4;
       axi.ready_delay        = random_below(3);
+      axi.vary_order         = 1'b1;
       fork
         random_events(8, 1'b1);
       join_none
@@ -2251,11 +2494,12 @@ package llc_bench_pkg;
       random_state = 64'h5DEECE66D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
       void'(random64());
       if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
-        max_cycles = 12000;
+        max_cycles = (test_name == "errors" || test_name == "way_disable") ? 60000 : 12000;
       end
       model             = new();
       mesh              = new(vif);
       axi               = new(vif);
+      axi.random_state  = random_state ^ 64'hC2B2_AE3D_27D4_EB4F;
       cycle             = 0;
       errors            = 0;
       finishing         = 1'b0;

@@ -11,16 +11,17 @@ lanes, lane 0 in the west. Lane b carries fill byte b, write byte b with its
 mask bit, read byte b, and victim byte b with ``vic_check[b]``, which is bit b
 mod 8 of the check byte of word b div 8. Poison, headers and credits of each
 channel follow the lanes. The request port lies west of the lanes, and the
-AXI4-Lite port, resets and test ports east of them. The scan chains of banks 0
-to 3 (west column) and the top's chains 128 to 139 take the west end, those of
-banks 4 to 7 (east column) and chains 140 to 151 the east end.
+AXI4-Lite port, resets and test ports east of them. The scan chains of the
+even banks (west column) and the top's chains 128 to 139 take the west end,
+those of the odd banks (east column) and chains 140 to 151 the east end.
 
 The clock pin is placed on the M5 track nearest the centre of the edge, at the
 base of the spine, where the clock trunk starts. The pins before it in the
 table are spread evenly over the west half of the edge, from 2 um inside the
 west corner, and the pins after it over the east half, to 2 um inside the east
 corner, each on the nearest M5 track. The west half holds 749 pins and the
-east half 878.
+east half 878, so neighbouring pins are at least four M5 tracks (0.192 um)
+apart. Each pin is an M5 rectangle 0.024 um wide and 0.192 um deep.
 
 The south-edge pin groups, from west to east, are listed below. Within a row
 the pins run from west to east in the order written, and a range
@@ -30,7 +31,9 @@ this table.
 ===  =================  ======================================================================  =====
 Row  Group              Pins                                                                    Count
 ===  =================  ======================================================================  =====
-1    Scan, west         scan_in[0:63] scan_out[0:63] scan_in[128:139] scan_out[128:139]         152
+1    Scan, west         scan_in[0:15] scan_out[0:15] scan_in[32:47] scan_out[32:47]             152
+                        scan_in[64:79] scan_out[64:79] scan_in[96:111] scan_out[96:111]
+                        scan_in[128:139] scan_out[128:139]
 2    Request            req_valid req_ready req_op[0:2] req_addr[0:39] req_id[0:7]              53
 3    Lane 0             fill_data[0:7] wr_data[0:7] wr_mask[0] rd_data[0:7] vic_data[0:7]       34
                         vic_check[0]
@@ -106,7 +109,9 @@ Row  Group              Pins                                                    
                         axi_arvalid axi_arready axi_araddr[0:11] axi_rvalid axi_rready
                         axi_rdata[0:31] axi_rresp[0:1] axi_irq clk_axi_phase
 41   Resets and test    rst_n rst_axi_n test_mode scan_en                                       4
-42   Scan, east         scan_in[64:127] scan_out[64:127] scan_in[140:151] scan_out[140:151]     152
+42   Scan, east         scan_in[16:31] scan_out[16:31] scan_in[48:63] scan_out[48:63]           152
+                        scan_in[80:95] scan_out[80:95] scan_in[112:127] scan_out[112:127]
+                        scan_in[140:151] scan_out[140:151]
 ===  =================  ======================================================================  =====
 
 2. Bank port edge

@@ -1,0 +1,173 @@
+# ----------------------------------------------------------------------------
+# llc_slice.mk  Flow stages of the slice top
+# ----------------------------------------------------------------------------
+# Included from the top Makefile, which sets BUILD and FLOW_HOME, after
+# flow/llc_bank.mk, which makes the platform copy. Every stage depends on a
+# content stamp of its inputs (scripts/stamp.sh), never on dates.
+
+SLICE_DIR      := $(BUILD)/llc_slice
+SLICE_STAMPS   := $(SLICE_DIR)/stamps
+SLICE_REPORTS  := $(SLICE_DIR)/reports
+SLICE_LOGS     := $(SLICE_DIR)/logs
+SLICE_ORFS     := $(SLICE_DIR)/orfs
+SLICE_RESULTS  := $(SLICE_ORFS)/results/asap7/llc_slice/base
+SLICE_THREADS  ?= 6
+
+SLICE_RTL      := $(filter-out rtl/llc_bank.v rtl/llc_bank_%.v rtl/llc_sram_%.v, \
+                    $(sort $(wildcard rtl/*.v)))
+SLICE_SDC      := constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc
+SLICE_COMMON   := flow/llc_slice/load.tcl flow/llc_slice/outline.tcl
+
+# The bank enters as a macro. Until the placed bank's views exist, a
+# provisional abstract with the bank's outline and its table's pin order
+# stands in for them.
+SLICE_BANK_VIEWS ?= $(SLICE_DIR)/bank_provisional
+SLICE_BANK_LEF   ?= $(SLICE_BANK_VIEWS)/llc_bank.lef
+SLICE_BANK_LIB   ?= $(SLICE_BANK_VIEWS)/llc_bank_ss.lib
+SLICE_BANK_SIZE  ?= 167.616 181.440
+
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(abspath flow/llc_slice/config.mk) \
+                    WORK_HOME=$(abspath $(SLICE_ORFS)) \
+                    NUM_CORES=$(SLICE_THREADS) \
+                    SLICE_BANK_LEF=$(abspath $(SLICE_BANK_LEF)) \
+                    SLICE_BANK_LIB=$(abspath $(SLICE_BANK_LIB)) \
+                    DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
+SLICE_ENV = LLC_SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(SLICE_THREADS) \
+            BANK_LEF=$(SLICE_BANK_LEF) BANK_LIB=$(SLICE_BANK_LIB) \
+            SDC_FUNC=constraints/llc_slice_func.sdc
+
+# One openroad session a stage, logged under the script's name
+define slice_openroad
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	$(SLICE_ENV) openroad -exit -no_init -threads $(SLICE_THREADS) flow/llc_slice/$(1).tcl \
+	  2>&1 | tee $(SLICE_LOGS)/$(1).log
+endef
+
+.PHONY: llc_slice-synth llc_slice-floorplan llc_slice-gpl llc_slice-place \
+        llc_slice-image llc_slice-bumps check-floorplan-top check-floorplan-top-bad
+
+# ----------------------------------------------------------------------------
+# Provisional bank views
+# ----------------------------------------------------------------------------
+$(SLICE_STAMPS)/bank_provisional: FORCE
+	@scripts/stamp.sh $@ rtl/llc_bank.v doc/integration.rst flow/llc_slice/bank_provisional.py \
+	  flow/common/pin_table.py
+
+$(SLICE_DIR)/bank_provisional/llc_bank.lef: $(SLICE_STAMPS)/bank_provisional
+	python3 flow/llc_slice/bank_provisional.py rtl/llc_bank.v doc/integration.rst \
+	  $(SLICE_BANK_SIZE) $(dir $@)
+
+$(SLICE_DIR)/bank_provisional/llc_bank_ss.lib: $(SLICE_DIR)/bank_provisional/llc_bank.lef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+llc_slice-synth: $(SLICE_DIR)/1_synth.v
+
+$(SLICE_STAMPS)/synth: FORCE $(SLICE_BANK_LIB)
+	@scripts/stamp.sh $@ $(SLICE_RTL) flow/llc_slice/config.mk $(SLICE_SDC) \
+	  flow/common/platform.sh $(SLICE_BANK_LIB)
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_STAMPS)/synth $(PLATFORM_COPY)/config.mk
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	rm -rf $(SLICE_ORFS)
+	$(SLICE_ORFS_MAKE) synth 2>&1 | tee $(SLICE_LOGS)/1_synth.log
+	cp $(SLICE_RESULTS)/1_2_yosys.v $@.new
+	cp $(SLICE_ORFS)/reports/asap7/llc_slice/base/synth_stat.txt $(SLICE_REPORTS)/1_synth_stat.txt
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Floorplan: die, banks, pins, grid
+# ----------------------------------------------------------------------------
+llc_slice-floorplan: $(SLICE_DIR)/2_4_pdn.odb
+
+$(SLICE_STAMPS)/2_1_floorplan: FORCE $(SLICE_DIR)/1_synth.v $(SLICE_BANK_LEF)
+	@scripts/stamp.sh $@ $(SLICE_DIR)/1_synth.v $(SLICE_BANK_LEF) $(SLICE_BANK_LIB) \
+	  $(SLICE_COMMON) flow/llc_slice/2_1_floorplan.tcl
+
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_STAMPS)/2_1_floorplan
+	$(call slice_openroad,2_1_floorplan)
+
+$(SLICE_STAMPS)/2_2_macro: FORCE $(SLICE_DIR)/2_1_floorplan.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/2_1_floorplan.odb $(SLICE_COMMON) flow/llc_slice/2_2_macro.tcl
+
+$(SLICE_DIR)/2_2_macro.odb: $(SLICE_STAMPS)/2_2_macro
+	$(call slice_openroad,2_2_macro)
+
+$(SLICE_STAMPS)/2_3_pins: FORCE $(SLICE_DIR)/2_2_macro.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/2_2_macro.odb $(SLICE_COMMON) flow/llc_slice/2_3_pins.tcl \
+	  doc/integration.rst flow/common/pin_table.py
+
+$(SLICE_DIR)/2_3_pins.odb: $(SLICE_STAMPS)/2_3_pins
+	$(call slice_openroad,2_3_pins)
+
+$(SLICE_STAMPS)/2_4_pdn: FORCE $(SLICE_DIR)/2_3_pins.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/2_3_pins.odb $(SLICE_COMMON) flow/llc_slice/2_4_pdn.tcl \
+	  flow/llc_slice/bumps.tcl
+
+$(SLICE_DIR)/2_4_pdn.odb: $(SLICE_STAMPS)/2_4_pdn
+	$(call slice_openroad,2_4_pdn)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# llc_slice-gpl stops after global placement and its checks, for CI
+llc_slice-gpl: $(SLICE_DIR)/3_1_gpl.odb
+llc_slice-place: $(SLICE_DIR)/3_2_place.odb
+
+$(SLICE_STAMPS)/3_1_gpl: FORCE $(SLICE_DIR)/2_4_pdn.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/2_4_pdn.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  flow/llc_slice/3_1_gpl.tcl flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/3_1_gpl.odb: $(SLICE_STAMPS)/3_1_gpl
+	$(call slice_openroad,3_1_gpl)
+
+$(SLICE_STAMPS)/3_2_place: FORCE $(SLICE_DIR)/3_1_gpl.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/3_1_gpl.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  flow/llc_slice/3_2_place.tcl flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/3_2_place.odb: $(SLICE_STAMPS)/3_2_place
+	$(call slice_openroad,3_2_place)
+	sed -n '/Final congestion report/,/^Total/p' $(SLICE_LOGS)/3_2_place.log \
+	  >> $(SLICE_REPORTS)/3_2_congestion.txt
+
+# ----------------------------------------------------------------------------
+# Picture and bump list
+# ----------------------------------------------------------------------------
+llc_slice-image: $(SLICE_DIR)/3_2_place.odb
+	$(call slice_openroad,image)
+	@mkdir -p doc/images
+	klayout -zz -r flow/llc_slice/image.py -rd boxes=$(SLICE_DIR)/image/boxes.txt \
+	  -rd out=doc/images/llc_slice_placed.png
+
+# Rewrites the committed bump list from the placed die
+llc_slice-bumps: $(SLICE_DIR)/2_4_pdn.odb
+	$(call slice_openroad,bumps_list)
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+SLICE_FAULTS := orientation track channel keep_out pin_side pin_order layers
+
+check-floorplan-top: $(SLICE_DIR)/3_2_place.odb
+	openroad -exit -no_init -python tests/check_floorplan_top.py $<
+
+# Each damaged copy must fail, on the check named after its fault
+check-floorplan-top-bad: $(SLICE_DIR)/3_2_place.odb
+	@mkdir -p $(SLICE_DIR)/faults
+	@for fault in $(SLICE_FAULTS); do \
+	  openroad -exit -no_init -python tests/cases/floorplan_top_faults.py $< $$fault \
+	    $(SLICE_DIR)/faults/$$fault.odb > $(SLICE_DIR)/faults/$$fault.log 2>&1 || exit 1; \
+	  expected=$$(sed -n "s/^$$fault: expect FAIL on '\(.*\)'$$/\1/p" $(SLICE_DIR)/faults/$$fault.log); \
+	  if openroad -exit -no_init -python tests/check_floorplan_top.py $(SLICE_DIR)/faults/$$fault.odb \
+	      > $(SLICE_DIR)/faults/$$fault.check 2>&1; then \
+	    echo "$$fault: the check passed a damaged floorplan"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL  $$expected " $(SLICE_DIR)/faults/$$fault.check || \
+	    { echo "$$fault: no FAIL on '$$expected'"; exit 1; }; \
+	  echo "$$fault: FAIL on '$$expected', as it must"; \
+	done

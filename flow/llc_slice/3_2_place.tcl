@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# 3_2_place.tcl  Repair and detailed placement of the slice top
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
+source flow/common/asap7.tcl
+
+load_stage 3_1_gpl
+set_dont_use $asap7_dont_use
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The spine flights run up to 700 um. Repeaters at most 200 um apart keep
+# their delay linear in length; the resizer puts the useful spacing of its
+# buffers at about 150 um.
+estimate_parasitics -placement
+repair_design -max_wire_length 200
+
+# Buffer removal would take those repeaters off again: on the bank error
+# flight it left a 330 um net unbuffered and cost 117 ps.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_legal
+
+global_connect
+check_supplies 1
+
+estimate_parasitics -placement
+save_stage 3_2_place
+report_stage 3_2_place
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+set report $build/reports/3_2_place_timing.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+
+# ----------------------------------------------------------------------------
+# Spine flights
+# ----------------------------------------------------------------------------
+# The three one-cycle flights between the spine base and each bank: issue
+# register to the bank's request pins, the bank's return pins through the
+# AND-OR chain, and the merge register to the bank's write-bus pins.
+set flights [open $build/reports/3_2_spine_flights.txt w]
+puts $flights [format "%-16s %-4s %-5s %10s %10s %10s" bank col row issue_ps return_ps write_ps]
+source [file dirname [info script]]/outline.tcl
+foreach bank [bank_instances] {
+  lassign $bank index inst
+  lassign [bank_slot $index] column row
+  set name [$inst getName]
+  set slacks {}
+
+  # The database keeps the brackets of bank[0].u_bank escaped, as a pattern needs
+  foreach {direction pattern} {-to req_* -through rd_* -to wr_*} {
+    set pins [get_pins $name/$pattern]
+    set path [lindex [find_timing_paths -path_delay max $direction $pins] 0]
+    lappend slacks [expr {$path eq "" ? "none" : [format "%.1f" [sta::time_sta_ui [$path slack]]]}]
+  }
+  puts $flights [format "%-16s %-4s %-5s %10s %10s %10s" [string map {\\ ""} $name] $column $row {*}$slacks]
+}
+close $flights
+
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+# A global route of the placed cells, kept out of the saved database. The
+# make rule copies its overflow table from the log into the report.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -congestion_iterations 5 -verbose \
+  -congestion_report_file $build/reports/3_2_congestion.rpt
+estimate_parasitics -global_routing
+set report [open $build/reports/3_2_congestion.txt w]
+puts $report [format "%-24s %.1f" wns_global_route_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "%-24s %.1f" tns_global_route_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $report

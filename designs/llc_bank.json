@@ -39,6 +39,8 @@
       "rtl/llc_merge_xbar.v",
       "rtl/llc_memory_encoder.v",
       "rtl/llc_victim_encoder.v",
+      "rtl/llc_return_row.v",
+      "rtl/llc_error_register.v",
       "rtl/llc_return_path.v",
       "rtl/llc_read_port.v",
       "rtl/llc_axi_port.v",

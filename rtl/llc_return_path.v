@@ -24,32 +24,58 @@ module llc_return_path #(
 
   // A bank's output register is zero outside its own slots, so the buses
   // are ORed row by row from the farthest bank down and need no select.
-  // Nothing else may sit between the bank registers and this register.
-  reg [255:0] chain_data;
-  reg [1:0]   chain_poison;
-  reg         chain_hit;
-  reg         chain_victim;
-  reg         chain_noway;
-  reg [24:0]  chain_tag;
+  // Each row is its own instance so that its gates are placed at that row of
+  // the spine, where they also serve as the repeaters of the chain. Nothing
+  // else may sit between the bank registers and the return register.
+  localparam WIDTH = 286;
+  localparam ROWS  = (NUM_BANKS + 1) / 2;
 
-  integer b;
+  wire [WIDTH*2*ROWS-1:0] bank_bus;
+  wire [WIDTH*(ROWS+1)-1:0] chain;
 
-  always @* begin
-    chain_data   = 256'd0;
-    chain_poison = 2'd0;
-    chain_hit    = 1'b0;
-    chain_victim = 1'b0;
-    chain_noway  = 1'b0;
-    chain_tag    = 25'd0;
-    for (b = NUM_BANKS - 1; b >= 0; b = b - 1) begin
-      chain_data   = chain_data   | bank_rd_data[256*b +: 256];
-      chain_poison = chain_poison | bank_rd_poison[2*b +: 2];
-      chain_hit    = chain_hit    | bank_rd_hit[b];
-      chain_victim = chain_victim | bank_rd_victim[b];
-      chain_noway  = chain_noway  | bank_rd_noway[b];
-      chain_tag    = chain_tag    | bank_rd_tag[25*b +: 25];
+  genvar b;
+  genvar r;
+
+  // Bank buses
+  generate
+    for (b = 0; b < 2 * ROWS; b = b + 1) begin : g_bus
+      if (b < NUM_BANKS) begin : g_present
+        assign bank_bus[WIDTH*b +: WIDTH] = {bank_rd_data[256*b +: 256],
+                                             bank_rd_poison[2*b +: 2],
+                                             bank_rd_hit[b],
+                                             bank_rd_victim[b],
+                                             bank_rd_noway[b],
+                                             bank_rd_tag[25*b +: 25]};
+      end else begin : g_missing
+        assign bank_bus[WIDTH*b +: WIDTH] = {WIDTH{1'b0}};
+      end
     end
-  end
+  endgenerate
+
+  // Chain from the farthest row down
+  assign chain[WIDTH*ROWS +: WIDTH] = {WIDTH{1'b0}};
+
+  generate
+    for (r = 0; r < ROWS; r = r + 1) begin : g_row
+      llc_return_row #(
+        .WIDTH (WIDTH)
+      ) u_row (
+        .chain_in  (chain[WIDTH*(r+1) +: WIDTH]),
+        .west_bus  (bank_bus[WIDTH*(2*r) +: WIDTH]),
+        .east_bus  (bank_bus[WIDTH*(2*r+1) +: WIDTH]),
+        .chain_out (chain[WIDTH*r +: WIDTH])
+      );
+    end
+  endgenerate
+
+  wire [255:0] chain_data;
+  wire [1:0]   chain_poison;
+  wire         chain_hit;
+  wire         chain_victim;
+  wire         chain_noway;
+  wire [24:0]  chain_tag;
+
+  assign {chain_data, chain_poison, chain_hit, chain_victim, chain_noway, chain_tag} = chain[WIDTH-1:0];
 
   // Return register, beat 0 at t7 and beat 1 at t8
   always @(posedge clk) begin

@@ -207,6 +207,17 @@ module llc_slice #(
   wire [3*NUM_BANKS-1:0]   bank_err_word;
   wire [8*NUM_BANKS-1:0]   bank_err_syndrome;
 
+  wire [NUM_BANKS-1:0]     event_inject_done;
+  wire [3*NUM_BANKS-1:0]   event_ce_count;
+  wire [3*NUM_BANKS-1:0]   event_ue_count;
+  wire [4*NUM_BANKS-1:0]   event_tag_count;
+  wire [NUM_BANKS-1:0]     event_valid;
+  wire [2*NUM_BANKS-1:0]   event_type;
+  wire [6*NUM_BANKS-1:0]   event_set;
+  wire [3*NUM_BANKS-1:0]   event_way;
+  wire [3*NUM_BANKS-1:0]   event_word;
+  wire [8*NUM_BANKS-1:0]   event_syndrome;
+
   wire                     write_request;
   wire [11:0]              write_addr;
   wire [31:0]              write_data;
@@ -433,6 +444,33 @@ module llc_slice #(
   // Control registers and AXI4-Lite
   // --------------------------------------------------------------------------
 
+  llc_error_register #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_error_register (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .bank_inject_done  (bank_inject_done),
+    .bank_ce_count     (bank_ce_count),
+    .bank_ue_count     (bank_ue_count),
+    .bank_tag_count    (bank_tag_count),
+    .bank_err_valid    (bank_err_valid),
+    .bank_err_type     (bank_err_type),
+    .bank_err_set      (bank_err_set),
+    .bank_err_way      (bank_err_way),
+    .bank_err_word     (bank_err_word),
+    .bank_err_syndrome (bank_err_syndrome),
+    .event_inject_done (event_inject_done),
+    .event_ce_count    (event_ce_count),
+    .event_ue_count    (event_ue_count),
+    .event_tag_count   (event_tag_count),
+    .event_valid       (event_valid),
+    .event_type        (event_type),
+    .event_set         (event_set),
+    .event_way         (event_way),
+    .event_word        (event_word),
+    .event_syndrome    (event_syndrome)
+  );
+
   llc_csr #(
     .NUM_BANKS (NUM_BANKS)
   ) u_csr (
@@ -453,16 +491,16 @@ module llc_slice #(
     .read_error        (read_error),
     .interrupt         (interrupt),
     .request_error     (response_error),
-    .bank_inject_done  (bank_inject_done),
-    .bank_ce_count     (bank_ce_count),
-    .bank_ue_count     (bank_ue_count),
-    .bank_tag_count    (bank_tag_count),
-    .bank_err_valid    (bank_err_valid),
-    .bank_err_type     (bank_err_type),
-    .bank_err_set      (bank_err_set),
-    .bank_err_way      (bank_err_way),
-    .bank_err_word     (bank_err_word),
-    .bank_err_syndrome (bank_err_syndrome),
+    .bank_inject_done  (event_inject_done),
+    .bank_ce_count     (event_ce_count),
+    .bank_ue_count     (event_ue_count),
+    .bank_tag_count    (event_tag_count),
+    .bank_err_valid    (event_valid),
+    .bank_err_type     (event_type),
+    .bank_err_set      (event_set),
+    .bank_err_way      (event_way),
+    .bank_err_word     (event_word),
+    .bank_err_syndrome (event_syndrome),
     .cfg_way_disable   (cfg_way_disable),
     .cfg_inject_arm    (cfg_inject_arm),
     .cfg_inject_tag    (cfg_inject_tag),

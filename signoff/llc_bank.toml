@@ -24,6 +24,15 @@ name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
 # ----------------------------------------------------------------------------
+# Scan, stitched after global placement
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops to scan flops after the floorplan and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

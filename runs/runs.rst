@@ -1,0 +1,110 @@
+==================
+Irvine-LLC runs
+==================
+
+1. Run table
+============
+
+Each run that decided something is listed below with the commit it ran on.
+Slack figures are at the SS corner with 30 ps uncertainty and 5% derates
+(10% on the SRAMs), hold at FF. Figures that rest on the SRAMs' typical-only
+views, or on the top's provisional bank views, are estimates. A dash means
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 9 9 9 9 8 8 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - B1
+     - llc_bank
+     - placement, no scan
+     - +7.8
+     - 0
+     - -
+     - 0 (estimate)
+     - -
+     - 2,466
+     - commit 4972b59
+   * - B2
+     - llc_bank
+     - placement with scan
+     - +1.7
+     - 0
+     - -
+     - 0 (estimate)
+     - -
+     - 2,637
+     - ``llc_bank_scan_place.rst``
+   * - B3
+     - llc_bank
+     - clock tree
+     - +0.6
+     - 0
+     - +10.0
+     - -
+     - -
+     - 3,004
+     - ``llc_bank_cts.rst``
+   * - B4
+     - llc_bank
+     - global route
+     - -78.5
+     - -944.6
+     - -8.1
+     - 0
+     - -
+     - 3,145
+     - ``llc_bank_global_route.rst``
+   * - T1
+     - llc_slice
+     - placement, provisional bank views
+     - +0.2
+     - 0
+     - -
+     - 21 (estimate)
+     - -
+     - 3,637
+     - commit e6061cd
+
+Area is the standard-cell area with the tap cells, without the SRAMs and,
+at the top, without the banks.
+
+2. Function runs
+================
+
+The sign-off command's function checks on the slice gave the figures below.
+The bench runs from the project's root with the twelve runs of
+``designs/llc_slice.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Check
+     - Result
+     - Run
+   * - bench
+     - 15 of 15 items
+     - ``signoff run signoff/llc_slice.toml --only lock,design,bench``, commit 9c8210b
+   * - read hit latency
+     - 10 cycles (limit 12)
+     - workload run, same
+   * - read line interval
+     - 2.00 cycles (limit 2.0)
+     - workload run, same
+   * - coverage
+     - lines 100%, branches 99.2%
+     - ``--only coverage,mutants``, commit cb22445
+   * - mutants
+     - 30 of 30 over all modules, 19 of 20 in control logic
+     - same

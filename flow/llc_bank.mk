@@ -17,6 +17,7 @@ BANK_RTL      := $(sort $(wildcard rtl/llc_bank*.v) $(wildcard rtl/llc_sram_*.v)
                  rtl/llc_clock_gate.v
 BANK_SDC      := constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc
 BANK_COMMON   := flow/common/asap7.tcl flow/llc_bank/setup.tcl
+BANK_CLOSING  := $(BANK_COMMON) flow/llc_bank/closing.tcl
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command
 # line: its own list, plus DFFHQx4, which has no scan twin.
@@ -40,8 +41,9 @@ endef
 
 FORCE:
 
-.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-gpl llc_bank-place llc_bank-picture \
-        llc_bank-views llc_bank-check llc_bank-check-bad platform FORCE
+.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-gpl llc_bank-place llc_bank-picture llc_bank-picture-routed \
+        llc_bank-cts llc_bank-grt llc_bank-route llc_bank-eco llc_bank-final llc_bank-gds \
+        llc_bank-views llc_bank-check llc_bank-check-bad llc_bank-check-scan-bad platform FORCE
 
 # ----------------------------------------------------------------------------
 # Platform copy
@@ -76,7 +78,8 @@ $(BANK_DIR)/1_synth.v: $(BANK_STAMPS)/synth $(PLATFORM_COPY)/config.mk
 llc_bank-floorplan: $(BANK_DIR)/2_4_pdn.odb
 
 $(BANK_STAMPS)/floorplan: $(BANK_DIR)/1_synth.v FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/1_synth.v flow/llc_bank/floorplan.tcl $(BANK_COMMON) $(BANK_SDC)
+	@scripts/stamp.sh $@ $(BANK_DIR)/1_synth.v flow/llc_bank/floorplan.tcl $(BANK_COMMON) $(BANK_SDC) \
+	  flow/common/scan_swap.tcl
 
 $(BANK_DIR)/2_1_floorplan.odb: $(BANK_STAMPS)/floorplan
 	$(call bank_openroad,floorplan)
@@ -110,7 +113,8 @@ $(BANK_DIR)/2_4_pdn.odb: $(BANK_STAMPS)/pdn
 llc_bank-gpl: $(BANK_DIR)/3_1_global_place.odb
 
 $(BANK_STAMPS)/global_place: $(BANK_DIR)/2_4_pdn.odb FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/2_4_pdn.odb flow/llc_bank/global_place.tcl $(BANK_COMMON) $(BANK_SDC)
+	@scripts/stamp.sh $@ $(BANK_DIR)/2_4_pdn.odb flow/llc_bank/global_place.tcl $(BANK_COMMON) $(BANK_SDC) \
+	  flow/common/scan_stitch.tcl
 
 $(BANK_DIR)/3_1_global_place.odb: $(BANK_STAMPS)/global_place
 	$(call bank_openroad,global_place)
@@ -123,13 +127,92 @@ $(BANK_STAMPS)/place: $(BANK_DIR)/3_1_global_place.odb FORCE
 $(BANK_DIR)/3_place.odb: $(BANK_STAMPS)/place
 	$(call bank_openroad,place)
 
-# Layout picture for the documents, drawn by the GUI under a virtual display
+# ----------------------------------------------------------------------------
+# Clock tree and route
+# ----------------------------------------------------------------------------
+llc_bank-cts: $(BANK_DIR)/4_cts.odb
+
+$(BANK_STAMPS)/cts: $(BANK_DIR)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/3_place.odb flow/llc_bank/cts.tcl $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_DIR)/4_cts.odb: $(BANK_STAMPS)/cts
+	$(call bank_openroad,cts)
+
+llc_bank-grt: $(BANK_DIR)/5_1_global_route.odb
+
+$(BANK_STAMPS)/global_route: $(BANK_DIR)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/4_cts.odb flow/llc_bank/global_route.tcl $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_DIR)/5_1_global_route.odb: $(BANK_STAMPS)/global_route
+	$(call bank_openroad,global_route)
+
+llc_bank-route: $(BANK_DIR)/5_2_route.odb
+
+$(BANK_STAMPS)/route: $(BANK_DIR)/5_1_global_route.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_1_global_route.odb flow/llc_bank/route.tcl $(BANK_CLOSING)
+
+$(BANK_DIR)/5_2_route.odb: $(BANK_STAMPS)/route
+	$(call bank_openroad,route)
+
+# Repair on extracted parasitics, and reroute of the nets it touched
+llc_bank-eco: $(BANK_DIR)/5_3_eco.odb
+
+$(BANK_STAMPS)/eco: $(BANK_DIR)/5_2_route.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb flow/llc_bank/eco.tcl $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_DIR)/5_3_eco.odb: $(BANK_STAMPS)/eco
+	$(call bank_openroad,eco)
+
+# Fill, final database, DEF, parasitics and sign-off timing
+llc_bank-final: $(BANK_DIR)/6_final.odb
+
+$(BANK_STAMPS)/final: $(BANK_DIR)/5_3_eco.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_3_eco.odb flow/llc_bank/final.tcl $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_DIR)/6_final.odb: $(BANK_STAMPS)/final
+	$(call bank_openroad,final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout streams the final DEF with the platform's layer map and merges the
+# cell layouts. The SRAMs have no layout in the kit and stay empty cells
+# (GDS_ALLOW_EMPTY). The technology file names its LEFs relative to the DEF's
+# folder, or the vias are lost.
+BANK_LEFS := $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_COPY)/lef/$(m).lef)
+BANK_GDS  := $(foreach vt,L R SL,$(PLATFORM_COPY)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+llc_bank-gds: $(BANK_DIR)/6_final.gds
+
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_COPY)/KLayout/asap7.lyt --output $(BANK_DIR)/klayout.lyt \
+	  --lef-files $(BANK_LEFS) --reference-dir $(BANK_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=llc_bank -rd in_def=$(BANK_DIR)/6_final.def \
+	  -rd in_files="$(BANK_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BANK_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK_LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# Drawn by the GUI under a virtual display
 llc_bank-picture: $(BANK_DIR)/3_place.odb
 	mkdir -p doc/images
-	BANK_THREADS=$(BANK_THREADS) BANK_PICTURE=doc/images/llc_bank_placed.png \
+	BANK_THREADS=$(BANK_THREADS) BANK_STAGE=3_place BANK_PICTURE=doc/images/llc_bank_placed.png \
 	  xvfb-run -a -s "-screen 0 1600x1600x24" \
 	  openroad -gui -no_init flow/llc_bank/picture.tcl 2>&1 | tee $(BANK_LOGS)/picture.log
 	test -s doc/images/llc_bank_placed.png
+
+llc_bank-picture-routed: $(BANK_DIR)/6_final.odb
+	mkdir -p doc/images
+	BANK_THREADS=$(BANK_THREADS) BANK_STAGE=6_final BANK_PICTURE=doc/images/llc_bank_routed.png \
+	  xvfb-run -a -s "-screen 0 1600x1600x24" \
+	  openroad -gui -no_init flow/llc_bank/picture.tcl 2>&1 | tee $(BANK_LOGS)/picture_routed.log
+	test -s doc/images/llc_bank_routed.png
 
 # ----------------------------------------------------------------------------
 # Views for the slice: abstract and one timing model a corner
@@ -139,8 +222,9 @@ BANK_VIEWS := $(BANK_DIR)/views
 llc_bank-views: $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_SS.lib \
                 $(BANK_VIEWS)/llc_bank_TT.lib $(BANK_VIEWS)/llc_bank_FF.lib
 
-$(BANK_STAMPS)/views: $(BANK_DIR)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/3_place.odb flow/llc_bank/views.tcl $(BANK_COMMON) $(BANK_SDC)
+$(BANK_STAMPS)/views: $(BANK_DIR)/6_final.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef flow/llc_bank/views.tcl \
+	  $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_VIEWS)/llc_bank.lef: $(BANK_VIEWS)/llc_bank_SS.lib
 
@@ -156,9 +240,17 @@ $(BANK_VIEWS)/llc_bank_%.lib: $(BANK_STAMPS)/views
 # llc_bank-check holds the placed bank to its floorplan; llc_bank-check-bad
 # shows the checker failing on a damaged placement of tests/cases.
 llc_bank-check: $(BANK_DIR)/3_place.odb
-	python3 tests/check_floorplan.py --def $(BANK_DIR)/3_place.def
+	python3 tests/check_floorplan.py --def $(BANK_DIR)/3_place.def --chains $(BANK_DIR)/scan_chains.txt
 
 llc_bank-check-bad:
 	python3 tests/check_floorplan.py --def tests/cases/llc_bank_bad_floorplan.def \
 	  --expect-fail "utilization" "stands R90" "has its pins toward" "within 2.0 um of SRAM" \
 	                "against the table's order" "not on the west edge"
+
+# The scan part of the checker must fail on miswired chains
+llc_bank-check-scan-bad:
+	python3 tests/check_floorplan.py --def tests/cases/llc_bank_bad_scan.def \
+	  --chains tests/cases/llc_bank_bad_scan_chains.txt \
+	  --expect-fail "scan chain 4 holds 251 flops" "scan flop u_extra/lost is on no chain" \
+	                "is no scan flop" "scan chain 1 is broken" "scan chain 2 does not end" \
+	                "scan flop u_chain6/flop1 of chain 6 has its enable off scan_en"

@@ -4,12 +4,13 @@
 # ----------------------------------------------------------------------------
 """Check a placed llc_bank DEF and the flow's settings against the floorplan.
 
-Usage: check_floorplan.py [--def FILE] [--expect-fail MESSAGE ...]
+Usage: check_floorplan.py [--def FILE] [--chains FILE] [--expect-fail MESSAGE ...]
 
 The DEF is the one the place stage writes (build/llc_bank/3_place.def). Cell
 and SRAM sizes come from the LEFs of the platform copy (build/platform/asap7),
-or of the kit when there is no copy. With --expect-fail the run passes only if
-the check fails and every MESSAGE is among its faults.
+or of the kit when there is no copy. With --chains, the scan chains that the
+stitch wrote are traced through the DEF's nets. With --expect-fail the run
+passes only if the check fails and every MESSAGE is among its faults.
 """
 
 import argparse
@@ -38,6 +39,12 @@ SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_64x256")
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "FW": "MXR90", "E": "R270", "FE": "MYR90"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SCAN_CHAINS = 16
+SCAN_LENGTH = 250            # flops a chain at most
+SCAN_FLOP = re.compile(r"^SDF[HL]x")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+REPEATER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
 
 
 # ----------------------------------------------------------------------------
@@ -95,6 +102,35 @@ def read_def(path):
             "at": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
         }
     return die, rows, components, pins
+
+
+def read_nets(path):
+    """{net: [(instance or PIN, pin)]} from the DEF's NETS section."""
+    text = pathlib.Path(path).read_text()
+    match = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not match:
+        raise ValueError("the DEF has no NETS section")
+    nets = {}
+    for entry in match.group(1).split(";\n"):
+        entry = entry.split("+")[0].strip()
+        if not entry.startswith("-"):
+            continue
+        name = entry.split()[1].replace("\\", "")
+        nets[name] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                      for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+    return nets
+
+
+def read_chains(path):
+    """{chain: [instance, ...]} in shift order, from the stitch's chain file."""
+    chains = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        chain, position, inst = line.split()[:3]
+        chains.setdefault(int(chain), []).append((int(position), inst.replace("\\", "")))
+    return {chain: [inst for _, inst in sorted(entries)] for chain, entries in chains.items()}, \
+        {chain: [position for position, _ in sorted(entries)] for chain, entries in chains.items()}
 
 
 def flow_settings(path):
@@ -249,14 +285,121 @@ def check(def_path):
     return faults, summary
 
 
+def check_scan(def_path, chains_path):
+    """Scan chains against the DEF: count, length, cover and every link."""
+    faults = []
+    _, _, components, _ = read_def(def_path)
+    nets = read_nets(def_path)
+    chains, positions = read_chains(chains_path)
+
+    # Net of every instance pin, and the pins of every net
+    net_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def master(inst):
+        return components.get(inst, ("?",))[0]
+
+    def trace_back(net, port):
+        """Follow the net back through repeaters to a port; inversions counted."""
+        inversions = 0
+        for _ in range(64):
+            pins = nets.get(net, [])
+            if ("PIN", port) in pins:
+                return inversions
+            drivers = [(inst, pin) for inst, pin in pins if inst != "PIN" and pin in ("Y", "QN", "Q")]
+            if len(drivers) != 1:
+                return None
+            inst, _ = drivers[0]
+            if INVERTER.match(master(inst)):
+                inversions += 1
+            elif not REPEATER.match(master(inst)):
+                return None
+            net = net_of.get((inst, "A"))
+        return None
+
+    def trace_forward(net, target):
+        """Follow the net forward through repeaters to a pin; inversions counted."""
+        front = [(net, 0)]
+        for _ in range(64):
+            following = []
+            for net, inversions in front:
+                pins = nets.get(net, [])
+                if target in pins:
+                    return inversions
+                for inst, pin in pins:
+                    if inst == "PIN" or pin != "A":
+                        continue
+                    if INVERTER.match(master(inst)):
+                        following.append((net_of.get((inst, "Y")), inversions + 1))
+                    elif REPEATER.match(master(inst)):
+                        following.append((net_of.get((inst, "Y")), inversions))
+            front = following
+        return None
+
+    # Count, numbering and length
+    if sorted(chains) != list(range(SCAN_CHAINS)):
+        faults.append(f"scan chains {sorted(chains)} are not 0 to {SCAN_CHAINS - 1}")
+    for chain, insts in sorted(chains.items()):
+        if positions[chain] != list(range(len(insts))):
+            faults.append(f"scan chain {chain} has gaps or repeats in its positions")
+        if len(insts) > SCAN_LENGTH:
+            faults.append(f"scan chain {chain} holds {len(insts)} flops, over {SCAN_LENGTH}")
+
+    # Every scan flop on exactly one chain, no plain flop left
+    listed = {}
+    for chain, insts in chains.items():
+        for inst in insts:
+            if inst in listed:
+                faults.append(f"scan flop {inst} is on chains {listed[inst]} and {chain}")
+            listed[inst] = chain
+    for inst, (cell, *_rest) in sorted(components.items()):
+        if SCAN_FLOP.match(cell) and inst not in listed:
+            faults.append(f"scan flop {inst} is on no chain")
+        if PLAIN_FLOP.match(cell):
+            faults.append(f"flop {inst} ({cell}) is no scan flop")
+    for inst in sorted(listed):
+        if inst not in components:
+            faults.append(f"chain {listed[inst]} names {inst}, which is not in the layout")
+        elif not SCAN_FLOP.match(master(inst)):
+            faults.append(f"chain {listed[inst]} names {inst}, a {master(inst)}")
+
+    # Links: each flop shifts into the next, the ends reach their ports
+    for chain, insts in sorted(chains.items()):
+        present = [inst for inst in insts if inst in components]
+        if not present:
+            continue
+        for before, after in zip(present, present[1:]):
+            if trace_forward(net_of.get((before, "QN")), (after, "SI")) != 0:
+                faults.append(f"scan chain {chain} is broken between {before} and {after}")
+        if trace_back(net_of.get((present[0], "SI")), f"scan_in[{chain}]") != 0:
+            faults.append(f"scan chain {chain} does not start at scan_in[{chain}] through repeaters")
+        if trace_forward(net_of.get((present[-1], "QN")), ("PIN", f"scan_out[{chain}]")) != 0:
+            faults.append(f"scan chain {chain} does not end at scan_out[{chain}] through repeaters")
+        for inst in present:
+            if trace_back(net_of.get((inst, "SE")), "scan_en") is None:
+                faults.append(f"scan flop {inst} of chain {chain} has its enable off scan_en")
+                break
+
+    lengths = [len(insts) for insts in chains.values()] or [0]
+    summary = (f"{len(listed)} scan flops in {len(chains)} chains of {min(lengths)} to {max(lengths)}")
+    return faults, summary
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", default=str(ROOT / "build" / "llc_bank" / "3_place.def"))
+    parser.add_argument("--chains", dest="chains_path")
     parser.add_argument("--expect-fail", nargs="*", metavar="MESSAGE")
     args = parser.parse_args()
 
     try:
         faults, summary = check(args.def_path)
+        if args.chains_path:
+            scan_faults, scan_summary = check_scan(args.def_path, args.chains_path)
+            faults += scan_faults
+            summary += f", {scan_summary}"
     except (OSError, KeyError, AttributeError, ValueError, pin_table.TableError) as error:
         print(f"check_floorplan: cannot check {args.def_path}: {error!r}")
         return 1

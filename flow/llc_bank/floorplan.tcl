@@ -9,6 +9,11 @@ read_verilog $bank_dir/1_synth.v
 link_design llc_bank
 read_sdc $bank_sdc
 
+# Every flop but the reset synchronizers becomes a scan flop before the area
+# is counted
+source flow/common/scan_swap.tcl
+scan_swap
+
 # The core fills the outline but for one row at the north and south ends, so
 # the outer rails and their vias stay inside the die
 initialize_floorplan \

@@ -6,8 +6,14 @@ bank_open 2_4_pdn
 
 # Synthesis buffers are removed, and every port gets a buffer of its own, so
 # the bank drives and loads the slice's wires with a known cell
+# buffer_ports skips inputs under case analysis, so the scan enable and test
+# mode are freed while the buffers go in.
 remove_buffers
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 buffer_ports
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 
 # The cells cover about a sixth of the free rows: a moderate target density
@@ -17,6 +23,13 @@ estimate_parasitics -placement
 
 # Timing-driven placement adds repair buffers of its own
 global_connect
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/common/scan_stitch.tcl
+scan_stitch 0 16 $bank_dir/scan_chains.txt
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -8,7 +8,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
+# The scan enable is held at 0 by case analysis, which keeps repair_design
+# off its net: it is freed for the electrical repair alone
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 

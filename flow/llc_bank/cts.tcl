@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock tree, post-tree repair and placement of the bank
+# ----------------------------------------------------------------------------
+source flow/llc_bank/setup.tcl
+source flow/llc_bank/closing.tcl
+set ::clock_tree_built 0
+bank_open_corners 3_place {SS TT FF}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers, and their clock pins sit at the far end of each
+# macro's pin edge. Each SRAM clock pin is taken off the clock net and given
+# a tree buffer of its own in front of it, which the builder then balances
+# as it does the clock gates.
+set clock_buffer BUFx12_ASAP7_75t_L
+set master [[ord::get_db] findMaster $clock_buffer]
+set core   [$block getCoreArea]
+set offset [ord::microns_to_dbu 4.0]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set clock_net [$pin getNet]
+  if {$clock_net eq "NULL"} { error "[$inst getName]/clk is open" }
+
+  # Buffer in the logic in front of the pin edge (west in R0, east in MY)
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set buffer_x [expr {$x + $side * $offset - ($side < 0 ? [$master getWidth] : 0)}]
+  set buffer_y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set name  "clkbuf_sram_[string map {/ _} [file dirname [$inst getName]]]"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT BUFx12 throughout: clock wire on M5, few levels and low insertion
+# delay. The builder's dummy loads stop it (CTS-0118: no master found for its
+# inverter in a session with several corners), so it balances without them.
+clock_tree_synthesis \
+  -root_buf               $clock_buffer \
+  -buf_list               $clock_buffer \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only now
+set ::clock_tree_built 1
+bank_read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# The builder balances the clock gates' branches against the free-running
+# registers (clk_regs) coarsely: on this bank the wide capture and syndrome
+# branches came out about 90 ps ahead of the free registers at SS, so their
+# gates were clocked early enough to fail the gating check. Each branch under
+# a clock gate or an SRAM buffer whose sinks' mean latency lies more than
+# half a buffer ahead of the free registers gets tree buffers in series at
+# its head, one for each 24 ps.
+set buffer_step 24.0
+
+set latencies [bank_sink_latencies]
+set free_root [$block findInst clkbuf_regs_0_clk]
+if {$free_root eq "NULL"} { error "no free-running branch (clkbuf_regs_0_clk)" }
+set free_mean [bank_mean [lmap pin [bank_sinks_below $free_root] {dict get $latencies $pin}]]
+set register_spread [list [tcl::mathfunc::min {*}[dict values $latencies]] [tcl::mathfunc::max {*}[dict values $latencies]]]
+
+set heads {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+    lappend heads $inst
+  }
+}
+
+set added 0
+set balance_report {}
+foreach head $heads {
+  set values {}
+  foreach pin [bank_sinks_below $head] {
+    if {[dict exists $latencies $pin]} { lappend values [dict get $latencies $pin] }
+  }
+  if {![llength $values]} continue
+  set count [expr {int(round(($free_mean - [bank_mean $values]) / $buffer_step))}]
+  if {$count < 1} continue
+
+  set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
+  bank_delay_ahead $head $input $count $master
+  incr added $count
+  lappend balance_report [format "%-40s %4d sinks at %6.1f ps: %d buffers" \
+    [$head getName] [llength $values] [bank_mean $values] $count]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set latencies [bank_sink_latencies]
+set balance_lines [list \
+  [format "free-running registers at %.1f ps at SS; sinks from %.1f to %.1f ps before balance" \
+    $free_mean {*}$register_spread] \
+  [format "%d tree buffers added ahead of %d branches; sinks from %.1f to %.1f ps after" \
+    $added [llength $balance_report] \
+    [tcl::mathfunc::min {*}[dict values $latencies]] [tcl::mathfunc::max {*}[dict values $latencies]]]]
+
+set before {}
+foreach corner {SS FF} {
+  dict set before $corner setup [bank_slack $corner max]
+  dict set before $corner hold  [bank_slack $corner min]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup only. Hold is repaired after global route, once the clock wires are
+# routed: hold buffers put in on placement parasitics padded input paths that
+# later missed setup, because the clock latencies moved by up to 100 ps.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_placement -verbose
+bank_check_constraints
+bank_check_macros
+bank_check_supplies
+
+bank_save 4_cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set lines {}
+foreach corner {SS FF} {
+  lappend lines [format "%s setup wns %7.1f ps before repair, %7.1f ps after, tns %8.1f ps" $corner \
+    [dict get $before $corner setup] [bank_slack $corner max] [bank_tns $corner max]]
+  lappend lines [format "%s hold  wns %7.1f ps before repair, %7.1f ps after, tns %8.1f ps" $corner \
+    [dict get $before $corner hold] [bank_slack $corner min] [bank_tns $corner min]]
+}
+lappend lines {*}[bank_clock_lines {SS TT FF}]
+lappend lines {*}[bank_cell_lines]
+lappend lines {*}$balance_lines {*}$balance_report
+bank_report $bank_dir/reports/4_cts.txt $lines
+
+report_clock_skew -setup -corner SS > $bank_dir/reports/4_cts_skew.txt
+report_clock_skew -hold -corner FF >> $bank_dir/reports/4_cts_skew.txt
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $bank_dir/reports/4_cts_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $bank_dir/reports/4_cts_hold_paths.txt

@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl  Global route and repair on its parasitics
+# ----------------------------------------------------------------------------
+source flow/llc_bank/setup.tcl
+source flow/llc_bank/closing.tcl
+set ::clock_tree_built 1
+bank_open_corners 4_cts {SS FF}
+set_propagated_clock [all_clocks]
+
+set hold_margin 10
+set congestion  $bank_dir/reports/5_1_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# A quarter of each layer's tracks is held back for the detailed router.
+# Overflow stops the stage.
+set_global_routing_layer_adjustment M2-M6 0.25
+
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $congestion -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp {Final congestion report:\n(.*?)\n\n} $route_log -> first_congestion]} {
+  error "global route gave no congestion report"
+}
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Clock balance on routed clock wires
+# ----------------------------------------------------------------------------
+# The tree was balanced on placement parasitics. Its routes run around the
+# SRAMs, which that estimate does not see, and on the global route's wires
+# the register latencies spread twice as wide (about 165 ps at SS). Leaves
+# more than 60 ps ahead of the latest get BUFx12 in front, one each 24 ps.
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set balance_lines {}
+global_route -start_incremental
+lappend balance_lines {*}[bank_balance_leaves 60.0 24.0 $clock_master]
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+estimate_parasitics -global_routing
+set latencies [dict values [bank_sink_latencies]]
+lappend balance_lines [format "sinks from %.1f to %.1f ps at SS after the balance" \
+  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+
+set before {}
+foreach corner {SS FF} {
+  dict set before $corner setup [bank_slack $corner max]
+  dict set before $corner hold  [bank_slack $corner min]
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------------
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $congestion
+set route_log [utl::teeStringEnd]
+global_connect
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_placement -verbose
+bank_check_constraints
+bank_check_macros
+bank_check_supplies
+
+bank_save 5_1_global_route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set lines {}
+foreach corner {SS FF} {
+  lappend lines [format "%s setup wns %7.1f ps before repair, %7.1f ps after, tns %8.1f ps" $corner \
+    [dict get $before $corner setup] [bank_slack $corner max] [bank_tns $corner max]]
+  lappend lines [format "%s hold  wns %7.1f ps before repair, %7.1f ps after, tns %8.1f ps" $corner \
+    [dict get $before $corner hold] [bank_slack $corner min] [bank_tns $corner min]]
+}
+lappend lines {*}[bank_clock_lines {SS FF}]
+lappend lines {*}$balance_lines
+lappend lines {*}[bank_cell_lines]
+
+lappend lines "global route before repair" {*}[split $first_congestion "\n"]
+if {[regexp {Final congestion report:\n(.*?)\n\n} $route_log -> congestion_table]} {
+  lappend lines "global route after repair" {*}[split $congestion_table "\n"]
+}
+bank_report $bank_dir/reports/5_1_global_route.txt $lines
+
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $bank_dir/reports/5_1_global_route_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $bank_dir/reports/5_1_global_route_hold_paths.txt

@@ -6,8 +6,9 @@ The plan was reviewed before any design work by working concrete cases
 through it: operations and hazards, limits, errors and mode changes, and the
 budgets of area, pins, timing, power and clock. Every fault was shown with a
 failing case, and the plan was fixed before the RTL was written. Rows D1 to
-D15 come from the first review and rows R2-1 to R2-5 from a second review of
-the plan. The last column names the testbench run (``+test=``) or the flow
+D15 come from the first review, rows R2-1 to R2-5 from a second review of
+the plan, and rows M1 and M2 from the protocol models (Irvine-LLC protocol
+models, section 4). The last column names the testbench run (``+test=``) or the flow
 run that covers each case.
 
 .. list-table::
@@ -164,3 +165,20 @@ run that covers each case.
        synchronous reset and reset-status signal is driven from the second,
        so assertion is synchronous too.
      - ``+test=axi_reset``, signoff timing of the top in ``func``
+   * - M1
+     - The stale-fill rule of R2-1, which looks only at victims already sent,
+       let a FILL through while EVICT of the same line was still inside the
+       slice, and while a full-mask SNOOP whose allocation depends on the way
+       disables was unanswered.
+     - high
+     - The mesh stop holds a FILL while any request that can put a line of
+       that bank and set on the victim channel is unanswered, and discards it
+       when a victim of the line has left since its memory read began.
+     - message model, ``+test=ordering``
+   * - M2
+     - A mesh stop that waits for a ready cycle with no request in it before
+       it grants read credits deadlocks, because the first request takes that
+       cycle and then waits for read credits.
+     - medium
+     - The accepting cycle counts as seeing ``req_ready``.
+     - message model (liveness), ``+test=credits``

@@ -17,15 +17,17 @@ eight 64-byte ways, and it is implemented once and placed eight times. The top
 ``llc_slice`` contains the request port, the hazard table and scheduler, the
 fill and write buffers, the merge crossbar, the victim encoder, the control
 registers and the channel ports. The parameter ``NUM_BANKS`` sets the number
-of banks. It is legal from 6 to 8 and 8 is planned. It is fixed after the
-first synthesis at the value that comes nearest 185,000 cells, and each bank
-adds 32 KB.
+of banks, and each bank adds 32 KB. It is legal from 6 to 8 and was fixed
+after the first synthesis at the value that comes nearest 185,000 cells.
+Eight banks give 139,779 synthesized cells and seven would give about
+124,000, so ``NUM_BANKS`` is 8, the largest legal value.
 
-The main figures are listed below.
+The main figures are listed below. Cell counts leave out the tap cells, and
+each names the run that made it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Item
      - Bank
@@ -36,9 +38,15 @@ The main figures are listed below.
    * - SRAMs
      - 11
      - 88
-   * - Cells, first estimate
-     - 21,000
-     - 184,500 (top 16,500)
+   * - Outline
+     - 167.616 x 181.440 um
+     - 375.246 x 761.670 um
+   * - Cells after synthesis
+     - 15,601 (B1)
+     - 139,779 (top 14,971, T1)
+   * - Cells with repair buffers and scan
+     - 22,893 after global route (B4)
+     - 204,695 (top 21,551 placed, T1)
    * - Core clock
      - 1.06 GHz (940 ps)
      - 1.06 GHz
@@ -49,10 +57,16 @@ The main figures are listed below.
      -
      - 10 cycles (limit 12)
 
-Sizes, cell counts, power and the timing of the SRAM stages in this document
-are first estimates. They hold until the first synthesis, after which they are
-replaced by measured figures. Figures that rest on the SRAMs' typical-only
-timing and power views are marked as estimates where they appear.
+The first estimates were 21,000 cells for a bank and 16,500 for the top,
+184,500 for the slice.
+
+Sizes and cell counts come from the first synthesis and placement of both
+levels. The runs are B1 to B4 for the bank and T1 for the top, listed in
+*Irvine-LLC runs*, section 1. Figures that rest on the SRAMs' typical-only
+timing and power views, or on the provisional bank views that the top used
+in T1, are marked as estimates where they appear. IR drop, power and the
+skew across both levels are not yet measured, and their figures in sections
+9 and 10 are still first estimates.
 
 Background on banked caches that serve many cores, their wire delay and the
 write-back of modified lines is found in *Managing Wire Delay in CMP Caches*
@@ -559,7 +573,7 @@ loads the dispatch register (t0).
      - output register, beat 0 then beat 1. It is zero outside these slots.
    * - t7, t8
      - top
-     - return register, beat 0 then beat 1, fed by the AND-OR chain of all
+     - return register, beat 0 then beat 1, fed by the OR chain of all
        banks with no register in between
    * - t8, t9
      - top
@@ -713,7 +727,9 @@ t3) carries about 240 ps of SRAM, the parity check of eight entries, eight
 (t4 to t5) carries the same SRAM delay and an XOR tree of 29 inputs. Each has
 about 600 ps left for logic and wire after the uncertainty and register
 overheads. These figures are estimates, since they rest on the typical-only
-views.
+views. In the placed bank with ideal clocks (B2), the SRAM read data into the
+syndrome registers and the write data into the SRAM inputs are the worst
+paths, each with a few picoseconds of slack.
 
 7. Units and memories
 =====================
@@ -721,59 +737,116 @@ views.
 7.1 Units
 ---------
 
-The units and their first cell estimates are listed below. Every module sits
-in a file of its own name.
+The units are listed below with their first cell estimates and the standard
+cells of each bank unit after the first synthesis (B1, ASAP7 at SS, LVT and
+RVT, before port buffers, taps and timing repair). T1 recorded only the top's
+total. Every module sits in a file of its own name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 32 45 15
+   :widths: 8 30 38 12 12
 
    * - Level
      - Modules
      - Function
-     - Cells
+     - Estimate
+     - Synthesized
    * - bank
      - ``llc_bank_tag``
      - tag SRAM, parity, compares, PLRU (64 x 7 flops), way disables, tag
        write, sweep
      - 6,000
+     - 3,997
    * - bank
      - ``llc_bank_data``, ``llc_bank_encoder``
      - write-beat capture, eight encoders, data and check SRAMs
      - 6,000
+     - 3,563
    * - bank
      - ``llc_bank_read``, ``llc_bank_decoder``
      - eight decoders, correction, poison, beat output
      - 7,000
+     - 6,638
    * - bank
      - ``llc_bank_ctrl``
      - operation sequencing, error events, injection
      - 2,000
+     - 1,386
+   * - bank
+     - ``llc_bank``
+     - tie cell and buffers of ``scan_out`` before the chains are stitched
+     -
+     - 17
+   * - bank
+     - total
+     -
+     - 21,000
+     - 15,601
    * - top
      - ``llc_request_port``, ``llc_hazard_table``, ``llc_scheduler``
      - ordering, reservation, dispatch, response
      - 3,500
+     -
    * - top
      - ``llc_fill_buffer``, ``llc_write_buffer``
      - two lines each, credits
      - 4,500
+     -
    * - top
      - ``llc_merge_xbar``
      - byte merge of write or snoop data with bank or fill data
      - 3,000
+     -
    * - top
      - ``llc_victim_encoder``, ``llc_memory_encoder``
      - memory code, poison marking, victim port
      - 2,000
+     -
    * - top
-     - ``llc_return_path``, ``llc_read_port``
-     - return register, read port, read credits
+     - ``llc_return_path``, ``llc_return_row``, ``llc_read_port``
+     - return chain by bank row, return register, read port, read credits
      - 1,500
+     -
    * - top
-     - ``llc_csr``, ``llc_axi_port``, ``llc_clock_divider``,
-       ``llc_reset_sync``
-     - AXI4-Lite slave, registers, counters, error log, clocks and resets
+     - ``llc_csr``, ``llc_error_register``, ``llc_axi_port``,
+       ``llc_clock_divider``, ``llc_reset_sync``
+     - AXI4-Lite slave, registers, counters, error log and its event
+       register, clocks and resets
      - 2,000
+     -
+   * - top
+     - total
+     -
+     - 16,500
+     - 14,971 (T1)
+
+The bank's cell count grows through the flow as listed below. The 4,424 tap
+cells are counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Cells
+     - Run
+   * - synthesis
+     - 15,601
+     - B1
+   * - placement with scan
+     - 17,286
+     - B2
+   * - clock tree, hold repair
+     - 21,191
+     - B3
+   * - global route, repair
+     - 22,893
+     - B4
+
+After global route, 10,451 of the bank's cells are buffers and inverters.
+T1 placed the top with 21,551 cells and 7,750 taps. It ran before the return
+chain was split by row and the error-event register was added (section 8.6),
+so the top's counts are measured again at its next run.
 
 7.2 Memories
 ------------
@@ -815,11 +888,9 @@ model of it is kept with the simulation sources.
      - 11
      - 14,196.4
 
-The bank's cell area is estimated from its registers. It has about 3,500
-scan flops (PLRU, pipeline registers, the syndrome register with the raw
-line, the write beats and the output register) at 0.36 um² each, and about
-17,500 other cells at about 0.09 um², which gives about 3,000 um². The top
-has about 5,000 flops.
+The SRAMs take 14,196.4 um² of each bank against 2,160.7 um² of standard
+cells after synthesis (B1). The bank has 2,461 flops, and the floorplan stage
+swaps every one of them for its scan twin (B2).
 
 8. Floorplan
 ============
@@ -837,13 +908,19 @@ because the top routes over the banks on M7, so every bank sees those tracks
 at the same offsets. The bank height is a multiple of 8.64 um, the least
 common multiple of the row height (0.27 um) and the horizontal pitches of M4
 (0.048 um) and M6 (0.064 um), and the y origins of the banks are multiples of
-0.192 um, so the bank pins on M4 and M6 stay on track.
+0.192 um, so the bank pins on M4 and the supply straps on M6 stay on track.
 
 8.2 Bank outline
 ----------------
 
-The bank's starting utilization is 54%, counted as cells plus macros over the
-core area. The outline follows from the estimates of section 7.
+The bank is sized so that its synthesized cells and its SRAMs fill 54% of the
+core. The height is set by the SRAMs. Each data column stacks two 84 um
+SRAMs, one of each group, with a strip of 12.9 um between them, and one
+0.27 um row at each end lies outside the core, which makes exactly
+21 x 8.64 um. The width
+follows from the area and is rounded to the nearest multiple of 1.728 um. The
+derivation is given in *Integration notes*, section 2.1, and its figures are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -851,31 +928,39 @@ core area. The outline follows from the estimates of section 7.
 
    * - Item
      - Figure
+   * - Standard-cell area after synthesis (B1)
+     - 2,160.7 um²
    * - SRAM area
-     - 14,196 um²
-   * - Cell area, first estimate
-     - about 3,000 um²
+     - 14,196.4 um²
    * - Core area at 54%
-     - 31,845 um²
-   * - Height, 21 x 8.64 um
+     - 30,290.9 um²
+   * - Height, 2 x 84 + 12.9 + 2 x 0.27 = 21 x 8.64
      - 181.440 um
-   * - Width, 102 x 1.728 um
-     - 176.256 um
-   * - Core area
-     - 31,980 um²
-   * - Utilization
-     - 53.8%
+   * - Core height, one row less at each end
+     - 180.900 um
+   * - Width, 30,290.9 / 180.9 = 167.45, nearest 97 x 1.728
+     - 167.616 um
+   * - Core area, 167.616 x 180.9
+     - 30,321.7 um²
+   * - Starting utilization (B1)
+     - 53.9%
+   * - Starting utilization with the scan flops counted (B2)
+     - 54.5%
 
-The bank's die equals its core, because the bank has no power ring and its
-pins lie on the die edge. The outline is recomputed by the same rule from the
-synthesized cell area, and it joins the limits at RTL freeze.
+The first estimate of the cell area was about 3,000 um², which gave a bank of
+176.256 x 181.440 um. The bank has no power ring, and its pins lie on its
+outline. Placement (B2) adds port buffers, repair buffers and the tap cells,
+and after the clock tree and global route (B4) the cells, taps and SRAMs fill
+57.2% of the core. The outline joins the locked limits at RTL freeze.
 
 8.3 Bank arrangement
 --------------------
 
 The bank's port edge is its west edge in R0. Every SRAM stands in R0 or MY
 with its pin edge facing logic, because its pins are all on one M4 edge and
-are blocked by a neighbour's back. The x budget below runs from the port edge
+are blocked by a neighbour's back. SRAM origins lie on a 0.432 um grid in x
+(site and M5 pitch) and on the M4 pitch in y, so every SRAM pin lies on an M4
+track. The spans of the placed bank are listed below from the port edge
 eastward.
 
 .. list-table::
@@ -886,88 +971,109 @@ eastward.
      - Width (um)
      - Contents
    * - Port logic
-     - 40.126
+     - 34.128
      - port registers, output register, tag logic, control
    * - Tag and check column
      - 33.250
      - tag SRAM in the middle, check SRAM of group 0 to the north and of
-       group 1 to the south, pins facing west
+       group 1 to the south at the column's east side, pins facing west
    * - Gap
-     - 2.000
+     - 1.310
      - backs of the column and of pair A, no cells
    * - Pair A
-     - 48.440
-     - chunk 0 SRAM (MY), 15 um channel, chunk 1 SRAM (R0)
+     - 48.688
+     - chunk 0 SRAM (MY), 15.248 um channel, chunk 1 SRAM (R0)
    * - Gap
-     - 2.000
+     - 1.424
      - backs of pairs A and B, no cells
    * - Pair B
-     - 48.440
-     - chunk 2 SRAM (MY), 15 um channel, chunk 3 SRAM (R0)
+     - 48.688
+     - chunk 2 SRAM (MY), 15.248 um channel, chunk 3 SRAM (R0)
    * - Edge margin
-     - 2.000
+     - 0.128
      - back of the chunk 3 SRAM to the east edge
    * - Total
-     - 176.256
+     - 167.616
      -
 
 Each pair is one beat, and its channel holds that beat's write capture, four
-encoders and four decoders. The 15 um channel keeps every row segment in it
-long enough for a tap cell. Group 0 takes the north 84 um of the pair columns
-and group 1 the south 84 um, which leaves a strip of 13.44 um between them for
-cells and east-west wires. The tag SRAM sits at the middle of the column,
-next to the request pins and the clock pin at the middle of the port edge.
+encoders and four decoders. The channel is 15.12 um rounded up to the grid,
+which keeps every row segment in it long enough for a tap cell. Group 0 takes
+the north 84 um of the pair columns and group 1 the south 84 um, which leaves
+a strip of 12.864 um between the placed SRAMs for cells and east-west wires.
+The tag SRAM sits at the middle of the column, next to the request pins and
+the clock pin at the middle of the port edge. Above and below it, the
+column's west half beside the check SRAMs also holds port logic.
 
 The SRAMs block M1 to M4 and M5 runs north-south, so only M6 carries the
 traffic between the pair channels and the port logic across them. The two
 pairs of a group share one write bus, from which each captures its own beat,
 and one read path on which pair B's beat follows pair A's. About 600 wires
 cross each group's 84 um, against 1,312 M6 tracks before straps. The strip
-between the groups adds tracks on M2 to M6.
+between the groups adds tracks on M2 to M6. Global route of the bank (B4)
+left no overflow, with M6 at 22.2% and M3, the busiest layer, at 37.7%.
 
 8.4 Die outline
 ---------------
 
 The die is a band along the whole south edge, a spine rising from the band's
-centre and four banks on each side of the spine. Banks 0 to 3 stand in the
-west column and banks 4 to 7 in the east column, each column numbered from
-south to north, so banks 3 and 7 are the farthest. With fewer banks, the west
-column takes the first ceil(``NUM_BANKS``/2) of them. The east column is
-placed R0 with its port edge facing west, and the west column is placed MY,
-so its port edge faces east and keeps the pin order along the edge. The main
-sizes are derived below.
+centre and four banks on each side of the spine. Bank b stands in row b/2
+(rounded down) from the south, even banks in the west column and odd banks
+in the east, so banks 6 and 7 are the farthest. Each row holds the two banks
+that one stage of the return chain ORs together (section 8.6). A
+column-major order, with banks 0 to 3 in the west, left 6,119 global-route
+overflows in the spine. With fewer banks the rows fill in the same order,
+so with seven banks bank 6 stands alone in row 3. The east column is placed
+R0 with its port edge facing west, and the west column is placed MY, so its
+port edge faces east and keeps the pin order along the edge.
+
+The main sizes are derived below from the bank outline of section 8.2 (T1).
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Figure (um)
-   * - Band height, 4 x 8.64
-     - 34.560
+     - Figure
+   * - Band height, 156 x 0.192
+     - 29.952 um
    * - Four bank rows, 4 x 181.44
-     - 725.760
-   * - Three gaps between rows, 3 x 1.92
-     - 5.760
-   * - Die height
-     - 766.080
-   * - Two bank columns, 2 x 176.256
-     - 352.512
-   * - Spine, 24 x 1.728
-     - 41.472
-   * - Die width
-     - 393.984
+     - 725.760 um
+   * - Three channels between rows, 3 x 1.92
+     - 5.760 um
+   * - Die height, 761.472 rounded up to 2,821 rows
+     - 761.670 um
+   * - Two bank columns, 2 x 167.616
+     - 335.232 um
+   * - Spine before rounding
+     - 40.000 um
+   * - Die width, 375.232 rounded up to 6,949 sites
+     - 375.246 um
+   * - Spine as built, 375.246 - 335.232
+     - 40.014 um
    * - Die area
-     - 0.302 mm²
+     - 285,814 um² (0.286 mm²)
 
-The band height is a whole number of rows and of M4 and M6 pitches, so the
-bank origins (y = 34.56, 217.92, 401.28 and 584.64 um) stay on the grid. It
-gives 720 M4 and 540 M6 tracks along the band. Each half of the band carries
-about 550 horizontal wires (half of the return fan-out and of the write
-bus, the scan wires to its end of the edge, and the request or AXI4-Lite
-wires), which is less than half of those tracks. The 1.92 um gaps keep the
-boundary shapes of neighbouring banks apart and are well within the 10 um
-limit for channels. The spine is top-level placement area, not a channel.
+The bank rows start at y = 29.952, 213.312, 396.672 and 580.032 um, all on
+the 0.192 um grid, and the top row ends 0.198 um below the north edge. The
+west banks stand at x = 0 and the east banks at x = 207.630 um. That origin
+is a whole number of sites but not a multiple of 1.728 um, so the east
+column departs from the rule of section 8.1. Its pins stay on track, because
+they lie on M4, whose tracks depend only on the y origin, but its vertical
+tracks are offset from the top's. A spine of 39.744 um (23 x 1.728) would
+meet both grids. This departure is open.
+
+The band height is a whole number of M4 and M6 pitches but not of rows, and
+the band's rows stop 1.08 um short of the banks and of the south-edge pins.
+The band gives 624 M4 and 468 M6 tracks along its length. Each half of the
+band carries about 550 horizontal wires (half of the return fan-out and of
+the write bus, the scan wires to its end of the edge, and the request or
+AXI4-Lite wires), about half of those tracks. The 1.92 um channels
+between bank rows (10 x 0.192 um) keep the boundary shapes of neighbouring
+banks apart, hold no rows and are well within the 10 um limit for channels.
+The spine is top-level placement area, not a channel, and its width is set
+by its wires (section 8.6). The global-route estimate of T1 left 21
+overflows over the whole die, 17 on M4 and 4 on M6.
 
 8.5 Pins
 --------
@@ -979,10 +1085,10 @@ write byte b with ``wr_mask[b]``, read byte b, and victim byte b with
 Poison, headers and credits of each channel follow the lanes. The request
 port lies west of the lanes, the clock pin at the centre of the edge below
 the spine, and AXI4-Lite, resets and test ports east of the lanes. The scan
-data pins take the two ends, the chains of the west banks at the west end.
-The integration notes give the exact order. Each bank's ports face the spine
-in the same byte-lane order, so lane b holds write-bus byte b and return-bus
-byte b.
+data pins take the two ends, with the chains of the even banks (west column)
+at the west end. The integration notes give the exact order. Each bank's
+ports face the spine in the same byte-lane order, so lane b holds write-bus
+byte b and return-bus byte b.
 
 The pin groups of the south edge are counted below.
 
@@ -1041,40 +1147,55 @@ The bank's pin groups are counted below.
    * - total
      - 681
 
-Both edges are compared with their tracks below.
+Both edges are compared with the tracks of their pin layer below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 34 12 18
+   :widths: 24 14 20 12 14 16
 
    * - Edge
      - Length (um)
-     - Tracks
+     - Pin layer tracks
      - Pins
      - Pins per track
+     - Pin spacing (um)
    * - slice south edge
-     - 393.984
-     - M5 8,208, M7 6,156
+     - 375.246
+     - M5, 7,817
      - 1,628
-     - 0.20 of M5 alone
+     - 0.21
+     - 0.248 west, 0.211 east
    * - bank port edge
      - 181.440
-     - M4 3,780, M6 2,835
+     - M4, 3,780
      - 681
-     - 0.18 of M4 alone
+     - 0.18
+     - 0.261
 
-Either edge holds its pins on one layer at one pin in five tracks, and the
-second layer is left for the wires that leave the pins.
+The south edge holds 749 pins in its west half and 878 in its east half, so
+its pins are 4.4 to 5.2 M5 tracks apart. The bank's pins are 5.4 M4 tracks
+apart. Each edge keeps its pins on one layer and leaves the layers above for
+the wires that leave them.
 
 8.6 Spine
 ---------
 
 The spine holds the scheduler and hazard table at its base, the request and
-write buses going up, the return path coming down, the clock trunk, and the
-scan and reset wiring. The return path is one AND-OR chain. A bank's output
-register is zero outside its reserved slots, and each row ORs its two banks
-into the bus coming down. The error-event fields ride on the same chain. The
-wires at the base of the spine, where it is most crowded, are counted below.
+write buses going up, the return chain and the error events coming down, the
+clock trunk, and the scan and reset wiring.
+
+The return path is one OR chain. A bank's output register is zero outside
+its reserved slots, and each bank row ORs its two banks into the bus coming
+down. The chain is one instance of ``llc_return_row`` a row, so that each
+row's gates are placed at that row of the spine, where they also serve as
+the chain's repeaters. The error events do not ride on the chain. Each bank's
+34 ``err_`` wires run down the spine to ``llc_error_register`` at the base,
+which registers them before the control registers take them, so the
+counters and the error log see an event one cycle later than the bank
+reports it.
+
+The wires at the base of the spine, where it is most crowded, are counted
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1086,8 +1207,10 @@ wires at the base of the spine, where it is most crowded, are counted below.
      - 43
    * - write bus (258 common, a valid per bank, last)
      - 267
-   * - return chain (286 bus bits, 34 error-event bits)
-     - 320
+   * - return chain
+     - 286
+   * - error events, 34 per bank
+     - 272
    * - way disables, 8 per bank
      - 64
    * - injection (an arm per bank, 19 common)
@@ -1098,19 +1221,20 @@ wires at the base of the spine, where it is most crowded, are counted below.
    * - scan chains in and out, 32 per bank
      - 256
    * - total
-     - 989
+     - 1,227
 
-The spine of 41.472 um offers 1,152 M3, 864 M5 and 648 M7 tracks, 2,664 in
-all, so the chain uses 37% of them and 65% of M5 and M7 alone. Eight separate
-return buses would need 8 x 320 wires plus the other 669, about 3,230, which
-is more than the spine has.
+The spine of 40.014 um offers 1,111 M3, 833 M5 and 625 M7 tracks, 2,569 in
+all, so these wires use 48% of them and 84% of M5 and M7 alone. Eight
+separate return buses would need 8 x 286 wires plus the other 941, about
+3,230, which is more than the spine has.
 
 8.7 Layers
 ----------
 
 The partitions route on M1 to M6. The top routes signals on M1 to M7, and
-over the banks on M7 only. M8 and M9 carry power. Bank pins are on M4 and M6
-of the port edge, and slice pins on M5 and M7 of the south edge.
+over the banks on M7 only. M8 and M9 carry power. The bank's signal pins are
+on M4 of its port edge and its supply pins are its M6 straps. The slice pins
+are on M5 of the south edge.
 
 9. Power
 ========
@@ -1119,14 +1243,14 @@ The bank's grid is the M1 and M2 rails with M5 and M6 straps, and the bank's
 supply pins are its M6 straps. The SRAM rings on M4 are joined by M5 straps
 over each macro. The top's grid adds M7 landing straps, an M8 and M9 mesh and
 connections down to each bank's M6. The slice is fed from a flip-chip bump
-array with VDD and VSS bumps 50 um apart on each rail. That gives about 8 x
-15 bumps per rail over the die and about 12 over each bank, and they are
-given to sign-off as power sources.
+array on a 25 um grid with VDD and VSS alternating, so each rail has a bump
+every 50 um. Over the die that gives 120 VDD and 105 VSS bumps, and about 12
+of each over a bank. The bumps are given to sign-off as power sources.
 
 The static IR limit is 3% on each rail. A bank cell is fed through the top's
 grid to the bank's pins and then through the bank's own grid, and the two
 drops add along that path. The limit is therefore divided between the
-levels as below.
+levels as below. No IR drop has been measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -1174,7 +1298,7 @@ for the IR analysis are estimates from the typical-only views.
      - 163.2 mW
 
 The cells' power comes from the workload run of the testbench on the final
-netlist.
+netlist, and it is not yet measured.
 
 10. Clock
 =========
@@ -1187,12 +1311,46 @@ the top balances its taps to the bank's measured insertion delay. The
 divider's clock gate sits at the base of the trunk, so ``clk_axi`` starts
 where the band's tree does.
 
+The bank's insertion delay after its clock tree (B3) is listed below, from
+the clock pin to the register and SRAM clock pins. Each SRAM clock pin has a
+buffer of its own, which the tree balances with the registers, so the SRAMs
+land within 10 ps of the registers' mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Corner
+     - Register mean
+     - Register range
+     - SRAM mean
+   * - SS
+     - 392.3 ps
+     - 356.1 to 433.9 ps
+     - 392.0 ps
+   * - TT
+     - 286.3 ps
+     - 259.2 to 322.0 ps
+     - 292.9 ps
+   * - FF
+     - 227.6 ps
+     - 205.9 to 260.5 ps
+     - 237.4 ps
+
+These figures were taken on placement parasitics. On the global route's
+wires (B4) the same tree spreads to 372.6 to 538.1 ps at SS around a mean of
+425.1 ps, because the write-capture branch of beat 0 is routed around the
+port-side SRAMs. The top balances its taps to the figures of the final bank
+views.
+
 Skew is held to 100 ps across both levels and measured flat by the project's
 own script. It is divided into 50 ps inside a bank and 50 ps at the top,
 counted between the top's registers and the bank clock pins after each pin
-is credited with the bank's insertion delay. A first estimate of the
-insertion delay is 150 ps inside a bank and 300 ps from the clock pin to the
-farthest tap.
+is credited with the bank's insertion delay. The bank's register latencies
+already span 78 ps at SS after the tree and 165 ps on global-route wires,
+more than its share. The skew across both levels is not yet measured. The
+top has no clock tree yet, and its delay from the clock pin to the farthest
+tap is still the first estimate of 300 ps.
 
 Clock gates are the ASAP7 ICG behind the wrapper ``llc_clock_gate``, with
 its test enable on ``scan_en``.
@@ -1205,25 +1363,27 @@ Every flop but the four synchronizer flops is a scan flop. Chains hold at most
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 15 55
 
    * - Level
      - Chains
      - Length
    * - each bank
      - 16
-     - about 220 (about 3,500 flops)
+     - 153 to 154 (2,461 flops, B2)
    * - top
      - 24
-     - about 210 (about 5,000 flops)
+     - about 210 (about 5,000 flops, first estimate)
    * - slice
      - 16 x ``NUM_BANKS`` + 24
      - 152 at 8 banks
 
 Each bank brings its chains to its own ``scan_`` ports, and the top wires
 each of them straight to a slice port. Bank b owns chains 16b to 16b + 15,
-and the last 24 are the top's. ``scan_out`` is tied low in the RTL and the
-flow stitches the chains. A load of 250 flops takes 2.5 us at 100 MHz.
+and the last 24 are the top's. ``scan_out`` is tied low in the RTL, and the
+flow swaps the flops for their scan twins at the floorplan and stitches the
+chains by place after global placement. The top's chain lengths are not yet
+recorded in a run. A load of 250 flops takes 2.5 us at 100 MHz.
 
 12. Sign-off
 ============
@@ -1289,11 +1449,47 @@ locked limits files of the same names. The locked limits are listed below.
      - at most 2.0
 
 The planned cells in the limits are twice the first estimates of section 1.
-Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with extracted
-parasitics, 5% OCV and a 10% derate on the SRAMs. The bank's port budgets are
-the project's own. They are set from the floorplan and revised once from flat
-timing with extracted parasitics across both levels, and one set serves all
-eight placements, near and far, plain and mirrored.
+Synthesis reached 15,601 cells in the bank and 14,971 in the top. Setup is
+checked at SS (0.63 V, 100 C), hold at SS and FF, with extracted parasitics,
+5% OCV and a 10% derate on the SRAMs.
+
+The bank's port budgets are the project's own. They were set from the
+floorplan and are listed below. They are revised once from flat timing with
+extracted parasitics across both levels, and one set serves all eight
+placements, near and far, plain and mirrored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports
+     - Time outside the bank
+   * - ``req_`` inputs and ``rst_n``
+     - 0.52 ns
+   * - ``wr_`` and ``cfg_`` inputs
+     - 0.53 ns
+   * - ``rd_`` outputs
+     - 0.50 ns
+   * - ``err_`` outputs and ``req_ready``
+     - 0.51 ns
+   * - every port in ``shift``
+     - 25% of the period
+
+Each budget is the time spent outside the bank for the farthest placement,
+whose port edge lies about 780 um up the spine from the spine base and about
+790 um from the south band. An input takes the 75 ps clock-to-output delay
+of the top register, 48 ps per 100 um of repeated M7 wire (375 to 380 ps),
+30 ps for the last repeater and 40 ps of skew between the levels. A return
+output takes the same wire, 15 ps for each of the four OR3 rows of the return
+chain, 25 ps of setup and the skew. The ``err_`` outputs and ``req_ready``
+are given the same terms, although they do not pass the chain. Each sum is
+rounded up to a multiple of 10 ps. The derivation for each pin group is
+given in *Integration notes*, section 2.2.
+
+Synthesis maps to LVT and RVT cells only, and SLVT cells enter through timing
+repair alone, because a bank synthesized with SLVT on offer came out with
+40.6% SLVT cells against the limit of 35%. The SLVT share is 0.6% in the bank
+after global route (B4) and 0.3% in the placed top (T1).
 
 The project's own scripts measure the targets below, which the sign-off
 command does not.
@@ -1320,15 +1516,24 @@ command does not.
 13. Risks
 =========
 
-The eight banks' read data meets in the spine's AND-OR chain and fans out to
-the byte lanes of the south edge, across the grouping of the other channels.
-The spine and band are therefore bit-sliced in the pin order, and the return
-path ends in registers placed in their lanes. The two spine flights (dispatch
-register to bank input register, and bank output register to return
-register) cover about 650 um each for the farthest banks in one cycle. The
-write bus is longer still, from the merge register in the outermost lane to
-the farthest bank, about 180 um across and 640 um up. Placed timing of these
-paths is checked from the first run, because no repeater stage is built.
+The eight banks' read data meets in the spine's OR chain and fans out to the
+byte lanes of the south edge, across the grouping of the other channels. The
+spine and band are therefore bit-sliced in the pin order, and the return path
+ends in registers placed in their lanes. The two spine flights (dispatch
+register to bank input register, and bank output register to return register)
+cover up to about 780 um for the farthest banks in one cycle, and the write
+bus runs about 790 um from the merge register in the outermost lane to the
+farthest bank pin. No repeater stage is built. On the provisional bank views
+(T1, estimates) the farthest row keeps about +182 ps on the issue flight, +68
+ps on the write bus and +0.2 ps on the return flight. On the same views the
+top's placed WNS at SS is +0.2 ps, and -20 ps with global-route parasitics.
+The return chain was split by row after T1 (section 8.6), and its margin is
+measured again at the next top run.
+
+The bank misses setup at SS by 78.5 ps (TNS -944.6 ps) and hold at FF by
+8.1 ps after global route (B4). The main cause is the spread of its clock
+tree on routed wires (section 10), which also takes more than the bank's
+share of the skew across both levels.
 
 The tag stage carries the SRAM, eight compares and the way encoders in one
 cycle, and the syndrome stage the SRAM and a 29-input XOR tree. Both rest on
@@ -1336,10 +1541,6 @@ the SRAMs' typical-only views.
 
 One set of bank constraints serves near, far, plain and mirrored contexts, so
 the budgets take the worst context and flat timing checks all eight.
-
-The planned cell counts in the locked limits are twice the first estimates.
-If synthesis comes near them, the bank outline grows by the rule of section
-8.2 and the die with it.
 
 The rates of FILL, WRITE and SNOOP are set by the two-line buffers and the
 four victim credits (section 6.4). No target covers them.

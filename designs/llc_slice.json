@@ -83,7 +83,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "llc_bank"
   ],
   "platform": "asap7",
   "flow": {

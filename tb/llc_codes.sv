@@ -56,6 +56,7 @@ package llc_codes_pkg;
     bit         from_memory;
     bit         burst;
     longint     seq;
+    int         spacing;
   } request_t;
 
   typedef struct {
@@ -79,6 +80,7 @@ package llc_codes_pkg;
     bit [3:0]   poison;
     longint     accept_cycle;
     bit         burst;
+    bit         full;
   } expect_t;
 
   typedef struct {

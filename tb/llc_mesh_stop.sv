@@ -88,6 +88,7 @@ package llc_mesh_pkg;
     int         read_grant;
     int         victim_grant;
     bit         early_read_grant;
+    int         first_grant_delay;
     int         read_return_delay;
     int         victim_return_min;
     int         victim_return_max;
@@ -102,7 +103,12 @@ package llc_mesh_pkg;
     victim_t    victims     [$];
     int         errors;
     bit         seen_ready;
+    longint     grant_cycle;
     bit         read_granted;
+    bit         victim_granted;
+    int         ready_cycles_before_grant;
+    int         fill_pulses;
+    int         write_pulses;
     int         fill_beat;
     int         write_beat;
     int         fill_credits;
@@ -126,6 +132,7 @@ package llc_mesh_pkg;
       read_grant             = 20;
       victim_grant           = 4;
       early_read_grant       = 1'b0;
+      first_grant_delay      = 0;
       read_return_delay      = 3;
       victim_return_min      = 4;
       victim_return_max      = 10;
@@ -163,7 +170,9 @@ package llc_mesh_pkg;
       read_due.delete();
       victim_due.delete();
       seen_ready     = 1'b0;
+      grant_cycle    = 0;
       read_granted   = 1'b0;
+      victim_granted = 1'b0;
       fill_beat      = 0;
       write_beat     = 0;
       fill_credits   = 0;
@@ -174,6 +183,10 @@ package llc_mesh_pkg;
       victim_pending = 0;
       read_held      = 0;
       victim_open    = 1'b0;
+      fill_pulses    = 0;
+      write_pulses   = 0;
+
+      ready_cycles_before_grant = 0;
     endfunction
 
     function void drive_idle();
@@ -226,6 +239,11 @@ package llc_mesh_pkg;
       return fill_lines.size() == 0 && write_lines.size() == 0 && !victim_open;
     endfunction
 
+    // First beat of a victim of the line taken, second beat still to come
+    function bit victim_arriving(bit [33:0] line);
+      return victim_open && victim_partial.addr[39:6] == line;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Victim line into memory
     // ------------------------------------------------------------------------
@@ -265,7 +283,7 @@ package llc_mesh_pkg;
         drive_idle();
         return;
       end
-      take_credits();
+      take_credits(cycle);
       take_read_beat(cycle);
       take_victim_beat(cycle);
       grant_credits();
@@ -273,15 +291,35 @@ package llc_mesh_pkg;
       send_write_beat();
     endfunction
 
-    function void take_credits();
+    // A cycle in which a request is accepted has req_ready high, so it counts
+    // as seeing req_ready. The first request then waits at the head for its
+    // read credits with req_ready low, and no other ready cycle comes.
+    function void take_credits(longint cycle);
+      if (!seen_ready && vif.req_ready === 1'b1) begin
+        seen_ready  = 1'b1;
+        grant_cycle = cycle + first_grant_delay;
+      end
+      if (!read_granted && vif.req_ready === 1'b1) begin
+        ready_cycles_before_grant++;
+      end
+
+      // Fill and write credits follow req_ready
       if (vif.fill_credit === 1'b1) begin
         fill_credits++;
+        fill_pulses++;
+        if (!seen_ready) begin
+          fail("fill credit pulse before req_ready rose");
+        end
         if (fill_credits > slice_credit_limit) begin
           fail($sformatf("fill credits %0d exceed the slice buffer of %0d beats", fill_credits, slice_credit_limit));
         end
       end
       if (vif.wr_credit === 1'b1) begin
         write_credits++;
+        write_pulses++;
+        if (!seen_ready) begin
+          fail("write credit pulse before req_ready rose");
+        end
         if (write_credits > slice_credit_limit) begin
           fail($sformatf("write credits %0d exceed the slice buffer of %0d beats", write_credits,
                          slice_credit_limit));
@@ -290,11 +328,11 @@ package llc_mesh_pkg;
 
       // First grants wait for req_ready after reset. The early mode breaks
       // the rule for read credits alone, to show what the rule protects.
-      if (!seen_ready && vif.req_ready === 1'b1) begin
-        seen_ready = 1'b1;
+      if (!victim_granted && seen_ready && cycle >= grant_cycle) begin
+        victim_granted = 1'b1;
         victim_pending += victim_grant;
       end
-      if (!read_granted && (seen_ready || early_read_grant)) begin
+      if (!read_granted && ((seen_ready && cycle >= grant_cycle) || early_read_grant)) begin
         read_granted = 1'b1;
         read_pending += read_grant;
       end
@@ -375,7 +413,7 @@ package llc_mesh_pkg;
         end
       end
       drive_vic_credit = 1'b0;
-      if (seen_ready && victim_pending > 0) begin
+      if (victim_granted && victim_pending > 0) begin
         victim_pending--;
         drive_vic_credit = 1'b1;
         if (victim_credits < 31) begin

@@ -16,6 +16,8 @@ package llc_bench_pkg;
     longint    done;
     int        writes;
     int        latency;
+    int        retry_latency;
+    bit        held;
   } fill_read_t;
 
   class llc_bench;
@@ -84,7 +86,9 @@ package llc_bench_pkg;
     int           responses;
     int           victims_matched;
     int           stale_discards;
+    int           stale_holds;
     int           accepted;
+    bit           ready_since_reset;
 
     // Last response seen for each line, for directed checks
     bit [1:0]     line_status [bit [33:0]];
@@ -92,6 +96,8 @@ package llc_bench_pkg;
     bit [3:0]     line_poison [bit [33:0]];
     int           victim_seen [bit [39:0]];
     longint       response_cycle [longint];
+    bit [1:0]     response_status [longint];
+    longint       accept_edge [longint];
     bit           credit_leak_seen;
     bit [511:0]   victim_last [bit [39:0]];
 
@@ -121,8 +127,8 @@ package llc_bench_pkg;
 
     function void finish_bench();
       finishing = 1'b1;
-      $display("summary: test %s, %0d cycles, %0d requests, %0d responses, %0d victims, %0d stale fills discarded",
-               test_name, cycle, accepted, responses, victims_matched, stale_discards);
+      $display("summary: test %s, %0d cycles, %0d requests, %0d responses, %0d victims, %0d fills held, %0d discarded",
+               test_name, cycle, accepted, responses, victims_matched, stale_holds, stale_discards);
       $display("FIGURE cycles %0d", cycle);
       if (total_errors() == 0) begin
         $display("BENCH PASS");
@@ -236,6 +242,7 @@ package llc_bench_pkg;
       request.from_memory = from_memory;
       request.burst       = burst;
       request.seq         = next_seq;
+      request.spacing     = 0;
       next_seq++;
       request_queue.push_back(request);
       index = set_index_of(addr);
@@ -274,21 +281,62 @@ package llc_bench_pkg;
       enqueue(OP_EVICT, addr, '0, '0, 4'd0);
     endfunction
 
+    // The last queued request is presented this many cycles after the
+    // request before it is accepted
+    function void space_last(int cycles);
+      request_queue[request_queue.size() - 1].spacing = cycles;
+    endfunction
+
     // Memory read for a fill; the line is released to the slice later
-    function void mesh_fill(bit [39:0] addr, int latency);
+    function void mesh_fill(bit [39:0] addr, int latency, int retry_latency = -1);
       fill_read_t read;
-      read.addr    = addr;
-      read.done    = cycle + latency;
-      read.writes  = mesh.memory.writes(addr[39:6]);
-      read.latency = latency;
+      read.addr          = addr;
+      read.done          = cycle + latency;
+      read.writes        = mesh.memory.writes(addr[39:6]);
+      read.latency       = latency;
+      read.retry_latency = retry_latency < 0 ? latency : retry_latency;
+      read.held          = 1'b0;
       fill_reads.push_back(read);
       set_fill_reads[set_index_of(addr)]++;
     endfunction
 
-    // Stale-fill rule: a line that left on the victim channel since the read
-    // began makes the read stale, so it is read again. A fill is released only
-    // when nothing older is pending on its set, which keeps the line from
-    // leaving between release and acceptance.
+    // Requests that can put a line of the set of X on the victim channel:
+    // EVICT X, and every FILL or full-mask SNOOP to the set, X's own included.
+    // Queued requests count, since the slice takes them before the fill.
+    function bit fill_blocked(bit [39:0] addr);
+      int index;
+      index = set_index_of(addr);
+      if (mesh.victim_arriving(addr[39:6])) begin
+        return 1'b1;
+      end
+      if (set_pending[index] == 0) begin
+        return 1'b0;
+      end
+      foreach (request_queue[i]) begin
+        if (request_queue[i].op == OP_EVICT && request_queue[i].addr[39:6] == addr[39:6]) begin
+          return 1'b1;
+        end
+        if (set_index_of(request_queue[i].addr) == index &&
+            (request_queue[i].op == OP_FILL || (request_queue[i].op == OP_SNOOP && request_queue[i].mask == '1))) begin
+          return 1'b1;
+        end
+      end
+      foreach (expected[i]) begin
+        if (expected[i].op == OP_EVICT && expected[i].line == addr[39:6]) begin
+          return 1'b1;
+        end
+        if (expected[i].set_index == index &&
+            (expected[i].op == OP_FILL || (expected[i].op == OP_SNOOP && expected[i].full))) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Stale-fill rule. While a request of fill_blocked is unanswered, or a
+    // victim of X is half taken, the fill is held. Once nothing blocks it, a
+    // victim of X taken since the read began makes the data stale, and
+    // memory is read again, which now returns the victim's data.
     function void service_fill_reads();
       fill_read_t read;
       bit [511:0] data;
@@ -301,13 +349,18 @@ package llc_bench_pkg;
         index = set_index_of(read.addr);
         if (cycle < read.done) begin
           i++;
+        end else if (fill_blocked(read.addr)) begin
+          if (!read.held) begin
+            stale_holds++;
+            read.held     = 1'b1;
+            fill_reads[i] = read;
+          end
+          i++;
         end else if (mesh.memory.writes(read.addr[39:6]) != read.writes) begin
           stale_discards++;
-          read.done     = cycle + read.latency;
+          read.done     = cycle + read.retry_latency;
           read.writes   = mesh.memory.writes(read.addr[39:6]);
           fill_reads[i] = read;
-          i++;
-        end else if (set_pending[index] != 0 || set_victims[index] != 0) begin
           i++;
         end else begin
           mesh.memory.read(read.addr[39:6], data, poison);
@@ -316,6 +369,15 @@ package llc_bench_pkg;
           fill_reads.delete(i);
         end
       end
+    endfunction
+
+    function bit fill_read_pending(bit [39:0] addr);
+      foreach (fill_reads[i]) begin
+        if (fill_reads[i].addr[39:6] == addr[39:6]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function bit allocate_id(output bit [7:0] id);
@@ -367,7 +429,9 @@ package llc_bench_pkg;
       entry.poison       = result.poison;
       entry.accept_cycle = cycle + 1;
       entry.burst        = request.burst;
+      entry.full         = (request.mask == '1);
       expected.push_back(entry);
+      accept_edge[request.seq] = cycle + 1;
 
       if (result.victim) begin
         victim.addr      = result.victim_addr;
@@ -456,8 +520,9 @@ package llc_bench_pkg;
         end
       end
 
-      line_status[entry.line]   = vif.rd_status;
-      response_cycle[entry.seq] = cycle;
+      line_status[entry.line]    = vif.rd_status;
+      response_cycle[entry.seq]  = cycle;
+      response_status[entry.seq] = vif.rd_status;
       if (vif.rd_status !== entry.status) begin
         fail($sformatf("id %0d op %0d line 0x%09h: status %0d, expected %0d", entry.id, entry.op, entry.line,
                        vif.rd_status, entry.status));
@@ -580,6 +645,9 @@ package llc_bench_pkg;
         if (gap_percent > 0 && random_below(100) < gap_percent) begin
           request_gap = 1 + random_below(gap_max);
         end
+        if (request_queue.size() > 0 && request_queue[0].spacing > 0) begin
+          request_gap = request_queue[0].spacing - 1;
+        end
       end
     endfunction
 
@@ -646,6 +714,29 @@ package llc_bench_pkg;
       end
     endfunction
 
+    // The mesh stop's own rule: no read or victim credit before it has seen
+    // req_ready after reset. The early mode breaks it on purpose.
+    function void check_first_grants(bit in_reset);
+      if (in_reset) begin
+        ready_since_reset = 1'b0;
+        return;
+      end
+      if (!ready_since_reset && !mesh.early_read_grant && (vif.rd_credit === 1'b1 || vif.vic_credit === 1'b1)) begin
+        fail("read or victim credit granted before req_ready rose after reset");
+      end
+      if (vif.req_ready === 1'b1) begin
+        ready_since_reset = 1'b1;
+      end
+    endfunction
+
+    // Exactly four pulses on each, checked before any buffer has been freed
+    function void check_initial_credits(string where);
+      if (mesh.fill_pulses != 4 || mesh.write_pulses != 4) begin
+        fail($sformatf("%s: %0d fill and %0d write credit pulses after the reset, expected 4 and 4", where,
+                       mesh.fill_pulses, mesh.write_pulses));
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Cycle process
     // ------------------------------------------------------------------------
@@ -660,6 +751,7 @@ package llc_bench_pkg;
       in_reset = (vif.rst_n !== 1'b1) || (drive_rst_n !== 1'b1);
       track_resets();
       check_reset_windows();
+      check_first_grants(in_reset);
       axi.monitor();
       mesh.step(cycle, in_reset);
       if (!in_reset) begin
@@ -1461,7 +1553,337 @@ package llc_bench_pkg;
         fail("stale fill: the test data does not tell old from new");
       end
 
+      stale_fill_cases();
+      port_wait_cases();
+      same_line_read_cases();
+      set_wait_case();
+      read_rate_cases();
       check_counters("ordering");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Counterexamples of the Irvine-LLC protocol models, section 4.3
+    // ------------------------------------------------------------------------
+    function bit outstanding(longint seq);
+      foreach (request_queue[i]) begin
+        if (request_queue[i].seq == seq) begin
+          return 1'b1;
+        end
+      end
+      foreach (expected[i]) begin
+        if (expected[i].seq == seq) begin
+          return 1'b1;
+        end
+      end
+      return hit_open && hit_beat.seq == seq;
+    endfunction
+
+    task wait_answered(longint seq, string where);
+      int waited;
+      waited = 0;
+      while (outstanding(seq)) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("%s: no response", where));
+          report_outstanding();
+          finish_bench();
+        end
+      end
+    endtask
+
+    function void expect_status(longint seq, bit [1:0] status, string what);
+      if (!response_status.exists(seq)) begin
+        fail($sformatf("%s: no response", what));
+      end else if (response_status[seq] !== status) begin
+        fail($sformatf("%s: status %0d, expected %0d", what, response_status[seq], status));
+      end
+    endfunction
+
+    function void expect_fill_rule(int holds, int discards, string what);
+      if (stale_holds != holds || stale_discards != discards) begin
+        fail($sformatf("%s: mesh stop held %0d and discarded %0d fills, expected %0d and %0d", what, stale_holds,
+                       stale_discards, holds, discards));
+      end
+    endfunction
+
+    // C1 to C3. D0 is the memory data of X when its read begins, D1 the data
+    // of a later full-mask SNOOP of X. A fill of D0 that reached the slice
+    // would fail at acceptance and leave READ X returning D0.
+    task stale_fill_cases();
+      bit [39:0]  addr;
+      bit [511:0] old_data;
+      bit [511:0] new_data;
+      bit [3:0]   poison;
+      longint     first;
+      int         holds;
+      int         discards;
+
+      // C1: SNOOP X and EVICT X answered before the read ends
+      drain("C1 setup");
+      addr     = line_addr(5, 23, 25'h6100, slice_number);
+      new_data = random_line();
+      holds    = stale_holds;
+      discards = stale_discards;
+      first    = next_seq;
+      mesh.memory.read(addr[39:6], old_data, poison);
+      mesh_fill(addr, 100);
+      issue_snoop(addr, new_data, '1, 4'd0);
+      issue_evict(addr);
+      drain("C1");
+      issue_read(addr);
+      drain("C1, read");
+      expect_status(first, ST_DONE, "C1 SNOOP X allocates");
+      expect_status(first + 1, ST_DONE, "C1 EVICT X");
+      expect_victim(addr, 1, new_data, "C1 EVICT X sends D1");
+      expect_fill_rule(holds, discards + 1, "C1");
+      expect_line(addr, ST_HIT, new_data, 4'd0, "C1 READ X after the fill returns D1");
+      if (old_data == new_data) begin
+        fail("C1: the test data does not tell D0 from D1");
+      end
+
+      // C2: the read ends while SNOOP X and EVICT X are still in the slice
+      addr     = line_addr(4, 24, 25'h6200, slice_number);
+      new_data = random_line();
+      holds    = stale_holds;
+      discards = stale_discards;
+      mesh_fill(addr, 3);
+      issue_snoop(addr, new_data, '1, 4'd0);
+      issue_evict(addr);
+      drain("C2");
+      issue_read(addr);
+      drain("C2, read");
+      expect_victim(addr, 1, new_data, "C2 EVICT X sends D1");
+      expect_fill_rule(holds + 1, discards + 1, "C2");
+      expect_line(addr, ST_HIT, new_data, 4'd0, "C2 READ X after the fill returns D1");
+
+      // C2 with the rule broken: the slice takes the late fill as a fresh one
+      addr     = line_addr(4, 25, 25'h6201, slice_number);
+      new_data = random_line();
+      first    = next_seq;
+      mesh.memory.read(addr[39:6], old_data, poison);
+      issue_snoop(addr, new_data, '1, 4'd0);
+      issue_evict(addr);
+      issue_fill(addr, old_data, 4'd0);
+      issue_read(addr);
+      drain("C2 without the rule");
+      expect_status(first, ST_DONE, "C2 without the rule, SNOOP X");
+      expect_status(first + 1, ST_DONE, "C2 without the rule, EVICT X");
+      expect_status(first + 2, ST_DONE, "C2 without the rule, FILL X");
+      expect_victim(addr, 1, new_data, "C2 without the rule, EVICT X sends D1");
+      expect_line(addr, ST_HIT, old_data, 4'd0, "C2 without the rule, READ X returns D0");
+
+      // C3: with every way disabled SNOOP X sends its own line to memory.
+      // The ways are enabled again after its response and before the
+      // fill's lookup, so only the hold keeps D0 out.
+      addr     = line_addr(6, 26, 25'h6300, slice_number);
+      new_data = random_line();
+      set_way_disable(6, 8'hFF);
+      holds    = stale_holds;
+      discards = stale_discards;
+      first    = next_seq;
+      mesh_fill(addr, 3, 80);
+      issue_snoop(addr, new_data, '1, 4'd0);
+      wait_answered(first, "C3 SNOOP X");
+      csr_write(REG_WAY_DISABLE1, 32'd0, 4'b0100);
+      model.way_disable[6] = 8'd0;
+      if (!fill_read_pending(addr)) begin
+        fail("C3: the fill was released before the ways were enabled again");
+      end
+      drain("C3");
+      issue_read(addr);
+      drain("C3, read");
+      expect_status(first, ST_DONE, "C3 SNOOP X with no enabled way");
+      expect_victim(addr, 1, new_data, "C3 SNOOP X sends its own line");
+      expect_fill_rule(holds + 1, discards + 1, "C3");
+      expect_line(addr, ST_HIT, new_data, 4'd0, "C3 READ X after the fill returns D1");
+      check_way_disables("C3");
+    endtask
+
+    // C8: a tag writer to set s, then a READ or WRITE to another set of the
+    // bank, accepted 7, 8 or 9 cycles later, when the writer's re-read and
+    // write meet the later lookup on the bank's ports
+    task port_wait_cases();
+      bit [39:0]  writer_line;
+      bit [39:0]  later_line;
+      bit [511:0] writer_data;
+      bit [511:0] later_data;
+      bit [511:0] data;
+      bit [63:0]  mask;
+      longint     first;
+      int         index;
+      int         bank;
+
+      index = 0;
+      for (int writer = 0; writer < 2; writer++) begin
+        for (int later = 0; later < 2; later++) begin
+          for (int spacing = 7; spacing <= 9; spacing++) begin
+            bank        = index % 8;
+            writer_line = line_addr(bank, 30 + index, 25'h6400 + index, slice_number);
+            later_line  = line_addr(bank, 46 + index, 25'h6480 + index, slice_number);
+            writer_data = random_line();
+            later_data  = random_line();
+            issue_fill(later_line, later_data, 4'd0);
+            if (writer == 0) begin
+              issue_fill(writer_line, writer_data, 4'd0);
+            end
+            drain("port wait setup");
+
+            first = next_seq;
+            if (writer == 0) begin
+              data        = random_line();
+              mask        = random64() & random64();
+              writer_data = merge_bytes(writer_data, data, mask);
+              issue_write(writer_line, data, mask, 4'd0);
+            end else begin
+              issue_fill(writer_line, writer_data, 4'd0);
+            end
+            if (later == 0) begin
+              issue_read(later_line);
+            end else begin
+              data       = random_line();
+              mask       = random64() | random64();
+              later_data = merge_bytes(later_data, data, mask);
+              issue_write(later_line, data, mask, 4'd0);
+            end
+            space_last(spacing);
+            drain("port wait");
+            if (accept_edge[first + 1] - accept_edge[first] != spacing) begin
+              fail($sformatf("port wait: second request accepted %0d cycles after the writer, presented at %0d",
+                             accept_edge[first + 1] - accept_edge[first], spacing));
+            end
+
+            issue_read(writer_line);
+            issue_read(later_line);
+            drain("port wait, reads");
+            expect_line(writer_line, ST_HIT, writer_data, 4'd0,
+                        $sformatf("port wait, %s in bank %0d, line of the writer", writer == 0 ? "WRITE" : "FILL",
+                                  bank));
+            expect_line(later_line, ST_HIT, later_data, 4'd0,
+                        $sformatf("port wait, %s %0d cycles after the writer", later == 0 ? "READ" : "WRITE",
+                                  spacing));
+            index++;
+          end
+        end
+      end
+    endtask
+
+    // C9: partial WRITE X, then READ X presented 1 to 13 cycles later
+    task same_line_read_cases();
+      bit [39:0]  addr;
+      bit [511:0] base;
+      bit [511:0] data;
+      bit [63:0]  mask;
+
+      for (int spacing = 1; spacing <= 13; spacing++) begin
+        addr = line_addr(spacing % 8, 20 + spacing, 25'h6500 + spacing, slice_number);
+        base = random_line();
+        issue_fill(addr, base, 4'd0);
+        drain("same-line read setup");
+        data = random_line();
+        mask = random64() & random64();
+        issue_write(addr, data, mask, 4'd0);
+        issue_read(addr);
+        space_last(spacing);
+        drain("same-line read");
+        expect_line(addr, ST_HIT, merge_bytes(base, data, mask), 4'd0,
+                    $sformatf("READ presented %0d cycles after a partial WRITE of the line", spacing));
+      end
+    endtask
+
+    // C10: FILL X and FILL Y back to back into a set whose only invalid way
+    // is k. X takes way k, and Y the PLRU way once X has touched k. Every
+    // way holds a dirty line, so Y's choice shows on the victim channel.
+    task set_wait_case();
+      bit [39:0]  lines  [8];
+      bit [511:0] values [8];
+      bit [39:0]  line_x;
+      bit [39:0]  line_y;
+      bit [511:0] data_x;
+      bit [511:0] data_y;
+      bit [6:0]   saved;
+      int         invalid_way;
+      int         plru_way;
+
+      for (int w = 0; w < 8; w++) begin
+        lines[w]  = line_addr(7, 52, 25'h6600 + w, slice_number);
+        values[w] = random_line();
+        issue_snoop(lines[w], values[w], '1, 4'd0);
+      end
+      issue_read(lines[2]);
+      issue_read(lines[6]);
+      drain("set wait setup");
+      invalid_way = 5;
+      issue_evict(lines[invalid_way]);
+      drain("set wait, one way invalid");
+      for (int w = 0; w < 8; w++) begin
+        if (w != invalid_way && model.find_way(lines[w]) != w) begin
+          fail($sformatf("set wait: model holds line %0d in way %0d", w, model.find_way(lines[w])));
+        end
+      end
+      saved = model.plru[7][52];
+      model.plru_touch(7, 52, invalid_way);
+      plru_way = model.plru_victim(model.plru[7][52], 8'hFF);
+      model.plru[7][52] = saved;
+
+      line_x = line_addr(7, 52, 25'h6610, slice_number);
+      line_y = line_addr(7, 52, 25'h6611, slice_number);
+      data_x = random_line();
+      data_y = random_line();
+      issue_fill(line_x, data_x, 4'd0);
+      issue_fill(line_y, data_y, 4'd0);
+      drain("set wait, two fills");
+      if (model.find_way(line_x) != invalid_way || model.find_way(line_y) != plru_way) begin
+        fail($sformatf("set wait: model placed X in way %0d and Y in way %0d, expected %0d and %0d",
+                       model.find_way(line_x), model.find_way(line_y), invalid_way, plru_way));
+      end
+      expect_victim(lines[plru_way], 1, values[plru_way], "set wait, FILL Y evicts the PLRU way");
+      issue_read(line_x);
+      issue_read(line_y);
+      for (int w = 0; w < 8; w++) begin
+        issue_read(lines[w]);
+      end
+      drain("set wait, reads");
+      expect_line(line_x, ST_HIT, data_x, 4'd0, "set wait, FILL X in the invalid way");
+      expect_line(line_y, ST_HIT, data_y, 4'd0, "set wait, FILL Y in the PLRU way");
+      for (int w = 0; w < 8; w++) begin
+        if (w == invalid_way || w == plru_way) begin
+          expect_line(lines[w], ST_MISS, '0, 4'd0, $sformatf("set wait, line %0d gone", w));
+        end else begin
+          expect_line(lines[w], ST_HIT, values[w], 4'd0, $sformatf("set wait, line %0d kept", w));
+        end
+      end
+    endtask
+
+    // C11: READ hits back to back to one bank, then alternating between two.
+    // Each line's first beat must follow the previous one's by two cycles.
+    task read_rate_cases();
+      bit [39:0] lines [2][16];
+
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 16; i++) begin
+          lines[b][i] = line_addr(3 + b, 48 + i, 25'h6700 + 16 * b + i, slice_number);
+          issue_fill(lines[b][i], random_line(), 4'd0);
+        end
+      end
+      drain("read rate setup");
+
+      for (int banks = 1; banks <= 2; banks++) begin
+        burst_edges.delete();
+        for (int n = 0; n < 32; n++) begin
+          enqueue_full(OP_READ, lines[n % banks][(n / banks) % 16], '0, '0, 4'd0, 1'b0, 1'b1);
+        end
+        drain("read rate");
+        if (burst_edges.size() != 32) begin
+          fail($sformatf("READ hits to %0d banks: %0d of 32 responses seen", banks, burst_edges.size()));
+        end
+        for (int n = 1; n < burst_edges.size(); n++) begin
+          if (burst_edges[n] - burst_edges[n - 1] != 2) begin
+            fail($sformatf("READ hits to %0d banks: line %0d follows the previous one by %0d cycles, expected 2",
+                           banks, n, burst_edges[n] - burst_edges[n - 1]));
+          end
+        end
+      end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1743,10 +2165,13 @@ package llc_bench_pkg;
     // Test: core reset alone
     // ------------------------------------------------------------------------
     task test_core_reset();
-      bit [39:0] addr;
-      bit [31:0] status;
-      bit [1:0]  resp;
-      bit        ok;
+      bit [39:0]  addr;
+      bit [31:0]  status;
+      bit [1:0]   resp;
+      bit         ok;
+      bit [39:0]  first_line;
+      bit [511:0] first_data;
+      int         answered;
 
       // Every set of every bank reads invalid after the sweep
       for (int b = 0; b < 8; b++) begin
@@ -1791,14 +2216,29 @@ package llc_bench_pkg;
           end
         join_none
         wait_cycles(4 + 5 * round);
+
+        // The first request is accepted in the first ready cycle, and the
+        // mesh stop grants its read and victim credits a few cycles after
+        // that handshake. The SNOOP's line can be queued only once the mesh
+        // stop is out of reset.
+        mesh.first_grant_delay = 3 + 4 * round;
+        first_line             = line_addr(7, 63, 25'h1234, slice_number);
+        first_data             = random_line();
         release_core_reset();
-        issue_read(line_addr(7, 63, 25'h1234, slice_number));
+        if (round == 0) begin
+          issue_read(first_line);
+        end else begin
+          wait_cycles(2);
+          issue_snoop(first_line, first_data, '1, 4'd0);
+        end
         wait_ready("core reset");
         wait_cycles(2);
         if (first_accept_edge != first_ready_edge) begin
           fail($sformatf("request held from reset accepted at edge %0d, req_ready first high at edge %0d",
                          first_accept_edge, first_ready_edge));
         end
+        wait_cycles(6);
+        check_initial_credits("core reset");
         while (axi.busy) begin
           @(negedge vif.clk);
         end
@@ -1806,8 +2246,25 @@ package llc_bench_pkg;
           fail($sformatf("STATUS read across the core reset: ok %0d, value 0x%08h", ok, status));
         end
         drain("first request after the core reset");
-        expect_line(line_addr(7, 63, 25'h1234, slice_number), ST_MISS, '0, 4'd0,
-                    "first request after the core reset");
+        if (mesh.ready_cycles_before_grant != 1) begin
+          fail($sformatf("%0d cycles with req_ready high before the first read credit, expected only the handshake",
+                         mesh.ready_cycles_before_grant));
+        end
+        mesh.first_grant_delay = 0;
+        if (round == 0) begin
+          expect_line(first_line, ST_MISS, '0, 4'd0, "first request after the core reset");
+        end else begin
+          expect_line(first_line, ST_DONE, '0, 4'd0, "first request after the core reset");
+          issue_read(first_line);
+          drain("first request after the core reset, read");
+          expect_line(first_line, ST_HIT, first_data, 4'd0, "SNOOP in the first ready cycle, read");
+        end
+
+        // No read credit survives the reset on either side
+        count_read_credits(24, answered);
+        if (answered != 20) begin
+          fail($sformatf("after a core reset in mid-traffic the slice used %0d read credits, granted 20", answered));
+        end
         check_counters("after the core reset");
         check_way_disables("after the core reset");
         csr_expect(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "IRQ_ENABLE after the core reset");
@@ -2330,6 +2787,7 @@ package llc_bench_pkg;
       mesh.hold_read_returns = 1'b1;
       issue_evict(line_addr(0, 3, 25'h0B_0000, slice_number));
       wait_cycles(100);
+      check_initial_credits("zero read credits");
       if (expected.size() != 1) begin
         fail("EVICT answered with no read credit");
       end
@@ -2372,6 +2830,7 @@ package llc_bench_pkg;
       wait_ready("zero victim credits");
       issue_fill(line_addr(3, 4, 25'h0B_0100, slice_number), random_line(), 4'd0);
       wait_cycles(100);
+      check_initial_credits("zero victim credits");
       if (expected.size() != 1) begin
         fail("FILL issued with no victim credit");
       end
@@ -2413,6 +2872,7 @@ package llc_bench_pkg;
       core_reset(8);
       wait_ready("read credit saturation");
       wait_cycles(60);
+      check_initial_credits("read credit saturation");
       count_read_credits(36, answered);
       if (answered != 31) begin
         fail($sformatf("slice used %0d read credits after 40 were granted, expected 31", answered));
@@ -2424,6 +2884,7 @@ package llc_bench_pkg;
       core_reset(8);
       wait_ready("early grants");
       wait_cycles(40);
+      check_initial_credits("early grants");
       mesh.early_read_grant = 1'b0;
       count_read_credits(24, answered);
       // Grants start at edge 2 after rst_n rises and the top counts from edge 5
@@ -2435,9 +2896,22 @@ package llc_bench_pkg;
       mesh.grant_read(20 - answered);
       wait_cycles(30);
 
-      // With the rule again after a fresh reset
-      core_reset(8);
+      // With the rule again after a fresh reset: no read or victim credit
+      // before req_ready, and a READ held from reset in the first ready cycle
+      assert_core_reset();
+      wait_cycles(8);
+      release_core_reset();
+      addr = line_addr(5, 9, 25'h0B_0400, slice_number);
+      issue_read(addr);
       wait_ready("grant rule");
+      wait_cycles(2);
+      if (first_accept_edge != first_ready_edge) begin
+        fail($sformatf("READ held from reset accepted at edge %0d, req_ready first high at edge %0d",
+                       first_accept_edge, first_ready_edge));
+      end
+      drain("READ in the first ready cycle");
+      expect_line(addr, ST_MISS, '0, 4'd0, "READ in the first ready cycle");
+      check_initial_credits("grant rule");
       count_read_credits(24, answered);
       if (answered != 20) begin
         fail($sformatf("with the grant rule the slice used %0d read credits, expected 20", answered));
@@ -2509,6 +2983,8 @@ package llc_bench_pkg;
       responses         = 0;
       victims_matched   = 0;
       stale_discards    = 0;
+      stale_holds       = 0;
+      ready_since_reset = 1'b0;
       credit_leak_seen  = 1'b0;
       stop_traffic      = 1'b0;
       traffic_running   = 0;
@@ -2558,6 +3034,7 @@ package llc_bench_pkg;
                        first_accept_edge, first_ready_edge));
       end
       check_counters("after power-up");
+      check_initial_credits("power-up");
 
       case (test_name)
         "workload": begin

@@ -1,6 +1,6 @@
-==================================
+====================================
 llc_bank: clock tree and SRAM clocks
-==================================
+====================================
 
 1. Stock tree with the SRAMs hung on register leaves
 ====================================================

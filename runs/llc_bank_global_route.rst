@@ -17,15 +17,15 @@ overflow, which eleven extra iterations removed::
 The busiest layer is M3 at 37.7 %. The table below gives each layer's use
 after the route.
 
-=====  ========  ======  ========
-layer  resource  demand  usage
-=====  ========  ======  ========
-M2     441,444   109,060  24.7 %
-M3     553,992   208,931  37.7 %
-M4     432,107   71,361   16.5 %
-M5     564,743   138,642  24.5 %
-M6     525,642   116,880  22.2 %
-=====  ========  ======  ========
+=====  ========  ========  ========
+layer  resource  demand    usage
+=====  ========  ========  ========
+M2     441,444   109,060   24.7 %
+M3     553,992   208,931   37.7 %
+M4     432,107   71,361    16.5 %
+M5     564,743   138,642   24.5 %
+M6     525,642   116,880   22.2 %
+=====  ========  ========  ========
 
 2. Clock latencies on routed wires
 ==================================

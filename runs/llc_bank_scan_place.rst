@@ -1,6 +1,6 @@
-=====================================
+======================================
 llc_bank: placement with scan flops in
-=====================================
+======================================
 
 1. Change
 =========

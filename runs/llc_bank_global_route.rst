@@ -34,12 +34,12 @@ The tree was built and balanced on placement parasitics, with clock wire
 estimated on M5 (19 ohm/um). On the global route's wires the same tree
 spreads twice as wide. The table below compares the register latencies.
 
-==================  =====================  ======================
-corner              placement (M5 model)   global route
-==================  =====================  ======================
-SS mean (range)     392.3 (356.1 to 433.9) 425.1 (372.6 to 538.1)
-FF mean (range)     227.6 (205.9 to 260.5) 252.7 (212.7 to 346.4)
-==================  =====================  ======================
+==================  ======================  ======================
+corner              placement (M5 model)    global route
+==================  ======================  ======================
+SS mean (range)     392.3 (356.1 to 433.9)  425.1 (372.6 to 538.1)
+FF mean (range)     227.6 (205.9 to 260.5)  252.7 (212.7 to 346.4)
+==================  ======================  ======================
 
 The late end is the write capture branch of beat 0. One of its nets
 (``clknet_2_0_0`` under ``u_data/g_beat[0].u_gate``) drives seven leaf

@@ -49,7 +49,10 @@ banks).
    * - ``scan_out``
      - out
      - SCAN_CHAINS
-     - chain outputs, tied low in the RTL and stitched by the flow
+     - chain outputs, tied low in the RTL and stitched by the flow. They
+       are defined only in shift mode, where the tester samples them at
+       10 ns. In functional mode their value is free and nothing may use it,
+       so their timing is not checked there.
    * - ``clk_axi_phase``
      - out
      - 1

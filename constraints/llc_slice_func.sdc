@@ -116,9 +116,12 @@ set_false_path -to [get_ports scan_out[*]]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Both resets go to their own two-flop synchronizers on clk
-set_input_delay  {*}$core -max 330 [get_ports {rst_n rst_axi_n}]
-set_input_delay  {*}$core -min 0   [get_ports {rst_n rst_axi_n}]
+# Both resets go to their own two-flop synchronizers on clk. Their delay
+# counts from the clock's edge at the port, not from the registers' mean
+# arrival: a reference pin would add the tree's latency (about 800 ps at SS)
+# to the arrival, which the bound below does not take off.
+set_input_delay  -clock clk -max 330 [get_ports {rst_n rst_axi_n}]
+set_input_delay  -clock clk -min 0   [get_ports {rst_n rst_axi_n}]
 
 # Assertion is asynchronous, so the path into the synchronizers carries a
 # bound of one core period in place of the clock's.

@@ -154,20 +154,35 @@ $(BANK_STAMPS)/route: $(BANK_DIR)/5_1_global_route.odb FORCE
 $(BANK_DIR)/5_2_route.odb: $(BANK_STAMPS)/route
 	$(call bank_openroad,route)
 
-# Repair on extracted parasitics, and reroute of the nets it touched
-llc_bank-eco: $(BANK_DIR)/5_3_eco.odb
+# Clock balance and padding removal on extracted parasitics, then timing
+# repair on the parasitics of that layout; each reroutes the nets it touched
+llc_bank-eco: $(BANK_DIR)/5_4_repair.odb
 
-$(BANK_STAMPS)/eco: $(BANK_DIR)/5_2_route.odb FORCE
+# Parasitics of a routed stage for the next one, from a session that does
+# not save the database
+$(BANK_DIR)/%.spef: $(BANK_DIR)/%.odb flow/llc_bank/extract.tcl
+	rm -f $@
+	BANK_THREADS=$(BANK_THREADS) BANK_STAGE=$* \
+	  openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/extract.tcl \
+	  2>&1 | tee $(BANK_LOGS)/extract_$*.log
+
+$(BANK_STAMPS)/eco: $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef FORCE
 	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb flow/llc_bank/eco.tcl $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_DIR)/5_3_eco.odb: $(BANK_STAMPS)/eco
 	$(call bank_openroad,eco)
 
+$(BANK_STAMPS)/repair: $(BANK_DIR)/5_3_eco.odb $(BANK_DIR)/5_3_eco.spef FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_3_eco.odb flow/llc_bank/repair.tcl $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_DIR)/5_4_repair.odb: $(BANK_STAMPS)/repair
+	$(call bank_openroad,repair)
+
 # Fill, final database, DEF, parasitics and sign-off timing
 llc_bank-final: $(BANK_DIR)/6_final.odb
 
-$(BANK_STAMPS)/final: $(BANK_DIR)/5_3_eco.odb FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/5_3_eco.odb flow/llc_bank/final.tcl $(BANK_CLOSING) $(BANK_SDC)
+$(BANK_STAMPS)/final: $(BANK_DIR)/5_4_repair.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_4_repair.odb flow/llc_bank/final.tcl $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_DIR)/6_final.odb: $(BANK_STAMPS)/final
 	$(call bank_openroad,final)
@@ -207,11 +222,11 @@ llc_bank-picture: $(BANK_DIR)/3_place.odb
 	  openroad -gui -no_init flow/llc_bank/picture.tcl 2>&1 | tee $(BANK_LOGS)/picture.log
 	test -s doc/images/llc_bank_placed.png
 
-llc_bank-picture-routed: $(BANK_DIR)/6_final.odb
+# The routed picture is drawn by KLayout from the GDS, metal M2 to M6
+llc_bank-picture-routed: $(BANK_DIR)/6_final.gds
 	mkdir -p doc/images
-	BANK_THREADS=$(BANK_THREADS) BANK_STAGE=6_final BANK_PICTURE=doc/images/llc_bank_routed.png \
-	  xvfb-run -a -s "-screen 0 1600x1600x24" \
-	  openroad -gui -no_init flow/llc_bank/picture.tcl 2>&1 | tee $(BANK_LOGS)/picture_routed.log
+	klayout -zz -r flow/llc_bank/picture_routed.py -rd gds=$(BANK_DIR)/6_final.gds \
+	  -rd lyp=$(PLATFORM_COPY)/KLayout/asap7.lyp -rd out=doc/images/llc_bank_routed.png
 	test -s doc/images/llc_bank_routed.png
 
 # ----------------------------------------------------------------------------

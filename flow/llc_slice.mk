@@ -18,12 +18,17 @@ SLICE_RTL      := $(filter-out rtl/llc_bank.v rtl/llc_bank_%.v rtl/llc_sram_%.v,
 SLICE_SDC      := constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc
 SLICE_COMMON   := flow/llc_slice/load.tcl flow/llc_slice/outline.tcl
 
-# The bank enters as a macro. Until the placed bank's views exist, a
-# provisional abstract with the bank's outline and its table's pin order
-# stands in for them.
-SLICE_BANK_VIEWS ?= $(SLICE_DIR)/bank_provisional
-SLICE_BANK_LEF   ?= $(SLICE_BANK_VIEWS)/llc_bank.lef
-SLICE_BANK_LIB   ?= $(SLICE_BANK_VIEWS)/llc_bank_ss.lib
+# The bank enters as a macro. Until the bank's own views can be used, a
+# provisional abstract with the bank's outline, its table's pin order and
+# its measured insertion delay stands in for them. The bank's views are
+# taken with SLICE_BANK_VIEWS=$(BUILD)/llc_bank/views.
+SLICE_BANK_VIEWS  ?= $(SLICE_DIR)/bank_provisional
+SLICE_BANK_LEF    ?= $(SLICE_BANK_VIEWS)/llc_bank.lef
+SLICE_BANK_LIB_SS ?= $(SLICE_BANK_VIEWS)/llc_bank_SS.lib
+SLICE_BANK_LIB_TT ?= $(SLICE_BANK_VIEWS)/llc_bank_TT.lib
+SLICE_BANK_LIB_FF ?= $(SLICE_BANK_VIEWS)/llc_bank_FF.lib
+SLICE_BANK_LIB    ?= $(SLICE_BANK_LIB_SS)
+SLICE_BANK_GDS    ?= $(BUILD)/llc_bank/6_final.gds
 SLICE_BANK_SIZE  ?= 167.616 181.440
 
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -38,6 +43,8 @@ SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_ENV = LLC_SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(SLICE_THREADS) \
             BANK_LEF=$(SLICE_BANK_LEF) BANK_LIB=$(SLICE_BANK_LIB) \
+            BANK_LIB_SS=$(SLICE_BANK_LIB_SS) BANK_LIB_TT=$(SLICE_BANK_LIB_TT) \
+            BANK_LIB_FF=$(SLICE_BANK_LIB_FF) BANK_GDS=$(SLICE_BANK_GDS) \
             SDC_FUNC=constraints/llc_slice_func.sdc
 
 # One openroad session a stage, logged under the script's name
@@ -48,6 +55,7 @@ define slice_openroad
 endef
 
 .PHONY: llc_slice-synth llc_slice-floorplan llc_slice-gpl llc_slice-place \
+        llc_slice-cts llc_slice-grt llc_slice-route llc_slice-final \
         llc_slice-image llc_slice-bumps check-floorplan-top check-floorplan-top-bad
 
 # ----------------------------------------------------------------------------
@@ -61,7 +69,8 @@ $(SLICE_DIR)/bank_provisional/llc_bank.lef: $(SLICE_STAMPS)/bank_provisional
 	python3 flow/llc_slice/bank_provisional.py rtl/llc_bank.v doc/integration.rst \
 	  $(SLICE_BANK_SIZE) $(dir $@)
 
-$(SLICE_DIR)/bank_provisional/llc_bank_ss.lib: $(SLICE_DIR)/bank_provisional/llc_bank.lef
+$(SLICE_DIR)/bank_provisional/llc_bank_SS.lib $(SLICE_DIR)/bank_provisional/llc_bank_TT.lib \
+$(SLICE_DIR)/bank_provisional/llc_bank_FF.lib: $(SLICE_DIR)/bank_provisional/llc_bank.lef
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -87,7 +96,7 @@ llc_slice-floorplan: $(SLICE_DIR)/2_4_pdn.odb
 
 $(SLICE_STAMPS)/2_1_floorplan: FORCE $(SLICE_DIR)/1_synth.v $(SLICE_BANK_LEF)
 	@scripts/stamp.sh $@ $(SLICE_DIR)/1_synth.v $(SLICE_BANK_LEF) $(SLICE_BANK_LIB) \
-	  $(SLICE_COMMON) flow/llc_slice/2_1_floorplan.tcl
+	  $(SLICE_COMMON) flow/llc_slice/2_1_floorplan.tcl flow/common/scan_swap.tcl
 
 $(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_STAMPS)/2_1_floorplan
 	$(call slice_openroad,2_1_floorplan)
@@ -121,7 +130,7 @@ llc_slice-place: $(SLICE_DIR)/3_2_place.odb
 
 $(SLICE_STAMPS)/3_1_gpl: FORCE $(SLICE_DIR)/2_4_pdn.odb
 	@scripts/stamp.sh $@ $(SLICE_DIR)/2_4_pdn.odb $(SLICE_COMMON) $(SLICE_SDC) \
-	  flow/llc_slice/3_1_gpl.tcl flow/llc_slice/checks.tcl
+	  flow/llc_slice/3_1_gpl.tcl flow/llc_slice/checks.tcl flow/common/scan_stitch.tcl
 
 $(SLICE_DIR)/3_1_gpl.odb: $(SLICE_STAMPS)/3_1_gpl
 	$(call slice_openroad,3_1_gpl)
@@ -134,6 +143,73 @@ $(SLICE_DIR)/3_2_place.odb: $(SLICE_STAMPS)/3_2_place
 	$(call slice_openroad,3_2_place)
 	sed -n '/Final congestion report/,/^Total/p' $(SLICE_LOGS)/3_2_place.log \
 	  >> $(SLICE_REPORTS)/3_2_congestion.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# One corner a session after the tree: setup at SS, hold at FF
+llc_slice-cts: $(SLICE_DIR)/4_3_hold.odb
+
+$(SLICE_STAMPS)/4_1_cts: FORCE $(SLICE_DIR)/3_2_place.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/3_2_place.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  flow/llc_slice/4_1_cts.tcl flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/4_1_cts.odb: $(SLICE_STAMPS)/4_1_cts
+	$(call slice_openroad,4_1_cts)
+
+$(SLICE_STAMPS)/4_2_repair: FORCE $(SLICE_DIR)/4_1_cts.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/4_1_cts.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  $(SLICE_BANK_LIB_SS) flow/llc_slice/4_2_repair.tcl flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/4_2_repair.odb: $(SLICE_STAMPS)/4_2_repair
+	$(call slice_openroad,4_2_repair)
+
+$(SLICE_STAMPS)/4_3_hold: FORCE $(SLICE_DIR)/4_2_repair.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/4_2_repair.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  $(SLICE_BANK_LIB_FF) flow/llc_slice/4_3_hold.tcl flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/4_3_hold.odb: $(SLICE_STAMPS)/4_3_hold
+	$(call slice_openroad,4_3_hold)
+
+# ----------------------------------------------------------------------------
+# Routing and final database
+# ----------------------------------------------------------------------------
+llc_slice-grt:   $(SLICE_DIR)/5_2_hold.odb
+llc_slice-route: $(SLICE_DIR)/5_3_route.odb
+llc_slice-final: $(SLICE_DIR)/6_final.gds
+
+$(SLICE_STAMPS)/5_1_grt: FORCE $(SLICE_DIR)/4_3_hold.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/4_3_hold.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  $(SLICE_BANK_LIB_SS) flow/llc_slice/5_1_grt.tcl flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/5_1_grt.odb: $(SLICE_STAMPS)/5_1_grt
+	$(call slice_openroad,5_1_grt)
+
+$(SLICE_STAMPS)/5_2_hold: FORCE $(SLICE_DIR)/5_1_grt.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_1_grt.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  $(SLICE_BANK_LIB_FF) flow/llc_slice/5_2_hold.tcl flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/5_2_hold.odb: $(SLICE_STAMPS)/5_2_hold
+	$(call slice_openroad,5_2_hold)
+
+$(SLICE_STAMPS)/5_3_route: FORCE $(SLICE_DIR)/5_2_hold.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_2_hold.odb $(SLICE_COMMON) flow/llc_slice/5_3_route.tcl
+
+$(SLICE_DIR)/5_3_route.odb: $(SLICE_STAMPS)/5_3_route
+	$(call slice_openroad,5_3_route)
+
+$(SLICE_STAMPS)/6_final: FORCE $(SLICE_DIR)/5_3_route.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_3_route.odb $(SLICE_COMMON) flow/llc_slice/6_final.tcl \
+	  flow/llc_slice/checks.tcl
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_STAMPS)/6_final
+	$(call slice_openroad,6_final)
+
+# The bank's own GDS is merged in once it exists; until then the bank cell
+# stays empty in the stream and the tool says so
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/llc_slice/stream.py $(wildcard $(SLICE_BANK_GDS))
+	$(SLICE_ENV) $(PYTHON_EXE) flow/llc_slice/stream.py $(SLICE_DIR)/6_final.def $@ \
+	  2>&1 | tee $(SLICE_LOGS)/6_stream.log
 
 # ----------------------------------------------------------------------------
 # Picture and bump list

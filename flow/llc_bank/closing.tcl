@@ -7,9 +7,11 @@
 # Sessions
 # ----------------------------------------------------------------------------
 # Open a saved stage with several corners, for repair after the tree: SS
-# binds setup, FF hold. Clock wires are estimated on M5, where the router
+# binds setup, FF hold. Without constraints, the caller reads the SDC once
+# the parasitics are in, so that the port budgets' reference register is
+# picked from the extracted clock latencies, as at sign-off. Clock wires are estimated on M5, where the router
 # puts the tree, in place of the platform's average of all layers.
-proc bank_open_corners {stage corners} {
+proc bank_open_corners {stage corners {constraints 1}} {
   global bank_dir platform_dir bank_srams bank_sdc
   global bank_signal_layers bank_clock_layers asap7_dont_use
   read_db $bank_dir/$stage.odb
@@ -19,7 +21,9 @@ proc bank_open_corners {stage corners} {
       read_liberty -corner $corner $file
     }
   }
-  bank_read_sdc $bank_sdc
+  if {$constraints} {
+    bank_read_sdc $bank_sdc
+  }
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $bank_signal_layers -clock $bank_clock_layers
@@ -160,6 +164,9 @@ proc bank_delay_ahead {inst pin_name count master} {
   set net [$pin getNet]
   for {set index 0} {$index < $count} {incr index} {
     set name "clkdelay_[incr ::bank_delay_count]"
+    while {[$block findInst $name] ne "NULL"} {
+      set name "clkdelay_[incr ::bank_delay_count]"
+    }
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
@@ -209,4 +216,21 @@ proc bank_balance_leaves {window step master} {
   set values [dict values $latencies]
   return [list [format "%d leaves, latest at %.1f ps; sinks from %.1f to %.1f ps at SS; %d buffers ahead of %d leaves" \
     [llength $leaves] $latest [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added $moved]]
+}
+
+# Extract the routed layout (unless spef exists already), write the SPEF and
+# read it for each corner, then read the constraints on those parasitics
+proc bank_extract {spef corners} {
+  global platform_dir bank_sdc
+  if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  bank_read_sdc $bank_sdc
+  set_propagated_clock [all_clocks]
 }

@@ -1,34 +1,21 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing repair on extracted parasitics, and reroute
+# eco.tcl  Clock balance and padding removal on extracted parasitics
 # ----------------------------------------------------------------------------
 source flow/llc_bank/setup.tcl
 source flow/llc_bank/closing.tcl
 set ::clock_tree_built 1
-bank_open_corners 5_2_route {SS FF}
-set_propagated_clock [all_clocks]
-
-set hold_margin 10
-set spef $bank_dir/5_3_eco_before.spef
-
-# ----------------------------------------------------------------------------
-# Parasitics of the routed layout
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
+bank_open_corners 5_2_route {SS FF} 0
+# Parasitics from extract.tcl: extracting here would drop the router's
+# patches from the database that this stage saves
+bank_extract $bank_dir/5_2_route.spef {SS FF}
 
 set before {}
 foreach corner {SS FF} {
   dict set before $corner setup [bank_slack $corner max]
   dict set before $corner hold  [bank_slack $corner min]
 }
+set clock_before [bank_clock_lines {SS FF}]
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
 # Each net's pins and their places, to find the nets that the repair touches
 proc bank_net_shapes {} {
   set shapes {}
@@ -45,14 +32,45 @@ proc bank_net_shapes {} {
 
 set shapes_before [bank_net_shapes]
 
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# ----------------------------------------------------------------------------
+# Padding on failing paths
+# ----------------------------------------------------------------------------
+# Hold buffers on the paths that miss setup go. They were put in on
+# placement parasitics, and some write data inputs carry chains of eight.
+# The repair stage puts back what hold needs on the new parasitics.
+set padding {}
+foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "" || $inst eq "NULL"} continue
+    set name [get_full_name $inst]
+    if {[string match hold* [file tail $name]] && $name ni $padding} {
+      lappend padding $name
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock balance on extracted wires
+# ----------------------------------------------------------------------------
+# The register latencies of the routed tree spread over 127 ps at SS, with
+# the beat 0 capture branch late (its nets run around the port-side SRAMs).
+# Leaves more than 60 ps ahead of the latest get BUFx12 in front, one each
+# 24 ps, so every register lies within about 30 ps of the mean.
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+if {[llength $padding]} {
+  remove_buffers {*}$padding
+}
+set balance_lines [bank_balance_leaves 60.0 24.0 $clock_master]
 detailed_placement
-global_route -end_incremental
 global_connect
 
-# The router keeps the wires of untouched nets and routes the rest again
+# Incremental global route stops on this routed database (GRT-0703: no
+# segment connects to the pin position), so the touched nets lose their
+# wires, global route runs whole for new guides, and the detailed router
+# keeps the wires of untouched nets and routes the rest
 set touched 0
 set shapes_after [bank_net_shapes]
 foreach net [[ord::get_db_block] getNets] {
@@ -67,6 +85,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 if {$touched} {
+  set_global_routing_layer_adjustment M2-M6 0.25
+  global_route -congestion_report_file $bank_dir/reports/5_3_eco_congestion.rpt
   detailed_route \
     -output_drc           $bank_dir/reports/5_3_eco_drc.rpt \
     -droute_end_iter      64 \
@@ -82,10 +102,12 @@ bank_save 5_3_eco
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set lines [list "nets rerouted    $touched"]
+set lines [list "hold buffers removed from failing paths  [llength $padding]" \
+                "nets rerouted    $touched"]
 foreach corner {SS FF} {
-  lappend lines [format "%s setup wns %7.1f ps extracted before the repair, hold wns %7.1f ps" $corner \
+  lappend lines [format "%s setup wns %7.1f ps extracted before the stage, hold wns %7.1f ps" $corner \
     [dict get $before $corner setup] [dict get $before $corner hold]]
 }
+lappend lines "clock before the balance" {*}$clock_before {*}$balance_lines
 lappend lines {*}[bank_cell_lines]
 bank_report $bank_dir/reports/5_3_eco.txt $lines

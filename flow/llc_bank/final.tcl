@@ -4,8 +4,10 @@
 source flow/llc_bank/setup.tcl
 source flow/llc_bank/closing.tcl
 set ::clock_tree_built 1
-bank_open_corners 5_3_eco {SS TT FF}
-set_propagated_clock [all_clocks]
+
+# BANK_ROUTED names the routed database; the repair stage's by default
+set routed [expr {[info exists ::env(BANK_ROUTED)] ? $::env(BANK_ROUTED) : "5_4_repair"}]
+bank_open_corners $routed {SS TT FF} 0
 
 set views $bank_dir/views
 file mkdir $views
@@ -14,8 +16,11 @@ file mkdir $views
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to
-# the routed wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the routed wires. Each threshold flavour needs its own, to continue the
+# implant of its neighbours.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
 check_placement -verbose
@@ -23,7 +28,7 @@ bank_check_macros
 bank_check_supplies
 
 if {![grt::have_detailed_route [ord::get_db_block]]} {
-  error "5_3_eco is not routed"
+  error "$routed is not routed"
 }
 
 bank_save 6_final
@@ -33,12 +38,8 @@ write_def $bank_dir/6_final.def
 # Parasitics
 # ----------------------------------------------------------------------------
 # One set of extraction rules serves every corner in ASAP7
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $bank_dir/6_final.spef
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $bank_dir/6_final.spef
-}
+file delete -force $bank_dir/6_final.spef
+bank_extract $bank_dir/6_final.spef {SS TT FF}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -14,9 +14,10 @@ file mkdir $views
 # otherwise count into every arc
 set ::llc_bank_views   1
 set ::clock_tree_built 1
-bank_open_corners 6_final [list $corner]
-set_propagated_clock [all_clocks]
+bank_open_corners 6_final [list $corner] 0
 read_spef -corner $corner $bank_dir/6_final.spef
+bank_read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name llc_bank_$corner -cell_name llc_bank $views/llc_bank_$corner.lib
 

@@ -18,6 +18,14 @@ check_banks
 # one a block would use keeps each unit together near its pins.
 global_placement -timing_driven -density 0.6
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The top's own 24 chains follow the banks' 16 each
+source flow/common/scan_stitch.tcl
+scan_stitch [expr {[llength [get_ports scan_in*]] - 24}] 24 $build/scan_chains.txt
+scan_check_blocks llc_bank 16
+
 # Timing-driven placement keeps the buffers of its repair trials
 global_connect
 check_supplies

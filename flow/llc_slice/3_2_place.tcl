@@ -14,8 +14,13 @@ set_dont_use $asap7_dont_use
 # The spine flights run up to 700 um. Repeaters at most 200 um apart keep
 # their delay linear in length; the resizer puts the useful spacing of its
 # buffers at about 150 um.
+#
+# Scan shift is left free for the design repair, so that the scan chains'
+# nets and the scan enable get their slew and fanout repair too.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports scan_en]
 
 # Buffer removal would take those repeaters off again: on the bank error
 # flight it left a 330 um net unbuffered and cost 117 ps.
@@ -24,6 +29,7 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
+pull_into_rows
 detailed_placement
 optimize_mirroring
 check_legal

@@ -8,7 +8,10 @@ They stand in for the views of the placed bank until those exist. The ports
 and their widths are read from the bank RTL, the pin order from the bank's
 table in the integration notes. The budgets are estimates: an input is taken
 to reach its register through one buffer, an output to leave a register
-through one buffer.
+through one buffer. Every arc also carries the bank's clock insertion delay,
+measured after its tree was built, which the clock pin states as its clock
+tree path: the timer adds no clock tree path into a path, while the tree
+builder balances the pin against it.
 
 Usage: bank_provisional.py RTL NOTES WIDTH HEIGHT OUTDIR
 """
@@ -29,6 +32,9 @@ BUDGETS = {
     "tt": (45.0, 12.0, 68.0, 1.2, 18.0, 1.8),
     "ff": (30.0, 8.0, 45.0, 0.8, 12.0, 1.2),
 }
+# Mean register latency behind the bank's clock pin
+INSERTION = {"ss": 392.0, "tt": 286.0, "ff": 228.0}
+
 CONDITIONS = {"ss": (0.63, 100), "tt": (0.70, 25), "ff": (0.77, 0)}
 LOADS = (1.0, 10.0, 50.0)
 
@@ -123,6 +129,10 @@ def write_lef(path, ports, order, width, height):
 # ----------------------------------------------------------------------------
 def write_lib(path, ports, corner, area):
     setup, hold, delay, delay_slope, slew, slew_slope = BUDGETS[corner]
+    insertion = INSERTION[corner]
+    setup -= insertion
+    hold += insertion
+    delay += insertion
     volts, temperature = CONDITIONS[corner]
     table = lambda base, slope: ", ".join(f"{base + slope * load:.1f}" for load in LOADS)
     widths = sorted({port[2] for port in ports if port[2] > 1})
@@ -151,7 +161,14 @@ def write_lib(path, ports, corner, area):
         if width > 1:
             lines += [f"      bus_type : bus_{width};"]
         if name == "clk":
-            lines += ["      clock : true;", "      capacitance : 2.0;", "    }"]
+            lines += ["      clock : true;", "      capacitance : 2.0;"]
+            for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                lines += ["      timing () {", f"        timing_type : {kind};",
+                          "        timing_sense : positive_unate;",
+                          f"        cell_rise (scalar) {{ values (\"{insertion:.1f}\"); }}",
+                          f"        cell_fall (scalar) {{ values (\"{insertion:.1f}\"); }}",
+                          "      }"]
+            lines += ["    }"]
             continue
         if direction == "input":
             lines += ["      capacitance : 1.0;"]
@@ -186,7 +203,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     write_lef(out / "llc_bank.lef", ports, edge_order(ports, notes), width, height)
     for corner in BUDGETS:
-        write_lib(out / f"llc_bank_{corner}.lib", ports, corner, width * height)
+        write_lib(out / f"llc_bank_{corner.upper()}.lib", ports, corner, width * height)
 
 
 if __name__ == "__main__":

@@ -55,16 +55,187 @@ proc load_stage {name} {
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
 
+# Several corners for the stages after the tree: setup is repaired at SS and
+# hold at FF. Each bank view comes by corner (BANK_LIB_SS, _TT, _FF).
+proc load_corners {name corners} {
+  global build platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $::env(BANK_LEF)
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt {L R SL} {
+      foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_liberty -corner $corner $::env(BANK_LIB_$corner)
+  }
+  read_db $build/$name.odb
+
+  set messages [capture { read_sdc $::env(SDC_FUNC) }]
+  puts -nonewline $messages
+  if {[regexp {\[(WARNING|ERROR) STA-} $messages]} {
+    error "$::env(SDC_FUNC) gives warnings"
+  }
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+# Worst slack and total negative slack of one corner, in ps
+proc corner_lines {corners} {
+  set lines {}
+  foreach corner $corners {
+    foreach side {max min} {
+      set kind [expr {$side eq "max" ? "setup" : "hold"}]
+      lappend lines [format "%-24s %.1f" ${kind}_wns_${corner}_ps [sta::worst_slack -corner $corner -$side]]
+      lappend lines [format "%-24s %.1f" ${kind}_tns_${corner}_ps [sta::total_negative_slack -corner $corner -$side]]
+    }
+  }
+  return $lines
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb
 }
 
 # ----------------------------------------------------------------------------
+# Cells off the rows
+# ----------------------------------------------------------------------------
+# Rows exist only in the band and the spine. The resizer and the tree builder
+# put buffers on the Steiner route of a net, which can cross a bank, and the
+# legalizer then finds no site within its reach (DPL-0036). Each movable cell
+# that is not wholly over rows moves to the nearest point of the nearest row
+# area before detailed placement.
+proc row_areas {} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+  set areas {}
+  dict for {span ranges} $spans {
+    set ranges [lsort -integer -index 0 $ranges]
+    lassign [lindex $ranges 0] low high
+    foreach range [lrange $ranges 1 end] {
+      if {[lindex $range 0] <= $high} {
+        set high [expr {max($high, [lindex $range 1])}]
+        continue
+      }
+      lappend areas [list {*}$span $low $high]
+      lassign $range low high
+    }
+    lappend areas [list {*}$span $low $high]
+  }
+  return $areas
+}
+
+proc pull_into_rows {} {
+  set areas [row_areas]
+  set moved 0
+  set farthest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set width  [$box getDX]
+    set height [$box getDY]
+    set best {}
+    foreach area $areas {
+      lassign $area x_low x_high y_low y_high
+      set x [expr {min(max([$box xMin], $x_low), $x_high - $width)}]
+      set y [expr {min(max([$box yMin], $y_low), $y_high - $height)}]
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    lassign $best distance x y
+    if {$distance == 0} continue
+    $inst setLocation $x $y
+    incr moved
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "pull_into_rows: %d cells moved onto rows, farthest %.1f um" \
+    $moved [ord::dbu_to_microns $farthest]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock latencies
+# ----------------------------------------------------------------------------
+# The bank's insertion delay at one corner: the middle of the earliest and
+# latest register latency that its view gives as the clock pin's clock tree
+# path (rising edge)
+proc bank_insertion {{lib ""}} {
+  if {$lib eq ""} { set lib $::env(BANK_LIB) }
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach side {min max} {
+    if {![regexp "${side}_clock_tree_path;\[^\"\]*\"\\s*(\[-0-9.eE\]+)\\s*\[,\"\]" $text -> value]} {
+      error "$lib gives the bank's clock pin no $side clock tree path"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Mean of the early and late arrival of a rising clock at one pin, in ps
+proc clock_pin_arrival {pin {clock clk} {corner ""}} {
+  sta::worst_slack_cmd max
+  set pin [lindex $pin 0]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set corners [dict get $found $clock]
+  if {$corner eq ""} { set corner [lindex [dict keys $corners] 0] }
+  return [sta::time_sta_ui [dict get $corners $corner]]
+}
+
+# Lowest, highest and mean register latency of a clock, in ps; the banks'
+# pins are no registers here
+proc register_latency_range {clock {corner ""}} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} { return {0 0 0} }
+  set values {}
+  dict for {pin corners} [dict get $all $clock] {
+    if {$corner eq ""} { set corner [lindex [dict keys $corners] 0] }
+    lappend values [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# Bank pins, bank registers (pin plus the view's insertion delay) and the
+# top's registers at one corner, into a file
+proc report_clock_balance {file corner} {
+  set insertion [bank_insertion $::env(BANK_LIB_$corner)]
+  set pins {}
+  foreach bank [get_cells -filter "ref_name == llc_bank" *] {
+    lappend pins [clock_pin_arrival [get_pins -of_objects $bank -filter "name == clk"] clk $corner]
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  set report [open $file w]
+  puts $report [format "%-28s %s" corner $corner]
+  puts $report [format "%-28s %.1f to %.1f ps" "bank clock pins" \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+  puts $report [format "%-28s %.1f ps (insertion %.1f)" "bank registers, mean" \
+    [expr {$pin_mean + $insertion}] $insertion]
+  foreach clock {clk clk_axi} {
+    lassign [register_latency_range $clock $corner] low high mean
+    puts $report [format "%-28s %.1f to %.1f ps, mean %.1f" "top registers ($clock)" $low $high $mean]
+  }
+  close $report
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # A few lines per stage for build/llc_slice/reports/
-proc report_stage {name} {
+proc report_stage {name {lines {}}} {
   global build
   file mkdir $build/reports
   set report [open $build/reports/$name.txt w]
@@ -93,6 +264,9 @@ proc report_stage {name} {
   if {[sta::network_is_linked] && [llength [all_clocks]]} {
     puts $report [format "%-24s %.1f" wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $report [format "%-24s %.1f" tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  }
+  foreach line $lines {
+    puts $report $line
   }
   close $report
 }

@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# 5_1_grt.tcl  Global route and repair of the slice top
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
+source flow/common/asap7.tcl
+
+# Setup and hold at SS here; hold at FF in 5_2_hold, one corner a session
+set ::clock_tree_built 1
+set corners {SS}
+load_corners 4_3_hold $corners
+set_dont_use $asap7_dont_use
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Signals and clock on M2 to M7. The bank abstract blocks M1 to M6 over each
+# bank, so only M7 crosses a bank. M8 and M9 carry the grid alone.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build/reports/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+set before [corner_lines $corners]
+puts [join $before "\n"]
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+# Hold at SS here, where setup is seen too; FF follows in 5_2_hold
+repair_timing -hold -hold_margin 5 -repair_tns 100
+pull_into_rows
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+global_connect
+check_legal
+check_supplies 1
+estimate_parasitics -global_routing
+
+save_stage 5_1_grt
+
+set after [corner_lines $corners]
+set lines {}
+foreach line_before $before line_after $after {
+  lappend lines [format "%-40s %s" [lindex $line_before 0] "[lindex $line_before 1] -> [lindex $line_after 1]"]
+}
+report_stage 5_1_grt $lines
+
+set report $build/reports/5_1_grt_timing.txt
+report_checks -path_delay max -group_path_count 10 -format end > $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

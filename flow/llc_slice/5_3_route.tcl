@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# 5_3_route.tcl  Detailed route of the slice top
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+
+read_views
+read_db $build/5_2_hold.odb
+if {![grt::have_routes]} {
+  error "5_2_hold.odb holds no global route"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route \
+  -droute_end_iter      64 \
+  -output_drc           $build/reports/5_3_route_drc.rpt \
+  -drc_report_iter_step 8 \
+  -verbose              1
+
+set violations [drt::detailed_route_num_drvs]
+save_stage 5_3_route
+report_stage 5_3_route [list [format "%-24s %d" router_violations $violations]]

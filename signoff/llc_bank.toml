@@ -33,6 +33,14 @@ stage  = "layout"
 reason = "the flow swaps flops to scan flops after the floorplan and stitches the chains after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the bank port set carries test_mode like every level's scan interface, but the bank holds no reset synchronizer or test bypass, so nothing inside reads it"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -1,6 +1,6 @@
-=====================================
+======================================
 llc_slice: the bank's views at the top
-=====================================
+======================================
 
 1. Views tried
 ==============

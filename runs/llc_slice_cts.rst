@@ -1,6 +1,6 @@
-=========================================
+=======================================
 llc_slice: clock trunk and bank balance
-=========================================
+=======================================
 
 1. Structure
 ============

@@ -1,6 +1,6 @@
-=========================================================
+============================================================
 llc_slice: placement with scan, row chain and event register
-=========================================================
+============================================================
 
 1. Change
 =========

@@ -1,6 +1,6 @@
-==================
+===============
 Irvine-LLC runs
-==================
+===============
 
 1. Run table
 ============

@@ -65,6 +65,16 @@ the stage did not produce the figure.
      - -
      - 3,145
      - ``llc_bank_global_route.rst``
+   * - B5
+     - llc_bank
+     - detailed route and sign-off run
+     - -95.4
+     - -2,704
+     - +0.6
+     - 0
+     - 0
+     - 3,016
+     - ``llc_bank_signoff.rst``
    * - T1
      - llc_slice
      - placement, provisional bank views
@@ -75,6 +85,36 @@ the stage did not produce the figure.
      - -
      - 3,637
      - commit e6061cd
+   * - T2
+     - llc_slice
+     - placement with scan, provisional bank views
+     - +1.1
+     - 0
+     - -
+     - 0 (estimate)
+     - -
+     - -
+     - ``llc_slice_scan_place.rst``
+   * - T3
+     - llc_slice
+     - clock tree and repair
+     - -87.5
+     - -667
+     - +4.6
+     - -
+     - -
+     - -
+     - ``llc_slice_cts.rst``
+   * - T4
+     - llc_slice
+     - global route, stopped
+     - -180.9
+     - -
+     - -76.0 (SS)
+     - 0
+     - -
+     - -
+     - ``llc_slice_global_route.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

@@ -12,7 +12,9 @@ machine. The specification is `doc/plan.rst`, the ports and registers
 `doc/interface.rst`.
 
 **The design is not signed off.** Both levels are synthesized and placed at
-940 ps; the bank is being taken through routing. See section 3.
+940 ps. The bank is routed with no router violation and passes DRC, LVS,
+equivalence and gate-level simulation, but misses setup, port skew, slew and
+IR drop; the top has its clock tree but is not routed. See section 3.
 
 <img src="doc/images/llc_slice_placed.png" width="200" alt="Placed slice: eight banks, spine and south band">
 
@@ -20,23 +22,26 @@ machine. The specification is `doc/plan.rst`, the ports and registers
 
 Each figure names the run that made it (`runs/runs.rst`). Figures from the
 SRAMs' typical-only views or the top's provisional bank views are estimates.
+B5 is the bank's first whole `signoff run`; the top has not had one.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 940 ps | bank placed WNS +1.7 ps, top placed WNS +0.2 ps (estimate) | B2, T1 |
-| Setup at SS after global route | 0 ps | bank -78.5 ps | B4 |
-| Hold at FF after global route | 0 ps | bank -8.1 ps | B4 |
+| Setup at SS, 940 ps | 0 ps | bank -95.4 ps on extracted parasitics (115 endpoints); top -87.5 ps after the clock tree, -180.9 ps on global-route parasitics (estimate) | B5, T3, T4 |
+| Hold at SS and FF | 0 ps | bank +0.6 ps at every corner; top -76.0 ps at SS on global-route parasitics (estimate) | B5, T4 |
+| Port budgets of the top | locked limits | SDC holds them (early sign-off `sdc` passes) | CI |
 | Read hit latency, farthest bank | 12 cycles | 10 cycles | bench, workload run |
 | Read line interval, hits over all banks | 2.0 cycles | 2.00 cycles | bench, workload run |
 | Partition starting utilization | 54% | 53.9% (54.5% with scan flops counted) | B1, B2 |
 | Channels between partitions | 10 um | 1.92 um | T1 |
-| SLVT share | 35% | bank 0.6%, top 0.3% | B4, T1 |
-| Scan chain length | 250 flops | bank 16 chains of 153 to 154 | B2 |
-| Cells | about 185,000 | 139,779 synthesized (bank 15,601 x 8, top 14,971); 204,695 placed with repair buffers and scan (bank 22,893 x 8 after global route, top 21,551) | B4, T1 |
+| Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank routed on M2-M6 | B5 |
+| SLVT share | 35% | bank 0.6%, top 0.3% | B5, T1 |
+| Skew, both levels | 100 ps | bank port-register skew 87 ps (sign-off bar 47 ps); top registers spread 174 ps at SS; flat skew not measured | B5, T3 |
+| Static IR drop | 1% bank, 2% top | bank 5.04%, local to the rows above the tag SRAM; top not measured | B5 |
+| Scan chains | 250 flops, none crossing a partition | bank 16 chains of 153 to 154; top 24 chains of 185 to 186 | B2, T2 |
+| DRC and LVS | clean | bank clean | B5 |
+| Cells | about 185,000 | 139,779 synthesized (bank 15,601 x 8, top 14,971); 204,695 placed with repair buffers and scan (bank 22,893 x 8, top 21,551) | B4, T1 |
 | SRAMs | 88 | 88 | B1, T1 |
-| Skew across both levels | 100 ps | not measured yet | |
-| Static IR drop | 1% bank, 2% top | not measured yet | |
-| Flat timing, both levels | 0 ps | not run yet | |
+| Flat timing across both levels | 0 ps | not run yet | |
 
 `NUM_BANKS` is 8, the largest legal value, because eight banks come nearest
 185,000 cells.
@@ -63,9 +68,21 @@ Other targets: `make llc_bank-place`, `llc_bank-route`, `llc_bank-views`,
 
 ## 3. Open items
 
-- The bank is between global and detailed routing; setup at SS misses by
-  78.5 ps on global-route parasitics (run B4). The top has no clock tree or
-  routing yet.
-- Skew across both levels, IR drop, flat timing and the port-budget table
-  are not measured yet.
-- No level has had a whole `signoff run`, so nothing is signed off.
+The open items stand in `signoff/pending`, each with its figure.
+
+- Bank: setup at SS misses by 95 ps on write-data inputs padded by hold
+  buffers, the beat-0 write-capture clock branch runs 87 ps late, 11 pins
+  break the slew limit, and static IR drop is 5.04% in the rows above the tag
+  SRAM (run B5). The ECO stage on extracted parasitics has not finished.
+- Top: the bank's abstract LEF covers its M6 supply straps and M4 pins, so the
+  top still runs on provisional bank views; setup misses at the fill and
+  write buffers' clock-gate enables, which come straight from input ports in
+  the cycle they are used; the top's own clock spread is 174 ps; it is not
+  routed.
+- Flat timing and skew across both levels, the port-budget table, and the
+  top's IR drop have not been run.
+- One functional-mode exception is written in the top's SDC: a false path to
+  `scan_out`, which the specification defines only in shift mode.
+- One mutant of the AXI read-address register survived once; it changes no
+  output that any bench can observe (the core side samples the address on the
+  next core edge), and later draws caught all 20 control mutants.

@@ -1,6 +1,6 @@
-=============================
+==========================
 Irvine-LLC protocol models
-=============================
+==========================
 
 The ordering protocol of the slice was model-checked before the ordering RTL
 was written. Two Murphi models are kept in ``model/``, each at the smallest

@@ -1,6 +1,6 @@
-=========================
+========================
 Irvine-LLC specification
-=========================
+========================
 
 1. Design
 =========

@@ -11,7 +11,7 @@
 set ::scan_buffer_master BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
-# Netlist helpers
+# Netlist procedures
 # ----------------------------------------------------------------------------
 proc scan_is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]

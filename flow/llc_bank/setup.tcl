@@ -30,7 +30,7 @@ set bank_clock_layers  M4-M6
 set bank_pin_layer     M4
 
 # ----------------------------------------------------------------------------
-# Stage helpers
+# Stage procedures
 # ----------------------------------------------------------------------------
 # Read the SDC; a warning while reading it (an object that matches nothing)
 # stops the stage

@@ -48,7 +48,7 @@ B5 is the bank's first whole `signoff run`; the top has not had one.
 
 ## 2. Tools and tests
 
-The project needs the installed `signoff` command (the project's sign-off),
+The project needs the installed `signoff` command, which is its sign-off (only its verdict SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3 with docutils. `make model` also needs Rumur
 (`apt-get install rumur`), and runs outside CI.

@@ -77,5 +77,6 @@ SLVT share          0.2 %          0.6 %
 =======
 
 Detailed routing was started from this database with the setup miss
-standing, to measure the tree on extracted wires. The clock spread is the
-main open item of the bank.
+standing, to measure the tree on extracted wires. On them the spread came
+out at 127 ps at SS (runs/llc_bank_route.rst), between the placement and
+global route figures. The clock spread is the main open item of the bank.

@@ -43,23 +43,25 @@ This first finish was run on the routed database directly (``BANK_ROUTED =
 =================================
 
 Parasitics come from OpenRCX with the platform's rules, read once for each
-corner. The figures are listed below.
+corner, and the SDC is read after them, so that the port budgets count from
+the register that lies at the extracted mean, as at sign-off. Read before
+the parasitics, the same layout showed -74.6 ps at SS, 20 ps better than
+sign-off. The figures are listed below.
 
 ======  =============================  ===========================
 corner  setup WNS, TNS                 hold WNS, TNS
 ======  =============================  ===========================
-SS      -74.6 ps, -1,095.5 ps          +23.5 ps, 0.0 ps
-TT      +73.8 ps, 0.0 ps               +12.0 ps, 0.0 ps
-FF      +149.1 ps, 0.0 ps              -4.8 ps, -5.2 ps
+SS      -93.3 ps, -2,480.1 ps          +23.5 ps, 0.0 ps
+TT      +52.7 ps, 0.0 ps               +12.0 ps, 0.0 ps
+FF      +128.3 ps, 0.0 ps              +0.6 ps, 0.0 ps
 ======  =============================  ===========================
 
 Every failing setup path runs from a ``wr_data`` port into the write
 capture registers of ``u_data``. These inputs carry chains of up to eight
 hold buffers from the repair after the tree, and the capture branch of the
-clock came out late on the routed wires. The two hold misses at FF are
-inputs into the same registers. Two repair buffers behind the check SRAMs'
-read data (``u_check_g0/place5452``, ``u_check_g1/place5451``) see 525 ps
-of slew against the 320 ps limit.
+clock came out late on the routed wires. Two repair buffers behind the
+check SRAMs' read data (``u_check_g0/place5452``, ``u_check_g1/place5451``)
+see 525 ps of slew against the 320 ps limit.
 
 The clock insertion delay of the routed bank is listed below, first from a
 session with the slice's driver on the clock pin and then from the view

@@ -60,3 +60,12 @@ straps run through that band, so the cause is local and not yet found.
 ``test_mode`` is a bank port that the RTL does not read. Either the RTL
 reads it or the configuration lists it under ``[[allow]]``. The record row
 is written by a run with ``--record``.
+
+4. After the run
+================
+
+The final database was written again from the same routed database, with
+the SDC now read after the extracted parasitics, and its timing agrees with
+this run: setup -93.3 ps at SS against sign-off's -95.4 ps, hold +0.6 ps at
+FF against +0.6 ps. The GDS and the views were written again from it. The
+sign-off run was not repeated on these files, whose layout is unchanged.

@@ -27,6 +27,33 @@ module llc_fill_buffer (
 );
 
   // --------------------------------------------------------------------------
+  // Channel input stage
+  // --------------------------------------------------------------------------
+
+  // Every channel input is registered before use, so that the slot clock
+  // gates' enables start at a flip-flop rather than at an input port that
+  // arrives late in the cycle. The stage adds one cycle to the channel; the
+  // credits already count the line only once it has arrived here.
+  reg          in_valid;
+  reg          in_last;
+  reg  [255:0] in_data;
+  reg  [1:0]   in_poison;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= fill_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    in_last   <= fill_last;
+    in_data   <= fill_data;
+    in_poison <= fill_poison;
+  end
+
+  // --------------------------------------------------------------------------
   // Line pointers
   // --------------------------------------------------------------------------
 
@@ -36,7 +63,7 @@ module llc_fill_buffer (
 
   wire       line_arrives;
 
-  assign line_arrives = fill_valid & fill_last;
+  assign line_arrives = in_valid & in_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +105,7 @@ module llc_fill_buffer (
       wire      load;
       reg [1:0] poison;
 
-      assign load = fill_valid & (arrival_line == s[1]) & (fill_last == s[0]);
+      assign load = in_valid & (arrival_line == s[1]) & (in_last == s[0]);
 
       llc_clock_gate u_gate (
         .clk         (clk),
@@ -88,7 +115,7 @@ module llc_fill_buffer (
       );
 
       always @(posedge slot_clk[s]) begin
-        poison <= fill_poison;
+        poison <= in_poison;
       end
 
       assign slot_poison[2*s+1:2*s] = poison;
@@ -102,7 +129,7 @@ module llc_fill_buffer (
         reg [7:0] data;
 
         always @(posedge slot_clk[s]) begin
-          data <= fill_data[8*lane+7:8*lane];
+          data <= in_data[8*lane+7:8*lane];
         end
 
         assign lane_data[8*s+7:8*s] = data;

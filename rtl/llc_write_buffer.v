@@ -30,6 +30,35 @@ module llc_write_buffer (
 );
 
   // --------------------------------------------------------------------------
+  // Channel input stage
+  // --------------------------------------------------------------------------
+
+  // Every channel input is registered before use, so that the slot clock
+  // gates' enables start at a flip-flop rather than at an input port that
+  // arrives late in the cycle. The stage adds one cycle to the channel; the
+  // credits already count the line only once it has arrived here.
+  reg          in_valid;
+  reg          in_last;
+  reg  [255:0] in_data;
+  reg  [31:0]  in_mask;
+  reg  [1:0]   in_poison;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= wr_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    in_last   <= wr_last;
+    in_data   <= wr_data;
+    in_mask   <= wr_mask;
+    in_poison <= wr_poison;
+  end
+
+  // --------------------------------------------------------------------------
   // Line pointers
   // --------------------------------------------------------------------------
 
@@ -42,7 +71,7 @@ module llc_write_buffer (
 
   wire       line_arrives;
 
-  assign line_arrives = wr_valid & wr_last;
+  assign line_arrives = in_valid & in_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +117,7 @@ module llc_write_buffer (
       reg       full;
       reg [1:0] poison;
 
-      assign load = wr_valid & (arrival_line == s[1]) & (wr_last == s[0]);
+      assign load = in_valid & (arrival_line == s[1]) & (in_last == s[0]);
 
       llc_clock_gate u_gate (
         .clk         (clk),
@@ -98,8 +127,8 @@ module llc_write_buffer (
       );
 
       always @(posedge slot_clk[s]) begin
-        full   <= &wr_mask;
-        poison <= wr_poison;
+        full   <= &in_mask;
+        poison <= in_poison;
       end
 
       assign slot_full[s]           = full;
@@ -116,8 +145,8 @@ module llc_write_buffer (
         reg       mask;
 
         always @(posedge slot_clk[s]) begin
-          data <= wr_data[8*lane+7:8*lane];
-          mask <= wr_mask[lane];
+          data <= in_data[8*lane+7:8*lane];
+          mask <= in_mask[lane];
         end
 
         assign lane_data[8*s+7:8*s] = data;

@@ -1033,6 +1033,26 @@ package llc_bench_pkg;
     // Injection: the next line (or tag entry) written in the bank
     task inject(bit tag, bit double_bit, int bank, int word, int bit0, int bit1);
       bit [31:0] value;
+      bit [31:0] pending;
+      int        polls;
+
+      // The model applies an injection when the write is accepted, the bank
+      // some cycles later at the write itself. A new arming in between would
+      // replace the pending one, so wait for arm to read 0 first.
+      if (!model.inject_armed) begin
+        polls = 0;
+        csr_read(REG_INJECT, pending);
+        while (pending[0]) begin
+          polls++;
+          if (polls > 100) begin
+            fail("INJECT arm stayed set after the model applied the injection");
+            break;
+          end
+          wait_cycles(8);
+          csr_read(REG_INJECT, pending);
+        end
+      end
+
       value        = 32'd0;
       value[0]     = 1'b1;
       value[1]     = tag;

@@ -22,6 +22,7 @@ all: llc_bank-place llc_slice-place
 -include flow/llc_slice.mk
 -include flow/scan.mk
 -include flow/xcheck.mk
+-include flow/flat.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -713,7 +713,10 @@ victim credits that the mesh stop grants, these operations dispatch at most
 two per loop, about one every 4.5 cycles without victims and one every 7.5
 cycles when each of them evicts a dirty line. The fill and write buffers hold
 two lines each, and a line's buffers are freed when its operation reads them
-at t8 and t9. With a mesh stop that answers a credit at once, each of these
+at t8 and t9. Each channel passes one register stage at the slice's input
+before its beat is written into a slot, so that the slots' clock gates take
+their enables from flip-flops. The stage adds one cycle to each of these
+loops. With a mesh stop that answers a credit at once, each of these
 channels carries about one line every 6.5 cycles. These rates are estimates,
 and no target is set for them.
 

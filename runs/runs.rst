@@ -135,7 +135,7 @@ The bench runs from the project's root with the twelve runs of
      - Run
    * - bench
      - 15 of 15 items
-     - ``signoff run signoff/llc_slice.toml --only lock,design,bench``, commit 9c8210b
+     - ``signoff run signoff/llc_slice.toml --only lock,design,bench``, commit e1f0cac
    * - read hit latency
      - 10 cycles (limit 12)
      - workload run, same
@@ -143,8 +143,24 @@ The bench runs from the project's root with the twelve runs of
      - 2.00 cycles (limit 2.0)
      - workload run, same
    * - coverage
-     - lines 100%, branches 99.2%
-     - ``--only coverage,mutants``, commit cb22445
+     - lines 729 of 729, branches 247 of 249 (99.2%)
+     - ``--only coverage,mutants``, commit e1f0cac
    * - mutants
-     - 30 of 30 over all modules, 19 of 20 in control logic
+     - 30 of 30 over all modules, 20 of 20 in control logic
      - same
+
+The bench found one fault of its own with the channel input stage of commit
+e1f0cac. In random run 3 a second injection was armed while the first was
+still pending in its bank, which the interface forbids, because the reference
+model applies an injection when the write is accepted and the bank only at
+the write. The bench now reads INJECT until ``arm`` is clear before it arms
+again. Before that fix the same run failed on a victim's data and poison.
+
+3. RTL freeze
+=============
+
+The RTL was frozen at commit e1f0cac. Its last change registers the fill
+and write channels on entry, because the slot clock gates' enables came
+from input ports in the cycle of use and missed setup by up to 181 ps at SS
+(run T4). After the freeze an RTL change needs a reason from a report, a
+review finding or a failing test.

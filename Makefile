@@ -13,7 +13,8 @@ LEVELS := llc_bank llc_slice
 
 .PHONY: all ci check bench early signoff model docs clean
 
-all: llc_bank-place llc_slice-place
+# Both levels to GDS with their hand-off views
+all: llc_bank-gds llc_bank-views llc_slice-final llc_slice-views
 
 # ----------------------------------------------------------------------------
 # Flow stages by level
@@ -30,6 +31,11 @@ all: llc_bank-place llc_slice-place
 # ----------------------------------------------------------------------------
 bench:
 	signoff run signoff/llc_slice.toml --only lock,design,bench
+
+# Whole sign-off runs, the bank first; reports in build/signoff/NAME
+signoff: all
+	signoff run signoff/llc_bank.toml
+	signoff run signoff/llc_slice.toml
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -113,6 +113,13 @@ set_output_delay {*}$core -min 0   [get_ports scan_out[*]]
 # times it at 10 ns. In functional mode nothing receives it.
 set_false_path -to [get_ports scan_out[*]]
 
+# A bank's scan inputs reach only the scan data pins of its scan flops,
+# whose scan enable is the bank's scan_en pin, wired to the scan_en port
+# that functional mode holds low. No functional capture depends on them;
+# shift mode times the same wires at 10 ns.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name == llc_bank" *] \
+  -filter "direction == input && name =~ scan_in*"]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

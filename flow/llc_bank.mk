@@ -155,7 +155,9 @@ $(BANK_DIR)/5_2_route.odb: $(BANK_STAMPS)/route
 	$(call bank_openroad,route)
 
 # Clock balance and padding removal on extracted parasitics, then timing
-# repair on the parasitics of that layout; each reroutes the nets it touched
+# repair on the parasitics of that layout; each reroutes the nets it touched.
+# Not in the chain to the final database: on its first run the clock spread
+# stayed at 118 ps and hold fell to -102 ps (runs/llc_bank_eco.rst).
 llc_bank-eco: $(BANK_DIR)/5_4_repair.odb
 
 # Parasitics of a routed stage for the next one, from a session that does
@@ -181,8 +183,8 @@ $(BANK_DIR)/5_4_repair.odb: $(BANK_STAMPS)/repair
 # Fill, final database, DEF, parasitics and sign-off timing
 llc_bank-final: $(BANK_DIR)/6_final.odb
 
-$(BANK_STAMPS)/final: $(BANK_DIR)/5_4_repair.odb FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/5_4_repair.odb flow/llc_bank/final.tcl $(BANK_CLOSING) $(BANK_SDC)
+$(BANK_STAMPS)/final: $(BANK_DIR)/5_2_route.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb flow/llc_bank/final.tcl $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_DIR)/6_final.odb: $(BANK_STAMPS)/final
 	$(call bank_openroad,final)
@@ -232,22 +234,33 @@ llc_bank-picture-routed: $(BANK_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 # Views for the slice: abstract and one timing model a corner
 # ----------------------------------------------------------------------------
-BANK_VIEWS := $(BANK_DIR)/views
+# The set is written into a folder of its own, checked, and swapped with the
+# delivered one in one rename, so the slice never reads half a set.
+BANK_VIEWS     := $(BANK_DIR)/views
+BANK_VIEWS_NEW := $(BANK_DIR)/views.new
 
-llc_bank-views: $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank_SS.lib \
-                $(BANK_VIEWS)/llc_bank_TT.lib $(BANK_VIEWS)/llc_bank_FF.lib
+llc_bank-views: $(BANK_VIEWS)/READY
 
 $(BANK_STAMPS)/views: $(BANK_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef flow/llc_bank/views.tcl \
-	  $(BANK_CLOSING) $(BANK_SDC)
+	  flow/llc_bank/check_views.py $(BANK_CLOSING) $(BANK_SDC)
 
-$(BANK_VIEWS)/llc_bank.lef: $(BANK_VIEWS)/llc_bank_SS.lib
-
-$(BANK_VIEWS)/llc_bank_%.lib: $(BANK_STAMPS)/views
+$(BANK_VIEWS)/READY: $(BANK_STAMPS)/views
 	@mkdir -p $(BANK_LOGS)
-	BANK_THREADS=$(BANK_THREADS) BANK_CORNER=$* \
-	  openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/views.tcl \
-	  2>&1 | tee $(BANK_LOGS)/views_$*.log
+	rm -rf $(BANK_VIEWS_NEW)
+	for corner in SS TT FF; do \
+	  BANK_THREADS=$(BANK_THREADS) BANK_CORNER=$$corner BANK_VIEWS_DIR=$(BANK_VIEWS_NEW) \
+	    openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/views.tcl \
+	    2>&1 | tee $(BANK_LOGS)/views_$$corner.log; \
+	  test -s $(BANK_VIEWS_NEW)/llc_bank_$$corner.lib; \
+	done
+	python3 flow/llc_bank/check_views.py $(BANK_VIEWS_NEW) | tee $(BANK_REPORTS)/views_check.txt
+	if [ -d $(BANK_VIEWS) ]; then mv --exchange -T $(BANK_VIEWS_NEW) $(BANK_VIEWS); \
+	else mv -T $(BANK_VIEWS_NEW) $(BANK_VIEWS); fi
+	rm -rf $(BANK_VIEWS_NEW)
+
+$(addprefix $(BANK_VIEWS)/,llc_bank.lef llc_bank_SS.lib llc_bank_TT.lib llc_bank_FF.lib): $(BANK_VIEWS)/READY
+	@test -s $@
 
 # ----------------------------------------------------------------------------
 # Floorplan checker

@@ -13,23 +13,20 @@ SLICE_ORFS     := $(SLICE_DIR)/orfs
 SLICE_RESULTS  := $(SLICE_ORFS)/results/asap7/llc_slice/base
 SLICE_THREADS  ?= 6
 
-SLICE_RTL      := $(filter-out rtl/llc_bank.v rtl/llc_bank_%.v rtl/llc_sram_%.v, \
-                    $(sort $(wildcard rtl/*.v)))
+SLICE_RTL      := $(sort $(wildcard rtl/*.v))
 SLICE_SDC      := constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc
 SLICE_COMMON   := flow/llc_slice/load.tcl flow/llc_slice/outline.tcl
 
-# The bank enters as a macro. Until the bank's own views can be used, a
-# provisional abstract with the bank's outline, its table's pin order and
-# its measured insertion delay stands in for them. The bank's views are
-# taken with SLICE_BANK_VIEWS=$(BUILD)/llc_bank/views.
-SLICE_BANK_VIEWS  ?= $(SLICE_DIR)/bank_provisional
+# The bank enters as a macro from its own views, which its flow writes into
+# build/llc_bank/views. Synthesis needs none of them: it reads the bank's
+# RTL as a black box.
+SLICE_BANK_VIEWS  ?= $(BUILD)/llc_bank/views
 SLICE_BANK_LEF    ?= $(SLICE_BANK_VIEWS)/llc_bank.lef
 SLICE_BANK_LIB_SS ?= $(SLICE_BANK_VIEWS)/llc_bank_SS.lib
 SLICE_BANK_LIB_TT ?= $(SLICE_BANK_VIEWS)/llc_bank_TT.lib
 SLICE_BANK_LIB_FF ?= $(SLICE_BANK_VIEWS)/llc_bank_FF.lib
 SLICE_BANK_LIB    ?= $(SLICE_BANK_LIB_SS)
 SLICE_BANK_GDS    ?= $(BUILD)/llc_bank/6_final.gds
-SLICE_BANK_SIZE  ?= 167.616 181.440
 
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -37,8 +34,6 @@ SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath flow/llc_slice/config.mk) \
                     WORK_HOME=$(abspath $(SLICE_ORFS)) \
                     NUM_CORES=$(SLICE_THREADS) \
-                    SLICE_BANK_LEF=$(abspath $(SLICE_BANK_LEF)) \
-                    SLICE_BANK_LIB=$(abspath $(SLICE_BANK_LIB)) \
                     DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 SLICE_ENV = LLC_SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(SLICE_THREADS) \
@@ -55,36 +50,24 @@ define slice_openroad
 endef
 
 .PHONY: llc_slice-synth llc_slice-floorplan llc_slice-gpl llc_slice-place \
-        llc_slice-cts llc_slice-grt llc_slice-route llc_slice-final \
-        llc_slice-image llc_slice-bumps check-floorplan-top check-floorplan-top-bad
-
-# ----------------------------------------------------------------------------
-# Provisional bank views
-# ----------------------------------------------------------------------------
-$(SLICE_STAMPS)/bank_provisional: FORCE
-	@scripts/stamp.sh $@ rtl/llc_bank.v doc/integration.rst flow/llc_slice/bank_provisional.py \
-	  flow/common/pin_table.py
-
-$(SLICE_DIR)/bank_provisional/llc_bank.lef: $(SLICE_STAMPS)/bank_provisional
-	python3 flow/llc_slice/bank_provisional.py rtl/llc_bank.v doc/integration.rst \
-	  $(SLICE_BANK_SIZE) $(dir $@)
-
-$(SLICE_DIR)/bank_provisional/llc_bank_SS.lib $(SLICE_DIR)/bank_provisional/llc_bank_TT.lib \
-$(SLICE_DIR)/bank_provisional/llc_bank_FF.lib: $(SLICE_DIR)/bank_provisional/llc_bank.lef
+        llc_slice-cts llc_slice-grt llc_slice-route llc_slice-final llc_slice-views \
+        llc_slice-image llc_slice-picture-routed llc_slice-bumps check-floorplan-top check-floorplan-top-bad
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 llc_slice-synth: $(SLICE_DIR)/1_synth.v
 
-$(SLICE_STAMPS)/synth: FORCE $(SLICE_BANK_LIB)
+$(SLICE_STAMPS)/synth: FORCE
 	@scripts/stamp.sh $@ $(SLICE_RTL) flow/llc_slice/config.mk $(SLICE_SDC) \
-	  flow/common/platform.sh $(SLICE_BANK_LIB)
+	  flow/common/platform.sh
 
+# Yosys's netlist only: the flow's own database of it would need the bank's
+# abstract
 $(SLICE_DIR)/1_synth.v: $(SLICE_STAMPS)/synth $(PLATFORM_COPY)/config.mk
 	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
 	rm -rf $(SLICE_ORFS)
-	$(SLICE_ORFS_MAKE) synth 2>&1 | tee $(SLICE_LOGS)/1_synth.log
+	$(SLICE_ORFS_MAKE) $(abspath $(SLICE_RESULTS))/1_2_yosys.v 2>&1 | tee $(SLICE_LOGS)/1_synth.log
 	cp $(SLICE_RESULTS)/1_2_yosys.v $@.new
 	cp $(SLICE_ORFS)/reports/asap7/llc_slice/base/synth_stat.txt $(SLICE_REPORTS)/1_synth_stat.txt
 	mv $@.new $@
@@ -212,6 +195,29 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/llc_slice/stream.py $(wi
 	  2>&1 | tee $(SLICE_LOGS)/6_stream.log
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One timing model a corner, each in its own session; the slow corner's
+# session also writes the abstract, netlist, constraints, parasitics and
+# layout
+SLICE_VIEWS := $(SLICE_DIR)/views
+
+llc_slice-views: $(foreach corner,SS TT FF,$(SLICE_VIEWS)/llc_slice_$(corner).lib)
+
+$(SLICE_STAMPS)/views: FORCE $(SLICE_DIR)/6_final.gds
+	@scripts/stamp.sh $@ $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.gds \
+	  $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_TT) $(SLICE_BANK_LIB_FF) \
+	  flow/llc_slice/7_views.tcl
+
+$(SLICE_VIEWS)/llc_slice_%.lib: $(SLICE_STAMPS)/views
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	$(SLICE_ENV) SLICE_CORNER=$* openroad -exit -no_init -threads $(SLICE_THREADS) \
+	  flow/llc_slice/7_views.tcl 2>&1 | tee $(SLICE_LOGS)/7_views_$*.log
+
+$(SLICE_VIEWS)/llc_slice.lef $(SLICE_VIEWS)/llc_slice.v $(SLICE_VIEWS)/llc_slice.sdc \
+$(SLICE_VIEWS)/llc_slice.spef $(SLICE_VIEWS)/llc_slice.gds: $(SLICE_VIEWS)/llc_slice_SS.lib
+
+# ----------------------------------------------------------------------------
 # Picture and bump list
 # ----------------------------------------------------------------------------
 llc_slice-image: $(SLICE_DIR)/3_2_place.odb
@@ -219,6 +225,12 @@ llc_slice-image: $(SLICE_DIR)/3_2_place.odb
 	@mkdir -p doc/images
 	klayout -zz -r flow/llc_slice/image.py -rd boxes=$(SLICE_DIR)/image/boxes.txt \
 	  -rd out=doc/images/llc_slice_placed.png
+
+llc_slice-picture-routed: $(SLICE_DIR)/6_final.gds
+	@mkdir -p doc/images
+	klayout -zz -r flow/llc_slice/picture_routed.py -rd gds=$(SLICE_DIR)/6_final.gds \
+	  -rd lyp=$(PLATFORM_COPY)/KLayout/asap7.lyp -rd out=doc/images/llc_slice_routed.png
+	test -s doc/images/llc_slice_routed.png
 
 # Rewrites the committed bump list from the placed die
 llc_slice-bumps: $(SLICE_DIR)/2_4_pdn.odb

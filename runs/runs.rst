@@ -115,6 +115,86 @@ the stage did not produce the figure.
      - -
      - -
      - ``llc_slice_global_route.rst``
+   * - B5
+     - llc_bank
+     - second whole sign-off run of the delivered bank, SIGNOFF OPEN
+     - -95.4
+     - -2,704
+     - +0.6
+     - 0
+     - 0
+     - 3,016
+     - ``llc_bank_signoff_b5.rst``, views ``llc_bank_views.rst``
+   * - B6
+     - llc_bank
+     - rerun to detailed route with the grid fix, partial sign-off, not delivered
+     - -74.6
+     - -245
+     - -52.4
+     - 0
+     - 0
+     - 3,109
+     - ``llc_bank_b6.rst``
+   * - T5
+     - llc_slice
+     - placement with scan on the bank's own views, new RTL
+     - -40.3
+     - -169
+     - -
+     - 7 (estimate)
+     - -
+     - -
+     - ``llc_slice_place_views.rst``
+   * - T6
+     - llc_slice
+     - new clock trunk and repair
+     - -13.9
+     - -38
+     - +5.7
+     - -
+     - -
+     - -
+     - ``llc_slice_clock_tree.rst``
+   * - T7
+     - llc_slice
+     - global route and repair
+     - -103.5
+     - -5,136
+     - -8.4
+     - 0
+     - -
+     - -
+     - ``llc_slice_route.rst``
+   * - T8
+     - llc_slice
+     - detailed route, GDS, whole sign-off run, SIGNOFF FAIL
+     - -214.3
+     - -47,315
+     - -27.5 (SS)
+     - 0
+     - 0 router, deck running
+     - 4,953
+     - ``llc_slice_route.rst``, ``llc_slice_signoff.rst``
+   * - F1
+     - flat
+     - placed top (estimate) with bank B5
+     - -110.3
+     - -62,201
+     - -13.2
+     - -
+     - -
+     - -
+     - ``flat_estimate.rst``
+   * - F2
+     - flat
+     - routed top T8 with bank B5
+     - -291.1
+     - -159,585
+     - -25.2 (FF), -43.5 (SS)
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

@@ -4,10 +4,14 @@
 include = "signoff/llc_bank.limits.toml"
 design  = "designs/llc_bank.json"
 
+# A trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/llc_bank"
+
 [files]
 synth = "build/llc_bank/1_synth.v"
-odb   = "build/llc_bank/6_final.odb"
-gds   = "build/llc_bank/6_final.gds"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

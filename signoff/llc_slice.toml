@@ -4,6 +4,10 @@
 include = ["signoff/llc_slice.limits.toml", "flow/llc_slice/bumps.toml"]
 design  = "designs/llc_slice.json"
 
+# Eight banks' layouts under the top make the decks and the flat checks
+# several times a bank's run
+patience = 4
+
 [files]
 synth = "build/llc_slice/1_synth.v"
 odb   = "build/llc_slice/6_final.odb"
@@ -29,6 +33,35 @@ name = "llc_bank"
 lef  = "build/llc_bank/views/llc_bank.lef"
 gds  = "build/llc_bank/6_final.gds"
 lib  = { slow = "build/llc_bank/views/llc_bank_SS.lib", typical = "build/llc_bank/views/llc_bank_TT.lib", fast = "build/llc_bank/views/llc_bank_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The port answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is
+# always 0, as the register map states
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Each reset port asserts asynchronously and is released through its own
+# two-flop synchronizer on clk. Shift mode bypasses the synchronizers.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync_first", "u_core_reset.u_sync_second"]
+modes  = ["func"]
+reason = "core reset port, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_axi_n"]
+to     = ["u_axi_reset.u_sync_first", "u_axi_reset.u_sync_second"]
+modes  = ["func"]
+reason = "AXI reset port, released through its two-flop synchronizer"
 
 # ----------------------------------------------------------------------------
 # Scan, stitched after global placement

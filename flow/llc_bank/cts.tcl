@@ -9,6 +9,47 @@ bank_open_corners 3_place {SS TT FF}
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Write capture registers
+# ----------------------------------------------------------------------------
+# The placer leaves a few dozen capture registers of each beat west of the
+# data SRAMs, near the port pins and in the gaps between the tag and check
+# SRAMs. Their gated branch then spans the port-side SRAM column, its
+# branch buffer lands west of it, and the routes around the SRAMs made those
+# branches the latest of the bank. Each such register is moved to the mean
+# place of its loads, which lie in the beat channels.
+set data_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [[$inst getBBox] xMin] : 1e12}
+}]]
+set moved_capture 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {![string match u_data/* [$gate getName]]} continue
+  foreach clock_pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    set register [$clock_pin getInst]
+    if {![[$register getMaster] isSequential]} continue
+    if {[lindex [$register getLocation] 0] >= $data_west} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$register getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT" || [$load getInst] eq $register} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    if {$x < $data_west} continue
+    $register setLocation $x [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr moved_capture
+  }
+}
+puts "capture registers moved east of the SRAM column: $moved_capture"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder would give the SRAMs a tree of their own, clocked well
@@ -53,10 +94,24 @@ detailed_placement
 # LVT BUFx12 throughout: clock wire on M5, few levels and low insertion
 # delay. The builder's dummy loads stop it (CTS-0118: no master found for its
 # inverter in a session with several corners), so it balances without them.
+#
+# Clusters are held to 30 um and 16 sinks, the clock gates and SRAM buffers
+# to groups of 4 within 40 um, and long tree wires get a buffer every 30 um.
+# By default the builder sizes register clusters by the buffer's capacitance
+# limit and groups the gates within 168 um, and the leaves of the wide
+# capture branches then spanned the port-side SRAM column, whose routes made
+# them the latest registers of the bank. On global route parasitics these
+# settings took the register latencies from 373.5 to 567.7 ps down to 338.5
+# to 497.1 ps at SS.
 clock_tree_synthesis \
-  -root_buf               $clock_buffer \
-  -buf_list               $clock_buffer \
+  -root_buf                      $clock_buffer \
+  -buf_list                      $clock_buffer \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter  30 \
+  -sink_clustering_size          16 \
+  -macro_clustering_max_diameter 40 \
+  -macro_clustering_size         4 \
+  -distance_between_buffers      30 \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -116,6 +171,11 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# The port budgets' reference register was picked before the balance, which
+# moved it by up to 48 ps; it is picked again at the new mean
+bank_read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
+
 set latencies [bank_sink_latencies]
 set balance_lines [list \
   [format "free-running registers at %.1f ps at SS; sinks from %.1f to %.1f ps before balance" \
@@ -134,10 +194,13 @@ foreach corner {SS FF} {
 # Repair
 # ----------------------------------------------------------------------------
 # Setup only. Hold is repaired after global route, once the clock wires are
-# routed: hold buffers put in on placement parasitics padded input paths that
-# later missed setup, because the clock latencies moved by up to 100 ps.
+# routed: hold buffers put in on placement parasitics padded the write data
+# inputs with up to ten buffers, which missed setup once the capture branches
+# came out late on routed wires. The slew and capacitance margins cover the
+# longer routed nets, on which the check SRAMs' write data broke the slew
+# limit by 205 ps.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement

@@ -7,7 +7,10 @@ set ::clock_tree_built 1
 bank_open_corners 4_cts {SS FF}
 set_propagated_clock [all_clocks]
 
-set hold_margin 10
+# Hold is repaired here and nowhere else. The margin covers the change to
+# extracted parasitics and flat timing at the slice, where hold inside a
+# block reads 4 to 6 ps worse than alone.
+set hold_margin 15
 set congestion  $bank_dir/reports/5_1_congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -26,24 +29,10 @@ if {![regexp {Final congestion report:\n(.*?)\n\n} $route_log -> first_congestio
 }
 estimate_parasitics -global_routing
 
-# ----------------------------------------------------------------------------
-# Clock balance on routed clock wires
-# ----------------------------------------------------------------------------
-# The tree was balanced on placement parasitics. Its routes run around the
-# SRAMs, which that estimate does not see, and on the global route's wires
-# the register latencies spread twice as wide (about 165 ps at SS). Leaves
-# more than 60 ps ahead of the latest get BUFx12 in front, one each 24 ps.
-set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set balance_lines {}
-global_route -start_incremental
-lappend balance_lines {*}[bank_balance_leaves 60.0 24.0 $clock_master]
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-global_connect
-estimate_parasitics -global_routing
-set latencies [dict values [bank_sink_latencies]]
-lappend balance_lines [format "sinks from %.1f to %.1f ps at SS after the balance" \
-  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+# The port budgets' reference register is picked again on the routed clock
+# wires, as sign-off picks it on extracted ones
+bank_read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
 
 set before {}
 foreach corner {SS FF} {
@@ -55,7 +44,7 @@ foreach corner {SS FF} {
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -93,7 +82,6 @@ foreach corner {SS FF} {
     [dict get $before $corner hold] [bank_slack $corner min] [bank_tns $corner min]]
 }
 lappend lines {*}[bank_clock_lines {SS FF}]
-lappend lines {*}$balance_lines
 lappend lines {*}[bank_cell_lines]
 
 lappend lines "global route before repair" {*}[split $first_congestion "\n"]

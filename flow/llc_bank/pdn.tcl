@@ -47,9 +47,14 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # SRAM grid
 # ----------------------------------------------------------------------------
 # The SRAM supplies are M4 rails across each macro; the bank's M5 straps pass
-# over them and are joined to every rail
+# over them and are joined to every rail.
+#
+# The grid's halo stays 0.1 um inside the 2 um by which the rows are cut, so
+# that the rail of the first row beside an SRAM lies wholly outside it. With
+# both at 2 um the VDD rail above the tag SRAM lay 4 nm inside the halo, lost
+# its vias to the straps, and its row dropped 5% of the supply.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $bank_srams \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.9 1.9 1.9 1.9}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# setup.tcl  Paths and settings shared by the bank stages
+# setup.tcl  Paths and settings of the bank stages
 # ----------------------------------------------------------------------------
 # BANK_DIR moves a trial run's databases out of the way of the main one
 set bank_dir     [expr {[info exists ::env(BANK_DIR)] ? $::env(BANK_DIR) : "build/llc_bank"}]

@@ -1,17 +1,21 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Abstract and timing model of the routed bank, one corner
+# views.tcl  Abstract and timing model of the routed bank
 # ----------------------------------------------------------------------------
 # Run once a corner (BANK_CORNER = SS, TT or FF): with several corners loaded,
-# every model would get the slow clock-to-output.
+# every model would get the slow clock-to-output. The set is written into
+# BANK_VIEWS_DIR and handed over by the make target once it is checked.
 source flow/llc_bank/setup.tcl
 source flow/llc_bank/closing.tcl
 
 set corner $::env(BANK_CORNER)
-set views  $bank_dir/views
+set views  $::env(BANK_VIEWS_DIR)
 file mkdir $views
 
-# The model is written without a driver on the clock port, which it would
-# otherwise count into every arc
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+# No driver on the clock port, which write_timing_model would count into
+# every arc. The tree is built, so the arcs run from the clock pin through it.
 set ::llc_bank_views   1
 set ::clock_tree_built 1
 bank_open_corners 6_final [list $corner] 0
@@ -19,14 +23,174 @@ read_spef -corner $corner $bank_dir/6_final.spef
 bank_read_sdc $bank_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name llc_bank_$corner -cell_name llc_bank $views/llc_bank_$corner.lib
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+set library $views/llc_bank_$corner.lib
+write_timing_model -library_name llc_bank_$corner -cell_name llc_bank $library
 
-# Insertion delay at this corner, to which the slice balances its taps
+# The model states the earliest and latest register as the clock tree path.
+# The slice's tree balances the bank's clock pin against that figure, and
+# the port budgets count from the registers' mean, so both are set to the
+# mean.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set mean [format "%.5f" [expr {1e12 * [dict get $clock_means $corner]}]]
+
+set handle [open $library]
+set text [read $handle]
+close $handle
+set start [string first {pin("clk") } $text]
+set end   [string first {    pin(} $text [expr {$start + 10}]]
+set clock_pin [string range $text $start [expr {$end - 1}]]
+regsub -all {values\("[-0-9.]+"\)} $clock_pin "values(\"$mean\")" clock_pin
+set text [string replace $text $start [expr {$end - 1}] $clock_pin]
+set handle [open $library w]
+puts -nonewline $handle $text
+close $handle
+
 bank_report $bank_dir/reports/views_$corner.txt [bank_clock_lines [list $corner]]
+file copy -force $bank_dir/reports/views_$corner.txt $views/clock_$corner.txt
 
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/llc_bank.lef
-  write_verilog -remove_cells {FILLER* TAPCELL*} $views/llc_bank.v
-  write_sdc $views/llc_bank.sdc
-  file copy -force $bank_dir/6_final.spef $views/llc_bank.spef
+# The other views come from the slow corner's session
+if {$corner ne "SS"} {
+  exit
 }
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and parasitics
+# ----------------------------------------------------------------------------
+write_verilog -remove_cells {FILLER* TAPCELL*} $views/llc_bank.v
+write_sdc $views/llc_bank.sdc
+file copy -force $bank_dir/6_final.spef $views/llc_bank.spef
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# The bloated abstract obstructs M1 to M6 over the whole outline. M6 is then
+# cut between the supply straps, which are the bank's supply pins and take
+# the slice's M7 vias, and M4 starts past the port pins' depth, so that the
+# slice reaches them from the west. The bank's own M4 wires within that
+# depth come from a plain abstract of the same layout.
+set bloated_lef $views/llc_bank_bloated.lef
+set plain_lef   $views/llc_bank_plain.lef
+write_abstract_lef -bloat_occupied_layers $bloated_lef
+write_abstract_lef $plain_lef
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set micron [$block getDbUnitsPerMicron]
+
+# Port pins on M4 and their depth
+set pin_boxes {}
+set pin_depth 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $bank_pin_layer} continue
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set pin_depth [expr {max($pin_depth, [$box xMax])}]
+    }
+  }
+}
+set m4_start [expr {$pin_depth + [[$tech findLayer M4] getSpacing]}]
+
+# Supply straps on M6, as y ranges across the outline
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      lappend straps [list [$box yMin] [$box yMax]]
+    }
+  }
+}
+set straps [lsort -unique -integer -index 0 $straps]
+
+# Obstruction rectangles of one layer from an abstract, in dbu
+proc bank_lef_obstructions {file layer micron} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set obstructions [string range $text [string first "\n  OBS" $text] end]
+  set rects {}
+  set current ""
+  foreach line [split $obstructions "\n"] {
+    if {[regexp {LAYER (\S+) ;} $line -> current]} continue
+    if {$current eq $layer && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      lappend rects [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $micron)}}]
+    }
+  }
+  return $rects
+}
+
+proc bank_lef_rect {rect micron} {
+  return [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {expr {double($value) / $micron}}]]
+}
+
+# M6 between the straps, clear of each by twice the M6 spacing
+set outline [lindex [bank_lef_obstructions $bloated_lef M6 $micron] 0]
+lassign $outline x_low y_low x_high y_high
+set clearance [expr {2 * [[$tech findLayer M6] getSpacing]}]
+set m6_rects {}
+set bottom $y_low
+foreach strap $straps {
+  set top [expr {[lindex $strap 0] - $clearance}]
+  if {$top > $bottom} {
+    lappend m6_rects [list $x_low $bottom $x_high $top]
+  }
+  set bottom [expr {max($bottom, [lindex $strap 1] + $clearance)}]
+}
+if {$y_high > $bottom} {
+  lappend m6_rects [list $x_low $bottom $x_high $y_high]
+}
+
+# M4 past the pins, plus the bank's own M4 wires within the pins' depth that
+# do not lie on a pin
+set m4_rects [list [list $m4_start $y_low $x_high $y_high]]
+foreach rect [bank_lef_obstructions $plain_lef M4 $micron] {
+  lassign $rect x0 y0 x1 y1
+  if {$x0 >= $m4_start} continue
+  set on_pin 0
+  foreach pin $pin_boxes {
+    lassign $pin px0 py0 px1 py1
+    if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} {
+      set on_pin 1
+      break
+    }
+  }
+  if {!$on_pin} {
+    lappend m4_rects [list $x0 $y0 [expr {min($x1, $m4_start)}] $y1]
+  }
+}
+
+# Rewrite the obstruction section and mark the clock pin
+set handle [open $bloated_lef]
+set text [read $handle]
+close $handle
+set obs_start [string first "\n  OBS" $text]
+set obs_end   [string first "\n  END\n" $text $obs_start]
+set head      [string range $text 0 $obs_start]
+set tail      [string range $text $obs_end end]
+if {![regsub {(PIN clk\n\s+DIRECTION INPUT ;\n\s+USE )SIGNAL} $head {\1CLOCK} head]} {
+  error "clock pin not found in $bloated_lef"
+}
+set lines [list "  OBS"]
+foreach layer {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M5} {
+  set rects [bank_lef_obstructions $bloated_lef $layer $micron]
+  if {![llength $rects]} continue
+  lappend lines "    LAYER $layer ;"
+  foreach rect $rects { lappend lines [bank_lef_rect $rect $micron] }
+}
+lappend lines "    LAYER M4 ;"
+foreach rect $m4_rects { lappend lines [bank_lef_rect $rect $micron] }
+lappend lines "    LAYER M6 ;"
+foreach rect $m6_rects { lappend lines [bank_lef_rect $rect $micron] }
+
+set handle [open $views/llc_bank.lef w]
+puts -nonewline $handle "$head[join $lines "\n"]$tail"
+close $handle
+file delete $bloated_lef $plain_lef
+puts [format "abstract: %d M6 straps open, M4 from %.3f um with %d own wires near the pins" \
+  [llength $straps] [expr {double($m4_start) / $micron}] [expr {[llength $m4_rects] - 1}]]

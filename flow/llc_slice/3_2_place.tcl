@@ -17,6 +17,20 @@ set_dont_use $asap7_dont_use
 #
 # Scan shift is left free for the design repair, so that the scan chains'
 # nets and the scan enable get their slew and fanout repair too.
+# One tie cell a load. The top row's return chain starts from a constant,
+# and a single tie cell drove its 286 gates with 2 ns of slew, which
+# repair_design leaves alone.
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> kind]} {
+    dict set ties [[$inst getMaster] getName] [expr {$kind eq "HI" ? "H" : "L"}]
+  }
+}
+dict for {name port} $ties {
+  set library [get_name [get_property [lindex [get_lib_cells */$name] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$name/$port
+}
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 200

@@ -7,13 +7,16 @@ source flow/common/asap7.tcl
 
 load_stage 3_2_place
 set_dont_use $asap7_dont_use
-set_wire_rc -clock -layer M5
+
+# Clock nets between buffers route on M6 and M7 (load.tcl), so their
+# estimate takes M7's resistance and capacitance
+set_wire_rc -clock -layer M7
 
 set block [ord::get_db_block]
-set trunk_master    BUFx12f_ASAP7_75t_L
+set trunk_master    BUFx24_ASAP7_75t_L
 set tree_master     BUFx12_ASAP7_75t_L
 set delay_master    BUFx4_ASAP7_75t_L
-set repeater_length 100.0
+set repeater_length 140.0
 
 # A clock buffer at x y (um, centre) between two nets; the legalizer moves
 # it onto the nearest free site later
@@ -31,145 +34,260 @@ proc clock_buffer {name master_name x y input_net} {
   return $output_net
 }
 
+# Repeaters on a straight run from one point to another, at most
+# repeater_length apart; returns the net at the far end
+proc clock_run {name master input_net from to} {
+  global repeater_length
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(0, int(ceil($length / $repeater_length)) - 1)}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set fraction [expr {double($i) / ($count + 1)}]
+    set input_net [clock_buffer ${name}_$i $master \
+      [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $input_net]
+  }
+  return $input_net
+}
+
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
-# The port net loses every sink. The banks' clock pins go to the trunk, all
-# other sinks (the top's registers and the divider's clock gate) to the
-# register branch.
+# The banks' clock pins leave the port net for the trunk. So do the
+# registers that the placer put up the spine beside a bank row (error
+# events, control registers, part of the return path): each row's group
+# hangs on that row's tap. The rest, in the band and at the foot of the
+# spine below the lowest tap, get the register tree.
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
-lassign [pin_centre [lindex [$clock_port getBPins] 0]] port_x port_y
 
 set bank_pins {}
-set register_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
     lappend bank_pins $iterm
-  } else {
-    lappend register_pins $iterm
   }
 }
-foreach iterm [concat $bank_pins $register_pins] {
-  $iterm disconnect
-}
-puts [format "clock sinks: %d bank pins, %d other sinks" [llength $bank_pins] [llength $register_pins]]
-
-# ----------------------------------------------------------------------------
-# Root
-# ----------------------------------------------------------------------------
-# One buffer at the port, in the band at the foot of the spine, drives the
-# trunk and the register branch.
-set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
-set spine_x   [expr {$die_width / 2}]
-set root_y    6.0
-set root_net  [clock_buffer clk_root $trunk_master $spine_x $root_y $clock_net]
-
-# ----------------------------------------------------------------------------
-# Trunk
-# ----------------------------------------------------------------------------
-# Bank rows by the height of their clock pins, which sit at the middle of
-# each bank's port edge, facing the spine
 set rows {}
 foreach iterm $bank_pins {
   lassign [pin_centre $iterm] x y
   dict lappend rows [format "%.3f" $y] $iterm
 }
 set rows [lsort -real -index 0 [lmap {y pins} $rows {list $y $pins}]]
+set tap_heights [lmap row $rows {lindex $row 0}]
 
-# The trunk splits in two at the middle of each group of rows, down to one
-# buffer a row that drives that row's two banks. Repeaters break every
-# segment longer than repeater_length. Every bank pin then sees the same
-# wire length and the same number of buffers from the root.
-proc trunk_branch {name input_net rows from_y} {
-  global trunk_master spine_x repeater_length
-  set ys [lmap row $rows {lindex $row 0}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-  set repeaters [expr {max(0, int(ceil(abs($y - $from_y) / $repeater_length)) - 1)}]
-  for {set i 1} {$i <= $repeaters} {incr i} {
-    set repeater_y [expr {$from_y + $i * ($y - $from_y) / ($repeaters + 1)}]
-    set input_net [clock_buffer ${name}_repeater_$i $trunk_master $spine_x $repeater_y $input_net]
+set row_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [inst_centre $inst] x y
+  if {$y <= [lindex $tap_heights 0]} continue
+  set nearest 0
+  foreach height $tap_heights index [lsearch -all $tap_heights *] {
+    if {abs($y - $height) < abs($y - [lindex $tap_heights $nearest])} { set nearest $index }
   }
-  set output_net [clock_buffer $name $trunk_master $spine_x $y $input_net]
-  if {[llength $rows] == 1} {
-    foreach iterm [lindex $rows 0 1] {
-      $iterm connect $output_net
-    }
-    puts [format "trunk: tap %s at %.1f um drives %d bank pins" $name $y [llength [lindex $rows 0 1]]]
-    return
+  dict lappend row_sinks $nearest $iterm
+}
+foreach iterm $bank_pins {
+  $iterm disconnect
+}
+dict for {row iterms} $row_sinks {
+  foreach iterm $iterms {
+    $iterm disconnect
   }
-  set half [expr {[llength $rows] / 2}]
-  trunk_branch ${name}_0 $output_net [lrange $rows 0 $half-1] $y
-  trunk_branch ${name}_1 $output_net [lrange $rows $half end] $y
+  puts [format "clock sinks: %d registers beside bank row %d" [llength $iterms] $row]
 }
-
-if {[llength $rows] % 2 && [llength $rows] > 1} {
-  puts "trunk: [llength $rows] bank rows do not split evenly, so the taps are not balanced"
-}
-trunk_branch clk_trunk $root_net $rows $root_y
+puts [format "clock sinks: %d bank pins, %d sinks for the register tree" \
+  [llength $bank_pins] [llength [$clock_net getITerms]]]
 
 # ----------------------------------------------------------------------------
-# Register branches
+# Register tree
 # ----------------------------------------------------------------------------
-# A head buffer feeds the free-running registers and a second one the clock
-# gates, so that each gate is clocked ahead of its own branch and every
-# branch can be padded on its own.
-set top_net   [clock_buffer clk_top_head $tree_master $spine_x [expr {$root_y + 4.0}] $root_net]
-set free_net  [clock_buffer clk_regs_head $tree_master [expr {$spine_x - 4.0}] [expr {$root_y + 8.0}] $top_net]
-set gates_net [clock_buffer clk_gates_head $tree_master [expr {$spine_x + 4.0}] [expr {$root_y + 8.0}] $top_net]
-
-set gates {}
-foreach iterm $register_pins {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm connect $gates_net
-    lappend gates [$iterm getInst]
-  } else {
-    $iterm connect $free_net
-  }
-}
-
-set tree_nets [list [$free_net getName] [$gates_net getName]]
-foreach gate $gates {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-global_connect
-pull_into_rows
-detailed_placement
-
-# The builder would move each head to the middle of its sinks, 330 um up the
-# spine, behind one unbuffered wire: the heads stay at the root.
-foreach name {clk_root clk_top_head clk_regs_head clk_gates_head} {
-  [$block findInst $name] setPlacementStatus FIRM
-}
-
-# The trunk is placed and kept; only the register branches, the gates' net
-# and the nets behind the gates get a tree. Dummy loads stop the builder on
-# ASAP7 (CTS-0118), so it balances without them. Names go in raw, with the
-# database's escaped brackets. Registers stand up to 700 um up the spine:
-# buffers every 50 um keep the tree's delay in its cells rather than its
-# wires, so that it tracks the bank's tree from corner to corner.
+# With the banks off the net, the stock builder sees only the top's
+# registers and clock gates, and balances the gated branches against the
+# free ones. Its root is driven from the trunk afterwards.
 clock_tree_synthesis \
-  -clk_nets                 [join $tree_nets " "] \
   -root_buf                 $tree_master \
   -buf_list                 $tree_master \
   -distance_between_buffers 50 \
   -sink_clustering_enable \
   -dont_use_dummy_load
 
-# The builder still leaves branches of up to 320 um unbuffered (207 ps at FF
-# on one leaf, where the bank's tree scales from 392 ps at SS to 228). Wire
-# delay barely changes between corners, so those branches kept the top's
-# registers 250 ps behind the bank's at FF although balanced at SS.
-# Repeaters every 60 um keep the tree's delay in its cells.
+# Long runs of the register tree get repeaters, so that its delay stays in
+# its cells and scales with the corner as the bank's own tree does. The
+# trunk comes after, since repair would split its runs too.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
+repair_clock_nets -max_wire_length 100
+
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+  lappend register_roots $iterm
+}
+puts "register tree: [llength $register_roots] roots on the port net"
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# One root buffer at the port drives a trunk of strong buffers up the middle
+# of the spine, routed on M7 (the clock layers of the later stages). The
+# trunk splits in two at the middle of each group of bank rows, down to one
+# tap a row that drives that row's two banks, so every bank pin sees the
+# same wire and the same buffers.
+foreach iterm $register_roots {
+  $iterm disconnect
+}
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set spine_x   [expr {$die_width / 2}]
+set root_y    6.0
+set root_net  [clock_buffer clk_root $trunk_master $spine_x $root_y $clock_net]
+
+# Returns the net that feeds the lowest row's tap
+proc trunk_branch {name input_net rows from_y} {
+  global trunk_master spine_x
+  set ys [lmap row $rows {lindex $row 0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set input_net [clock_run ${name}_repeater $trunk_master $input_net [list $spine_x $from_y] [list $spine_x $y]]
+  set output_net [clock_buffer $name $trunk_master $spine_x $y $input_net]
+  if {[llength $rows] == 1} {
+    foreach iterm [lindex $rows 0 1] {
+      $iterm connect $output_net
+    }
+    puts [format "trunk: tap %s at %.1f um drives %d bank pins" $name $y [llength [lindex $rows 0 1]]]
+    return $input_net
+  }
+  set half [expr {[llength $rows] / 2}]
+  set lowest [trunk_branch ${name}_0 $output_net [lrange $rows 0 $half-1] $y]
+  trunk_branch ${name}_1 $output_net [lrange $rows $half end] $y
+  return $lowest
+}
+
+if {[llength $rows] % 2 && [llength $rows] > 1} {
+  puts "trunk: [llength $rows] bank rows do not split evenly, so the taps are not balanced"
+}
+set lowest_net [trunk_branch clk_trunk $root_net $rows $root_y]
+
+# ----------------------------------------------------------------------------
+# Register branch
+# ----------------------------------------------------------------------------
+# The register tree leaves the trunk beside the lowest row's tap, so that
+# the return and request paths of the nearest banks, the shortest and the
+# first to miss hold, share all of the trunk but its last stage. The branch
+# runs from there to the register tree's root.
+set lowest_driver [[$lowest_net getFirstOutput] getInst]
+lassign [inst_centre $lowest_driver] branch_x branch_y
+set branch_x [expr {$branch_x + 3.0}]
+set branch_net [clock_buffer clk_regs_branch $trunk_master $branch_x $branch_y $lowest_net]
+
+set root_points {}
+foreach iterm $register_roots {
+  lappend root_points [inst_centre [$iterm getInst]]
+}
+set target_x [mean [lmap point $root_points {lindex $point 0}]]
+set target_y [mean [lmap point $root_points {lindex $point 1}]]
+set branch_net [clock_run clk_regs_run $trunk_master $branch_net \
+  [list $branch_x $branch_y] [list $target_x $target_y]]
+set register_head [clock_buffer clk_regs_head $tree_master $target_x $target_y $branch_net]
+foreach iterm $register_roots {
+  $iterm connect $register_head
+}
+puts [format "register branch: from %.1f %.1f to the tree root at %.1f %.1f" \
+  $branch_x $branch_y $target_x $target_y]
+
+# ----------------------------------------------------------------------------
+# Row groups
+# ----------------------------------------------------------------------------
+# Each row's group takes the clock beside that row's tap, from the net that
+# feeds the tap. Its tree is a bisection of the group, along its longer
+# side, to the same depth everywhere, with a buffer at the middle of each
+# part and at most leaf_size registers on a leaf buffer. (A second run of
+# the stock builder on these nets stops in its characterization, CTS-0065.)
+set leaf_size 16
+
+# sinks: {iterm x y} each
+proc group_tree {name sinks input_net depth} {
+  global tree_master
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set net [clock_buffer $name $tree_master [mean $xs] [mean $ys] $input_net]
+  if {$depth == 0} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    return
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  group_tree ${name}_0 [lrange $sorted 0 $half-1] $net [expr {$depth - 1}]
+  group_tree ${name}_1 [lrange $sorted $half end] $net [expr {$depth - 1}]
+}
+
+set zones [list base [list [$block findInst clk_regs_head] A]]
+set zone_sinks {}
+dict for {row iterms} $row_sinks {
+  set tap [[[[lindex $rows $row 1 0] getNet] getFirstOutput] getInst]
+  set feed [[$tap findITerm A] getNet]
+  lassign [inst_centre $tap] tap_x tap_y
+  set sinks [lmap iterm $iterms {concat [list $iterm] [inst_centre [$iterm getInst]]}]
+  set x [mean [lmap sink $sinks {lindex $sink 1}]]
+  set y [mean [lmap sink $sinks {lindex $sink 2}]]
+  set net [clock_buffer clk_row${row}_branch $trunk_master [expr {$tap_x - 3.0}] $tap_y $feed]
+  set net [clock_run clk_row${row}_run $trunk_master $net [list [expr {$tap_x - 3.0}] $tap_y] [list $x $y]]
+  set head_net [clock_buffer clk_row${row}_head $tree_master $x $y $net]
+  set depth [expr {max(0, int(ceil(log(double([llength $sinks]) / $leaf_size) / log(2))))}]
+  group_tree clk_row${row}_node $sinks $head_net $depth
+
+  lappend zones row$row [list [$block findInst clk_row${row}_head] A]
+  dict set zone_sinks row$row [lmap iterm $iterms {
+    format "%s/%s" [string map {\\ ""} [[$iterm getInst] getName]] [[$iterm getMTerm] getName]
+  }]
+  puts [format "row group %d: %d registers, head at %.1f %.1f, %d levels" \
+    $row [llength $iterms] $x $y [expr {$depth + 1}]]
+}
+
+# ----------------------------------------------------------------------------
+# Divided clock
+# ----------------------------------------------------------------------------
+# The builder balances the divider's clock gate as a leaf of clk, since the
+# registers behind it are clk_axi's, and the delay buffers it puts ahead of
+# the gate made clk_axi 240 ps later than clk. They are taken out, and the
+# gate's registers are balanced as a zone of their own.
+set divider_gate [$block findInst u_clock_divider/u_gate/u_cell]
+set gate_clock [$divider_gate findITerm CLK]
+set removed 0
+while {1} {
+  set driver [[$gate_clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match u_clock_divider/u_gate/delaybuf* [[$driver getInst] getName]]} break
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  $gate_clock disconnect
+  $gate_clock connect $input_net
+  if {[llength [[$driver getNet] getITerms]] == 1} {
+    set output_net [$driver getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+}
+puts "divider gate: $removed delay buffers ahead of it removed"
+lappend zones axi [list $divider_gate CLK]
 
 global_connect
 pull_into_rows
@@ -178,77 +296,28 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Balance against the bank
 # ----------------------------------------------------------------------------
-# Each bank clocks its registers a fixed insertion delay after its pin, so
-# every branch of the top's registers must see the clock that much after the
-# bank pins. A delay chain ahead of clk_top_head brings the latest branch to
-# that time, and a short chain ahead of each earlier branch's head (the free
-# branch's buffer or a gate's clock pin) the others. Rounds repeat until
-# every branch lies within half a buffer.
+# Each bank clocks its registers its insertion delay (the view's clock tree
+# path) after its pin, so the top's registers must see the clock that much
+# after the bank pins. Delay buffers go in ahead of the register head until
+# the mean of the top's registers lies within half a buffer of the banks'.
+# When the top is late instead, each tap gets them, which keeps the taps
+# equal.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
 set insertion [bank_insertion]
 
 proc bank_pin_mean {} {
   global bank_pins
   set values {}
   foreach iterm $bank_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    lappend values [clock_pin_arrival $pin]
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# Register clock pins below an instance, through clock buffers
-proc branch_sinks {inst} {
-  set sinks {}
-  set queue [list [[$inst getFirstOutput] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend queue [[$load getFirstOutput] getNet]
-      } elseif {![string match ICG* $master]} {
-        lappend sinks "[string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# Latency of every register clock pin by name, clk and clk_axi alike
-proc sink_latencies {} {
-  set found {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      dict set found [sta::get_full_name $pin] [sta::time_sta_ui [lindex [dict values $corners] 0]]
-    }
-  }
-  return $found
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc branch_mean {latencies sinks} {
-  set values {}
-  foreach name $sinks {
-    if {[dict exists $latencies $name]} { lappend values [dict get $latencies $name] }
+    lappend values [clock_pin_arrival [get_pins [[$iterm getInst] getName]/clk]]
   }
   return [mean $values]
 }
 
-# Buffers in series ahead of pin input of inst, next to it
 proc pad_ahead {inst input count} {
   global delay_master padded
-  set box [$inst getBBox]
-  set x [ord::dbu_to_microns [$box xMin]]
-  set y [ord::dbu_to_microns [$box yMin]]
+  lassign [inst_centre $inst] x y
   for {set i 0} {$i < $count} {incr i} {
     incr padded
     set pin [$inst findITerm $input]
@@ -259,76 +328,143 @@ proc pad_ahead {inst input count} {
   }
 }
 
+set taps {}
+foreach iterm $bank_pins {
+  set tap [[[$iterm getNet] getFirstOutput] getInst]
+  if {$tap ni $taps} { lappend taps $tap }
+}
+
+# Mean latency of each zone: the row groups by their registers, the base
+# by every other register of clk
+proc zone_means {} {
+  global zone_sinks zones
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set named {}
+  dict for {pin corners} $latencies {
+    dict set named [sta::get_full_name $pin] [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  set means {}
+  set base {}
+  set grouped {}
+  dict for {zone sinks} $zone_sinks {
+    set values {}
+    foreach name $sinks {
+      if {[dict exists $named $name]} {
+        lappend values [dict get $named $name]
+        dict set grouped $name 1
+      }
+    }
+    dict set means $zone [mean $values]
+  }
+  dict for {name value} $named {
+    if {![dict exists $grouped $name]} { lappend base $value }
+  }
+  dict set means base [mean $base]
+
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_axi] {
+    lappend values [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  dict set means axi [mean $values]
+  return $means
+}
+
+# Delay buffers straight ahead of a zone's head come out again when the
+# zone overshoots; returns how many did
+proc unpad_ahead {inst input count} {
+  set removed 0
+  while {$removed < $count} {
+    set pin [$inst findITerm $input]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} break
+    set buffer [$driver getInst]
+    set output_net [$pin getNet]
+    $pin disconnect
+    $pin connect [[$buffer findITerm A] getNet]
+    if {[llength [$output_net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+    }
+    incr removed
+  }
+  return $removed
+}
+
+# Each zone learns the delay of one of its buffers from its own first
+# padding: ahead of a clock gate it is larger than ahead of a buffer
 set padded 0
-set block [ord::get_db_block]
-set branches [list [list [$block findInst clk_regs_head] A [branch_sinks [$block findInst clk_regs_head]]]]
-foreach gate $gates {
-  lappend branches [list $gate CLK [branch_sinks $gate]]
-}
-set common_head [$block findInst clk_top_head]
-set trunk_head NULL
-foreach iterm [[[[$block findInst clk_root] findITerm Y] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_top_head"} {
-    set trunk_head [$iterm getInst]
-  }
-}
-
-set step 30.0
+set steps {}
 set balance {}
-for {set round 1} {$round <= 5} {incr round} {
-  set bank_mean [bank_pin_mean]
-  set target [expr {$bank_mean + $insertion}]
-  set latencies [sink_latencies]
-  set means [lmap branch $branches {branch_mean $latencies [lindex $branch 2]}]
-  set latest [tcl::mathfunc::max {*}$means]
-  set earliest [tcl::mathfunc::min {*}$means]
-  lappend balance [format "round %d: bank pins %.1f ps, bank registers %.1f ps, top branches %.1f to %.1f ps, %d delay buffers" \
-    $round $bank_mean $target $earliest $latest $padded]
+for {set round 1} {$round <= 8} {incr round} {
+  set target [expr {[bank_pin_mean] + $insertion}]
+  set means [zone_means]
+  lassign [register_latency_range clk] low high top_mean
+  set line [format "round %d: bank registers %.1f ps, top registers %.1f to %.1f ps," $round $target $low $high]
+  set gaps {}
+  dict for {zone value} $means {
+    append line [format " %s %.1f" $zone $value]
+    dict set gaps $zone [expr {$target - $value}]
+  }
+  lappend balance "$line, $padded delay buffers"
   puts [lindex $balance end]
-  if {abs($target - $earliest) < $step / 2 && abs($target - $latest) < $step / 2} break
 
-  # The bank side late: the top's branches wait; early: the trunk does
-  set common [expr {max(0, int(round(($target - $latest) / $step)))}]
-  if {$common > 0} {
-    pad_ahead $common_head A $common
-  }
-  set trunk_pad [expr {max(0, int(round(($latest - $target) / $step)))}]
-  if {$trunk_pad > 0} {
-    pad_ahead $trunk_head A $trunk_pad
-  }
-  set free_added $common
-  foreach branch $branches branch_mean $means {
-    set extra [expr {int(round(($latest - $branch_mean) / $step))}]
-    if {$extra > 0} {
-      pad_ahead [lindex $branch 0] [lindex $branch 1] $extra
-      if {[lindex $branch 0] eq [lindex $branches 0 0]} { incr free_added $extra }
+  set moved {}
+  set late 0
+  dict for {zone gap} $gaps {
+    set step [expr {[dict exists $steps $zone] ? [dict get $steps $zone] : 25.0}]
+    set count [expr {int(round($gap / $step))}]
+    if {$count > 0} {
+      pad_ahead {*}[dict get $zones $zone] $count
+      dict set moved $zone [list $count [dict get $means $zone]]
+    } elseif {$count < 0} {
+      set removed [unpad_ahead {*}[dict get $zones $zone] [expr {-$count}]]
+      if {$removed > 0} {
+        dict set moved $zone [list [expr {-$removed}] [dict get $means $zone]]
+      }
+      set late [expr {max($late, -$count - $removed)}]
     }
   }
+
+  # A zone later than the banks without buffers to give back: every tap waits
+  if {$late > 0} {
+    foreach tap $taps {
+      pad_ahead $tap A $late
+    }
+  }
+  if {![dict size $moved] && $late == 0} break
 
   global_connect
   pull_into_rows
   detailed_placement
   estimate_parasitics -placement
 
-  # Delay of one buffer as the free branch saw it
-  if {$free_added > 0} {
-    set moved [expr {[branch_mean [sink_latencies] [lindex $branches 0 2]] - [lindex $means 0]}]
-    set step [expr {max(5.0, $moved / $free_added)}]
-    puts [format "delay buffer: %.1f ps each" $step]
+  set after [zone_means]
+  dict for {zone change} $moved {
+    lassign $change count before
+    if {![dict exists $steps $zone]} {
+      dict set steps $zone [expr {max(8.0, ([dict get $after $zone] - $before) / $count)}]
+      puts [format "delay buffer ahead of %s: %.1f ps each" $zone [dict get $steps $zone]]
+    }
   }
-}
-
-set latencies [sink_latencies]
-set branch_lines {}
-foreach branch $branches {
-  lappend branch_lines [format "%-40s %4d sinks, mean %.1f ps" \
-    [string map {\\ ""} [[lindex $branch 0] getName]] [llength [lindex $branch 2]] \
-    [branch_mean $latencies [lindex $branch 2]]]
 }
 
 check_legal
 global_connect
 check_supplies 1
+
+# Later repair keeps off the trunk and the branch: earlier runs put their
+# own buffers into the trunk. Supplies are connected first, since
+# global_connect skips an instance that is dont_touch.
+set trunk_insts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(root|trunk|regs_branch|regs_run|row[0-9]+_branch|row[0-9]+_run)} [$inst getName]]} {
+    lappend trunk_insts $inst
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+set_dont_touch [get_nets [$clock_net getName]]
+puts "trunk and branch: [llength $trunk_insts] buffers kept from repair"
 
 save_stage 4_1_cts
 report_stage 4_1_cts
@@ -339,7 +475,7 @@ report_stage 4_1_cts
 set report [open $build/reports/4_1_cts_clock.txt w]
 puts $report "clock tree at SS, placement parasitics"
 puts $report [format "%-28s %.1f ps" "bank insertion (view)" $insertion]
-foreach line [concat $balance $branch_lines] {
+foreach line $balance {
   puts $report $line
 }
 foreach iterm $bank_pins {
@@ -347,9 +483,8 @@ foreach iterm $bank_pins {
   puts $report [format "%-28s %.1f ps" "[string map {\\ ""} $name]/clk" \
     [clock_pin_arrival [get_pins $name/clk]]]
 }
-lassign [register_latency_range clk] low high mean
-puts $report [format "%-28s %.1f to %.1f ps, mean %.1f" "top registers (clk)" $low $high $mean]
-lassign [register_latency_range clk_axi] low high mean
-puts $report [format "%-28s %.1f to %.1f ps, mean %.1f" "top registers (clk_axi)" $low $high $mean]
+foreach clock {clk clk_axi} {
+  lassign [register_latency_range $clock] low high mean
+  puts $report [format "%-28s %.1f to %.1f ps, mean %.1f" "top registers ($clock)" $low $high $mean]
+}
 close $report
-report_clock_skew >> $build/reports/4_1_cts_clock.txt

@@ -31,7 +31,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # Hold at SS, where setup is seen too; FF follows in 4_3_hold
-repair_timing -hold -hold_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 6 -repair_tns 100
 
 # ----------------------------------------------------------------------------
 # Legalization

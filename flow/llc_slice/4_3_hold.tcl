@@ -18,8 +18,9 @@ puts [join $before "\n"]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# A few ps to spare for the routed clock wires
-repair_timing -hold -hold_margin 5 -repair_tns 100 -allow_setup_violations
+# A 6 ps margin: hold read 4 to 6 ps worse in flat timing than in a block
+# alone, and flat timing is the hand-off's check
+repair_timing -hold -hold_margin 6 -repair_tns 100 -allow_setup_violations
 
 pull_into_rows
 detailed_placement

@@ -15,8 +15,9 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Signals and clock on M2 to M7. The bank abstract blocks M1 to M6 over each
-# bank, so only M7 crosses a bank. M8 and M9 carry the grid alone.
+# Signals on M2 to M7, clock nets between buffers on M6 and M7. The bank
+# abstract blocks M1 to M6 over each bank, so only M7 crosses a bank. M8
+# and M9 carry the grid alone.
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 100 -verbose \
@@ -29,17 +30,30 @@ puts [join $before "\n"]
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
-global_route -start_incremental
+# The incremental route after repair ran 13 minutes without output on the
+# first database, so the repaired placement is routed again from scratch
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 200
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # Hold at SS here, where setup is seen too; FF follows in 5_2_hold
-repair_timing -hold -hold_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 6 -repair_tns 100
 pull_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# The new route moves slews again: a last design repair, routed
+# incrementally
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports scan_en]
+pull_into_rows
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_slew.rpt
 
 global_connect
 check_legal

@@ -15,11 +15,11 @@ estimate_parasitics -global_routing
 set before [corner_lines $corners]
 puts [join $before "\n"]
 
-global_route -start_incremental
-repair_timing -hold -hold_margin 5 -repair_tns 100 -allow_setup_violations
+repair_timing -hold -hold_margin 6 -repair_tns 100 -allow_setup_violations
 pull_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion_hold.rpt
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build/reports/5_2_congestion_hold.rpt
 
 global_connect
 check_legal

@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
   -droute_end_iter      64 \
   -output_drc           $build/reports/5_3_route_drc.rpt \

@@ -11,8 +11,12 @@ read_db $build/5_3_route.odb
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fillers only: a decap cell put in after routing can break the
-# spacing to a signal wire on M1
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# spacing to a signal wire on M1. Each threshold flavour needs its own, or
+# the placer finds no filler for a gap beside that flavour's cells.
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 filler_placement $fillers
 global_connect
 check_legal
@@ -25,3 +29,12 @@ save_stage 6_final
 write_def $build/6_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
 report_stage 6_final
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# After the database and the DEF, since extraction drops the router's
+# patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef

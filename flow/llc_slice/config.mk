@@ -11,15 +11,17 @@ export PLATFORM_DIR     = $(LLC_ROOT)/build/platform/asap7
 export DESIGN_NAME      = llc_slice
 export DESIGN_NICKNAME  = llc_slice
 
-# The banks are hardened, so their RTL and the SRAM wrappers stay out and
-# llc_bank comes in as a black box from its Liberty view.
-export VERILOG_FILES    = $(filter-out %/llc_bank.v %/llc_bank_%.v %/llc_sram_%.v, \
-                            $(sort $(wildcard $(LLC_ROOT)/rtl/*.v)))
+# The bank enters as a black box made from its own RTL, so that synthesis
+# needs none of the bank's views. Its RTL and the SRAM wrappers are read
+# only to resolve the hierarchy; the SRAM macros are black boxes from
+# their Liberty, as in the bank's own synthesis.
+export VERILOG_FILES    = $(sort $(wildcard $(LLC_ROOT)/rtl/*.v))
+export SYNTH_BLACKBOXES = llc_bank
 export SDC_FILE         = $(LLC_ROOT)/constraints/llc_slice_func.sdc
 
-# SLICE_BANK_LEF and SLICE_BANK_LIB come from flow/llc_slice.mk
-export ADDITIONAL_LEFS  = $(SLICE_BANK_LEF)
-export ADDITIONAL_LIBS  = $(SLICE_BANK_LIB)
+SRAMS                   = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS  = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # ----------------------------------------------------------------------------
 # Synthesis

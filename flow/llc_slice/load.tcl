@@ -52,7 +52,10 @@ proc load_stage {name} {
     error "$::env(SDC_FUNC) gives warnings"
   }
   source $platform_dir/setRC.tcl
-  set_routing_layers -signal M2-M7 -clock M2-M7
+
+  # Clock nets between buffers (the trunk and the tree's upper levels) route
+  # on M6 and M7; the router gives the nets to registers the signal layers
+  set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
 # Several corners for the stages after the tree: setup is repaired at SS and
@@ -82,8 +85,8 @@ proc load_corners {name corners} {
     error "$::env(SDC_FUNC) gives warnings"
   }
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_wire_rc -clock -layer M7
+  set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
 # Worst slack and total negative slack of one corner, in ps

@@ -1,0 +1,666 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# report.py  Tables and verdict of the flat checks
+# ----------------------------------------------------------------------------
+# Reads what the flat sessions, the physical script and the sign-off runs
+# left in build/, writes one reStructuredText report and exits 1 when a
+# figure misses its target, an input is missing or a line is not understood.
+
+import argparse
+import fnmatch
+import hashlib
+import json
+import math
+import pathlib
+import re
+import sys
+import tomllib
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+SKEW_MAX_PS = 100.0
+SLVT_MAX_PCT = 35.0
+CHANNEL_MAX_UM = 10.0
+CHAIN_MAX_FLOPS = 250
+IR_MAX_PCT = {"llc_bank": 1.0, "llc_slice": 2.0}
+IR_TOTAL_MAX_PCT = 3.0
+LATENCY_MAX_CYCLES = 12
+INTERVAL_MAX_CYCLES = 2.0
+
+TIMING_KEYS = ("mode", "corner", "copies", "unannotated_drivers", "unannotated_unloaded",
+               "copy_pin_false_paths",
+               "setup_wns_ps", "setup_tns_ps", "setup_violations",
+               "hold_wns_ps", "hold_tns_ps", "hold_violations", "port_slack_mismatches")
+PHYSICAL_KEYS = ("copies", "top_cells", "top_slvt", "bank_cells", "bank_slvt",
+                 "flat_cells", "flat_slvt", "flat_slvt_pct", "top_utilization_pct",
+                 "top_row_utilization_pct", "bank_utilization_pct", "spine_um",
+                 "chains", "bank_chains", "bank_chain_faults", "top_unchained_flops",
+                 "bank_unchained_flops")
+
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failures = []
+        self.section_count = 0
+
+    def fail(self, text):
+        self.failures.append(text)
+
+    def text(self, *paragraphs):
+        for paragraph in paragraphs:
+            self.lines += [paragraph, ""]
+
+    def section(self, title):
+        self.section_count += 1
+        heading = f"{self.section_count}. {title}"
+        self.lines += [heading, "=" * len(heading), ""]
+
+    def table(self, intro, header, rows):
+        self.text(intro)
+        self.lines += [".. list-table::", "   :header-rows: 1", ""]
+        for row in [header] + rows:
+            cells = [str(cell) if str(cell) != "" else "-" for cell in row]
+            self.lines.append(f"   * - {cells[0]}")
+            self.lines += [f"     - {cell}" for cell in cells[1:]]
+        self.lines.append("")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def read_lines(path):
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    return path.read_text().splitlines()
+
+
+def read_figures(path, keys):
+    """Key-value file: every line a comment, or a known key and one value."""
+    figures = {}
+    extra = []
+    for number, line in enumerate(read_lines(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        parts = line.split(None, 1)
+        if len(parts) != 2:
+            raise Unreadable(f"{path}:{number} not understood: {line!r}")
+        key, value = parts[0], parts[1].strip()
+        if key in keys:
+            figures[key] = value
+        elif key.endswith("_fault"):
+            extra.append(value)
+        else:
+            raise Unreadable(f"{path}:{number} unknown figure {key!r}")
+    missing = [key for key in keys if key not in figures]
+    if missing:
+        raise Unreadable(f"{path} lacks {', '.join(missing)}")
+    return figures, extra
+
+
+def number(value, where):
+    try:
+        result = float(value)
+    except ValueError:
+        raise Unreadable(f"{where}: {value!r} is no number")
+    if math.isnan(result):
+        raise Unreadable(f"{where}: not a number")
+    return result
+
+
+def read_table(path, columns):
+    lines = read_lines(path)
+    if not lines or lines[0].split("\t") != list(columns):
+        raise Unreadable(f"{path} does not start with the columns {' '.join(columns)}")
+    rows = []
+    for number_, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise Unreadable(f"{path}:{number_} has {len(fields)} fields, not {len(columns)}")
+        rows.append(dict(zip(columns, fields)))
+    return rows
+
+
+def read_inputs(folder):
+    """Databases a step read: role, path and the start of its SHA-256."""
+    rows = read_table(pathlib.Path(folder) / "inputs.tsv", ("role", "path", "sha256"))
+    return {row["role"]: row for row in rows}
+
+
+def source(inputs, *roles):
+    names = []
+    for role in roles:
+        if role in inputs:
+            names.append(f"``{inputs[role]['path']}`` ({inputs[role]['sha256'][:12]})")
+    return ", ".join(names)
+
+
+def slack(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+def session_name(session):
+    mode, corner = session.split("_")
+    return mode, corner
+
+
+def timing_part(report, args):
+    report.section("Flat timing")
+    rows = []
+    worst = []
+    crossing = []
+    inputs = {}
+    translated = []
+    unloaded = []
+    for session in args.sessions:
+        folder = args.timing / session
+        mode, corner = session_name(session)
+        try:
+            inputs = read_inputs(folder)
+            figures, _ = read_figures(folder / "figures.txt", TIMING_KEYS)
+            values = {key: number(figures[key], f"{folder}/figures.txt {key}")
+                      for key in TIMING_KEYS if key not in ("mode", "corner")}
+            if (figures["mode"], figures["corner"]) != (mode, corner):
+                raise Unreadable(f"{folder}/figures.txt holds {figures['mode']} {figures['corner']}")
+            for kind in ("setup", "hold"):
+                for row in read_table(folder / f"worst_{kind}.tsv",
+                                      ("slack_ps", "from", "to", "startpoint", "endpoint"))[:args.paths]:
+                    worst.append((mode, corner, kind, number(row["slack_ps"], folder), row))
+                for row in read_table(folder / f"crossing_{kind}.tsv",
+                                      ("slack_ps", "port", "from", "to", "startpoint", "endpoint"))[:args.paths]:
+                    crossing.append((mode, corner, kind, number(row["slack_ps"], folder), row))
+        except Unreadable as error:
+            report.fail(f"timing {session}: {error}")
+            rows.append([mode, corner, "not run", "", "", "", "", "", "FAIL"])
+            continue
+        if values["unannotated_unloaded"] > 0:
+            unloaded.append(f"{mode} {corner} ({values['unannotated_unloaded']:.0f})")
+        if values["copy_pin_false_paths"] > 0:
+            translated.append(f"{mode} {corner} ({values['copy_pin_false_paths']:.0f} pins)")
+        misses = []
+        for kind in ("setup", "hold"):
+            if values[f"{kind}_wns_ps"] < 0:
+                misses.append(f"{kind} {values[f'{kind}_wns_ps']:.1f} ps")
+        if values["unannotated_drivers"] > 0:
+            misses.append(f"{values['unannotated_drivers']:.0f} loaded drivers without parasitics")
+        if values["port_slack_mismatches"] > 0:
+            misses.append(f"{values['port_slack_mismatches']:.0f} ports whose slack differs from "
+                          f"their worst path's (see timing.log)")
+        if values["copies"] != args.copies:
+            misses.append(f"{values['copies']:.0f} copies of the partition, not {args.copies}")
+        for miss in misses:
+            report.fail(f"timing {mode} {corner}: {miss}")
+        rows.append([mode, corner, f"{values['setup_wns_ps']:.1f}", f"{values['setup_tns_ps']:.1f}",
+                     f"{values['setup_violations']:.0f}", f"{values['hold_wns_ps']:.1f}",
+                     f"{values['hold_tns_ps']:.1f}", f"{values['hold_violations']:.0f}",
+                     "FAIL" if misses else "pass"])
+
+    report.text(f"Each mode and corner was timed in a session of its own, with the top's netlist "
+                f"linked to the partition's and the clocks propagated. The figures come from "
+                f"{source(inputs, 'top_netlist', 'top_spef', 'block_netlist', 'block_spef')}. "
+                f"The full reports of the worst paths stand in ``{args.timing}/MODE_CORNER/``: "
+                f"``paths_setup.txt`` and ``paths_hold.txt`` for the worst of each path group, "
+                f"``crossing_setup.txt`` and ``crossing_hold.txt`` for the paths across a copy's "
+                f"boundary, ``ports.tsv`` for every port of every copy.")
+    if unloaded:
+        report.text(f"Drivers whose net has no load get no parasitics from extraction and are "
+                    f"not counted as unannotated: {', '.join(unloaded)}.")
+    if translated:
+        report.text(f"The top's SDC ends false paths at input pins of the copies, which are "
+                    f"hierarchical in the flat design. Each was applied again through the same "
+                    f"pins, which cuts the same paths: {', '.join(translated)}.")
+    report.table("Worst and total negative slack are given in ps for every mode and corner.",
+                 ["Mode", "Corner", "Setup WNS", "Setup TNS", "Setup fails", "Hold WNS",
+                  "Hold TNS", "Hold fails", "Verdict"], rows)
+    if worst:
+        report.table("The worst endpoints of each session are listed below with the partitions "
+                     "of their startpoint and endpoint.",
+                     ["Mode", "Corner", "Check", "Slack (ps)", "From", "To", "Startpoint", "Endpoint"],
+                     [[mode, corner, kind, f"{value:.1f}", row["from"], row["to"],
+                       f"``{row['startpoint']}``", f"``{row['endpoint']}``"]
+                      for mode, corner, kind, value, row in worst])
+    if crossing:
+        report.table("The worst paths across a boundary of a copy are given below, one through "
+                     "each of the worst ports.",
+                     ["Mode", "Corner", "Check", "Slack (ps)", "Port", "Startpoint", "Endpoint"],
+                     [[mode, corner, kind, f"{value:.1f}", f"``{row['port']}``",
+                       f"``{row['startpoint']}``", f"``{row['endpoint']}``"]
+                      for mode, corner, kind, value, row in crossing])
+
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] "
+                   r"-(min|max)(?: -add_delay)? \[get_ports \{(\S+)\}\]$")
+
+
+def read_budgets(path):
+    budgets = {}
+    for number_, line in enumerate(read_lines(path), 1):
+        if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        match = DELAY.match(line)
+        if not match:
+            raise Unreadable(f"{path}:{number_} not understood: {line!r}")
+        direction, value, clock, side, port = match.groups()
+        if side == "max":
+            budgets[port] = number(value, f"{path}:{number_}")
+    return budgets
+
+
+def toml_group(entries, port, direction):
+    """The most specific entry of the partition's sign-off file for a port."""
+    key = "input_ns" if direction == "input" else "output_ns"
+    chosen = None
+    for entry in entries:
+        if "func" not in entry.get("modes", ["func"]) or key not in entry:
+            continue
+        if fnmatch.fnmatchcase(port, entry["name"]):
+            if chosen is None or entry["name"] != "*":
+                chosen = entry
+    return chosen["name"] if chosen else "-"
+
+
+def bus(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def ports_part(report, args):
+    report.section("Port budgets and flat slack")
+    try:
+        budgets = read_budgets(args.budgets)
+        entries = tomllib.loads(pathlib.Path(args.block_toml).read_text()).get("timing", {}).get("port", [])
+        columns = ("copy", "port", "direction", "setup_ps", "hold_ps", "state")
+        setup_rows = read_table(args.timing / args.setup_session / "ports.tsv", columns)
+        hold_rows = read_table(args.timing / args.hold_session / "ports.tsv", columns)
+        inputs = read_inputs(args.timing / args.setup_session)
+        orientations = {}
+        if (args.physical / "placements.tsv").is_file():
+            for row in read_table(args.physical / "placements.tsv",
+                                  ("instance", "column", "orientation", "x_um", "y_um")):
+                orientations[row["instance"]] = row["orientation"]
+    except (Unreadable, tomllib.TOMLDecodeError, OSError) as error:
+        report.fail(f"ports: {error}")
+        report.text(f"The port table could not be made: {error}.")
+        return
+
+    copies = sorted({row["copy"] for row in setup_rows},
+                    key=lambda name: [int(part) if part.isdigit() else part
+                                      for part in re.split(r"(\d+)", name)])
+    groups = {}
+    for side, rows in (("setup", setup_rows), ("hold", hold_rows)):
+        for row in rows:
+            port = row["port"]
+            if port == args.clock_port:
+                continue
+            group = groups.setdefault(bus(port), {
+                "direction": row["direction"], "budgets": set(), "toml": set(),
+                "setup": {}, "hold": {}, "states": set()})
+            if port not in budgets and row["state"] == "timed":
+                report.fail(f"ports: {port} has no budget in {args.budgets}")
+            if port in budgets:
+                group["budgets"].add(budgets[port])
+            group["toml"].add(toml_group(entries, port, row["direction"]))
+            value = row[f"{side}_ps"]
+            if value == "-":
+                group["states"].add(row["state"])
+                continue
+            value = number(value, f"ports {row['copy']} {port}")
+            current = group[side].get(row["copy"])
+            if current is None or value < current:
+                group[side][row["copy"]] = value
+
+    headers = [f"{copy} ({orientations[copy]})" if copy in orientations else copy for copy in copies]
+    for side, corner_session in (("setup", args.setup_session), ("hold", args.hold_session)):
+        rows = []
+        for name in sorted(groups):
+            group = groups[name]
+            budget = sorted(group["budgets"])
+            if side == "setup":
+                budget_text = "-" if not budget else "/".join(f"{value:.0f}" for value in budget)
+            else:
+                budget_text = "0"
+            cells = []
+            for copy in copies:
+                value = group[side].get(copy)
+                if value is None:
+                    cells.append("/".join(sorted(group["states"])) or "-")
+                    continue
+                cells.append(f"{value:.1f}")
+                if value < 0:
+                    report.fail(f"ports: {side} {value:.1f} ps at {copy}/{name}")
+            worst = [group[side][copy] for copy in copies if copy in group[side]]
+            verdict = "-" if not worst else ("FAIL" if min(worst) < 0 else "pass")
+            rows.append([f"``{name}``", group["direction"], ",".join(sorted(group["toml"])),
+                         budget_text] + cells + [verdict])
+        mode, corner = session_name(corner_session)
+        kind = "setup" if side == "setup" else "hold"
+        report.table(f"The {kind} table gives each port group of the partition, its budget (the "
+                     f"outside delay of the partition's SDC in ps, {'-max' if side == 'setup' else '-min'}) "
+                     f"and the worst flat {kind} slack in ps of its bits in every placement, "
+                     f"{mode} mode at {corner}. This is the table before the budgets' revision.",
+                     ["Port", "Direction", "Sign-off group", "Budget"] + headers + ["Verdict"], rows)
+    report.text(f"The slack comes from {source(inputs, 'top_netlist', 'top_spef', 'block_netlist', 'block_spef')}, "
+                f"the budgets from ``{args.budgets}`` (written from the partition's SDC) and "
+                f"``{args.block_toml}``. The clock port is left out, since the skew table covers it. "
+                f"A port held by case analysis shows as constant, one that no check times as untimed, "
+                f"one that the top's SDC cuts as false_path.")
+
+
+# ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+def skew_part(report, args):
+    report.section("Clock skew across both levels")
+    rows = []
+    inputs = {}
+    for session in args.skew_sessions:
+        mode, corner = session_name(session)
+        try:
+            inputs = read_inputs(args.timing / session)
+            pins = read_table(args.timing / session / "clock_pins.tsv",
+                              ("partition", "kind", "clock", "latency_ps", "pin"))
+        except Unreadable as error:
+            report.fail(f"skew {session}: {error}")
+            rows.append([mode, corner, "not run", "", "", "", "", "FAIL"])
+            continue
+        if not pins:
+            report.fail(f"skew {session}: no clock pin found")
+            continue
+        groups = {"flat, registers and SRAMs": [], "flat, registers": [], "SRAM clock pins": [], "top": []}
+        for pin in pins:
+            value = number(pin["latency_ps"], f"skew {session} {pin['pin']}")
+            groups["flat, registers and SRAMs"].append(value)
+            groups["SRAM clock pins" if pin["kind"] == "sram" else "flat, registers"].append(value)
+            groups.setdefault(pin["partition"], []).append(value)
+        for name, values in groups.items():
+            if not values:
+                continue
+            spread = max(values) - min(values)
+            judged = name == "flat, registers and SRAMs" and mode == args.skew_mode
+            verdict = "-"
+            if judged:
+                verdict = "FAIL" if spread > SKEW_MAX_PS else "pass"
+                if spread > SKEW_MAX_PS:
+                    report.fail(f"skew {mode} {corner}: {spread:.1f} ps across both levels, "
+                                f"over {SKEW_MAX_PS:.0f} ps")
+            rows.append([mode, corner, name, len(values), f"{min(values):.1f}", f"{max(values):.1f}",
+                         f"{spread:.1f}", verdict])
+    report.table(f"The clock arrival of every register and SRAM clock pin was taken midway between "
+                 f"its early and late latency. The spread over the whole flat design in {args.skew_mode} "
+                 f"mode is held to {SKEW_MAX_PS:.0f} ps at each corner; the other rows are given for the "
+                 f"levels' own trees. Latencies are in ps.",
+                 ["Mode", "Corner", "Pins", "Count", "Earliest", "Latest", "Spread", "Verdict"], rows)
+    report.text(f"The arrivals come from {source(inputs, 'top_netlist', 'top_spef', 'block_netlist', 'block_spef')}.")
+
+
+# ----------------------------------------------------------------------------
+# Cells, channels and scan
+# ----------------------------------------------------------------------------
+def physical_part(report, args):
+    report.section("Cells, channels and scan chains")
+    try:
+        inputs = read_inputs(args.physical)
+        figures, faults = read_figures(args.physical / "figures.txt", PHYSICAL_KEYS)
+        values = {key: number(figures[key], f"physical {key}") for key in PHYSICAL_KEYS
+                  if key != "spine_um"}
+        gaps = read_table(args.physical / "channels.tsv", ("column", "lower", "upper", "gap_um"))
+        chains = read_table(args.physical / "chains.tsv", ("start", "flops", "partitions", "end", "fault"))
+        placements = read_table(args.physical / "placements.tsv",
+                                ("instance", "column", "orientation", "x_um", "y_um"))
+    except Unreadable as error:
+        report.fail(f"physical: {error}")
+        report.text(f"The physical figures could not be read: {error}.")
+        return
+    top = source(inputs, "top_odb")
+    bank = source(inputs, "block_odb")
+
+    share = values["flat_slvt_pct"]
+    if share > SLVT_MAX_PCT:
+        report.fail(f"physical: SLVT share {share:.2f}% over {SLVT_MAX_PCT:.0f}%")
+    if values["copies"] != args.copies:
+        report.fail(f"physical: {values['copies']:.0f} copies of the partition, not {args.copies}")
+    report.table(f"SLVT cells are counted over the whole flat design, the top's cells and "
+                 f"{values['copies']:.0f} copies of the partition's (fill and taps left out). "
+                 f"The top is {top}, the partition {bank}.",
+                 ["Level", "Cells", "SLVT cells", "SLVT share", "Limit", "Verdict"],
+                 [["top", f"{values['top_cells']:.0f}", f"{values['top_slvt']:.0f}",
+                   f"{100 * values['top_slvt'] / values['top_cells']:.2f}%", "", ""],
+                  ["partition, each copy", f"{values['bank_cells']:.0f}", f"{values['bank_slvt']:.0f}",
+                   f"{100 * values['bank_slvt'] / values['bank_cells']:.2f}%", "", ""],
+                  ["flat", f"{values['flat_cells']:.0f}", f"{values['flat_slvt']:.0f}", f"{share:.2f}%",
+                   f"{SLVT_MAX_PCT:.0f}%", "FAIL" if share > SLVT_MAX_PCT else "pass"]])
+
+    report.table("Utilization counts cells, taps and macros over the core. The top's core holds "
+                 "the copies as macros, so its cells are also given over the area of its own rows. "
+                 "The starting utilization of the partition is held by the floorplan check; these "
+                 "figures are of the databases named above.",
+                 ["Level", "Measure", "Utilization"],
+                 [["partition", "cells, taps and SRAMs over the core", f"{values['bank_utilization_pct']:.2f}%"],
+                  ["top", "cells, taps and copies over the core", f"{values['top_utilization_pct']:.2f}%"],
+                  ["top", "cells and taps over its rows", f"{values['top_row_utilization_pct']:.2f}%"]])
+
+    rows = []
+    if len(gaps) != max(0, len(placements) - 2):
+        report.fail(f"physical: {len(gaps)} channels between {len(placements)} copies in two columns")
+    for gap in gaps:
+        width = number(gap["gap_um"], "channel")
+        bad = width > CHANNEL_MAX_UM or width < 0
+        if bad:
+            report.fail(f"physical: channel {gap['lower']} to {gap['upper']} is {width:.3f} um")
+        rows.append([gap["column"], gap["lower"], gap["upper"], f"{width:.3f}",
+                     f"{CHANNEL_MAX_UM:.0f}", "FAIL" if bad else "pass"])
+    report.table(f"The channels between vertically adjacent copies were measured in {top}. The "
+                 f"spine between the columns ({figures['spine_um']} um) is top placement area, "
+                 f"not a channel. Widths are in um.",
+                 ["Column", "Lower copy", "Upper copy", "Channel", "Limit", "Verdict"], rows)
+
+    by_partition = {}
+    for chain in chains:
+        partitions = chain["partitions"].split(",")
+        flops = int(number(chain["flops"], f"chain {chain['start']}"))
+        name = chain["partitions"] if len(partitions) == 1 else "crossing"
+        by_partition.setdefault(name, []).append(flops)
+        if chain["fault"] != "-":
+            report.fail(f"physical: scan chain from {chain['start']} {chain['fault']}")
+        if len(partitions) > 1:
+            report.fail(f"physical: scan chain from {chain['start']} crosses {chain['partitions']}")
+        if flops > CHAIN_MAX_FLOPS:
+            report.fail(f"physical: scan chain from {chain['start']} holds {flops} flops, "
+                        f"over {CHAIN_MAX_FLOPS}")
+    for key in ("top_unchained_flops", "bank_unchained_flops", "bank_chain_faults"):
+        if values[key] > 0:
+            report.fail(f"physical: {key.replace('_', ' ')} {values[key]:.0f}")
+    for fault in faults:
+        report.fail(f"physical: partition chain {fault}")
+    rows = []
+    for name in sorted(by_partition, key=lambda text: (text == "crossing", text)):
+        lengths = by_partition[name]
+        bad = name == "crossing" or max(lengths) > CHAIN_MAX_FLOPS
+        rows.append([name, len(lengths), min(lengths), max(lengths), CHAIN_MAX_FLOPS,
+                     "FAIL" if bad else "pass"])
+    report.table(f"The chains were traced from every scan input of the top through its flops and "
+                 f"into each copy, whose chains were traced in the partition's database. "
+                 f"{len(chains)} chains were found; {values['top_unchained_flops']:.0f} scan flops of "
+                 f"the top and {values['bank_unchained_flops']:.0f} of the partition lie on none.",
+                 ["Partition", "Chains", "Shortest", "Longest", "Limit", "Verdict"], rows)
+
+
+# ----------------------------------------------------------------------------
+# IR drop and bench figures from the sign-off runs
+# ----------------------------------------------------------------------------
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stale(run, prefixes, suffixes=("",)):
+    """Inputs of a sign-off run that differ from the files now in place."""
+    changed = []
+    for path, digest in run.get("inputs", {}).items():
+        if not path.startswith(prefixes) or not path.endswith(suffixes):
+            continue
+        if not pathlib.Path(path).is_file() or sha256(path) != digest:
+            changed.append(path)
+    return changed
+
+
+def read_run(path):
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    try:
+        return json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise Unreadable(f"{path} is not JSON: {error}")
+
+
+def levels_part(report, args):
+    report.section("IR drop split and bench figures")
+    rows = []
+    drops = {}
+    for level, path in (("llc_bank", args.bank_run), ("llc_slice", args.slice_run)):
+        limit = IR_MAX_PCT[level]
+        try:
+            run = read_run(path)
+        except Unreadable as error:
+            report.fail(f"ir {level}: no sign-off report ({error})")
+            rows.append([level, "no report", f"{limit:.0f}%", f"``{path}``", "FAIL"])
+            continue
+        value = run.get("figures", {}).get("ir_drop_pct")
+        if value is None:
+            why = "its run did not reach ir" if "ir" in run.get("not_run", []) else "no ir_drop_pct in it"
+            report.fail(f"ir {level}: no IR figure in {path} ({why})")
+            rows.append([level, f"missing, {why}", f"{limit:.0f}%", f"``{path}``", "FAIL"])
+            continue
+        changed = stale(run, ("build/",), (".odb", ".def"))
+        drops[level] = value
+        note = f"``{path}``, {run.get('verdict', '?')}"
+        if changed:
+            report.fail(f"ir {level}: {path} was run on other databases ({', '.join(changed)})")
+            note += f", run on other databases: {', '.join(changed)}"
+        if value > limit:
+            report.fail(f"ir {level}: {value:.2f}% over {limit:.0f}%")
+        rows.append([level, f"{value:.2f}%", f"{limit:.0f}%", note,
+                     "FAIL" if value > limit or changed else "pass"])
+    if len(drops) == 2:
+        total = sum(drops.values())
+        if total > IR_TOTAL_MAX_PCT:
+            report.fail(f"ir: levels add to {total:.2f}%, over {IR_TOTAL_MAX_PCT:.0f}%")
+        rows.append(["both levels", f"{total:.2f}%", f"{IR_TOTAL_MAX_PCT:.0f}%", "sum of the above",
+                     "FAIL" if total > IR_TOTAL_MAX_PCT else "pass"])
+    else:
+        rows.append(["both levels", "not known", f"{IR_TOTAL_MAX_PCT:.0f}%", "a level's figure is missing", "FAIL"])
+    report.table("The static IR drop of each level was read from its own sign-off report. The "
+                 "specification's 3% is shared as 1% inside a partition and 2% at the top.",
+                 ["Level", "Worst drop", "Limit", "Source", "Verdict"], rows)
+
+    rows = []
+    try:
+        run = read_run(args.bench_run)
+        changed = stale(run, ("rtl/", "tb/", "sim/", "designs/"))
+        status = run.get("checks", {}).get("bench", {}).get("status", "not run")
+    except Unreadable as error:
+        report.fail(f"bench: {error}")
+        run, changed, status = {"figures": {}}, [], "no report"
+    for figure, limit in (("bench_read_hit_latency_cycles", LATENCY_MAX_CYCLES),
+                          ("bench_read_line_interval_cycles", INTERVAL_MAX_CYCLES)):
+        value = run["figures"].get(figure)
+        problems = []
+        if value is None:
+            problems.append("missing")
+        elif value > limit:
+            problems.append(f"{value} over {limit}")
+        if status != "pass":
+            problems.append(f"bench check {status}")
+        if changed:
+            problems.append(f"run on other sources: {', '.join(changed)}")
+        for problem in problems:
+            report.fail(f"bench {figure}: {problem}")
+        rows.append([figure, "-" if value is None else value, limit,
+                     f"``{args.bench_run}``, bench {status}", "FAIL" if problems else "pass"])
+    report.table("The latency and interval figures were read from the sign-off command's bench run. "
+                 "The latency is in cycles from the request port to the first beat out at the "
+                 "farthest bank; the interval is the cycles between lines of a read-hit burst.",
+                 ["Figure", "Measured", "Limit", "Source", "Verdict"], rows)
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+PARTS = {"timing": timing_part, "ports": ports_part, "skew": skew_part,
+         "physical": physical_part, "levels": levels_part}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--parts", default=",".join(PARTS))
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--timing", type=pathlib.Path, default=pathlib.Path("build/flat/timing"))
+    parser.add_argument("--sessions", default="func_SS,func_FF,shift_SS,shift_FF")
+    parser.add_argument("--setup-session", default="func_SS")
+    parser.add_argument("--hold-session", default="func_FF")
+    parser.add_argument("--skew-sessions", default="func_SS,func_FF,shift_SS,shift_FF")
+    parser.add_argument("--skew-mode", default="func")
+    parser.add_argument("--copies", type=int, default=8)
+    parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--paths", type=int, default=5)
+    parser.add_argument("--budgets", type=pathlib.Path, default=pathlib.Path("build/flat/budgets.sdc"))
+    parser.add_argument("--block-toml", default="signoff/llc_bank.toml")
+    parser.add_argument("--physical", type=pathlib.Path, default=pathlib.Path("build/flat/physical"))
+    parser.add_argument("--bank-run", default="build/signoff/llc_bank/report.json")
+    parser.add_argument("--slice-run", default="build/signoff/llc_slice/report.json")
+    parser.add_argument("--bench-run", default="build/flat/bench/report.json")
+    parser.add_argument("--estimate", action="store_true")
+    args = parser.parse_args()
+    args.sessions = [name for name in args.sessions.split(",") if name]
+    args.skew_sessions = [name for name in args.skew_sessions.split(",") if name]
+
+    report = Report()
+    title = "Irvine-LLC flat checks"
+    report.lines += ["=" * len(title), title, "=" * len(title), ""]
+    report.text(f"The slice is timed and measured here as one design: the top and {args.copies} "
+                 f"copies of the bank partition. Figures that rest on the SRAMs' typical-only views "
+                 f"are estimates, as everywhere in the project.")
+    if args.estimate:
+        report.text("**Estimate.** The top is not routed yet: its netlist and parasitics were "
+                    "written from its placed database, with wires estimated from placement.")
+        report.fail("estimate: the top's netlist and parasitics come from its placed database")
+    for part in args.parts.split(","):
+        if part not in PARTS:
+            sys.exit(f"report.py: no part {part!r}")
+        try:
+            PARTS[part](report, args)
+        except Unreadable as error:
+            report.fail(f"{part}: {error}")
+            report.text(f"This part stopped: {error}.")
+
+    report.section("Verdict")
+    if report.failures:
+        report.text(f"{len(report.failures)} figures miss their target or could not be measured:")
+        report.lines += [f"- {failure}" for failure in report.failures] + [""]
+    else:
+        report.text("Every figure meets its target.")
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text("\n".join(report.lines))
+    for failure in report.failures:
+        print(f"FAIL  {failure}")
+    print(f"{args.out}: {len(report.failures)} failures")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,381 @@
+# ----------------------------------------------------------------------------
+# timing.tcl  Flat timing across both levels, one mode and corner
+# ----------------------------------------------------------------------------
+# Runs in sta from the project root. The top's netlist is linked with the
+# partition's own netlist, so every copy is timed through its real cells,
+# and each copy gets the partition's SPEF under its instance path.
+source flow/common/asap7.tcl
+
+set mode         $::env(FLAT_MODE)
+set corner       $::env(FLAT_CORNER)
+set out_dir      $::env(FLAT_OUT)
+set platform_dir $::env(PLATFORM_DIR)
+set top          $::env(FLAT_TOP_MODULE)
+set block        $::env(FLAT_BLOCK_MODULE)
+file mkdir $out_dir
+
+# Printed output of a command; a warning or error in it stops the session,
+# since a constraint or parasitic that does not land leaves paths untimed
+proc quiet {what body} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $body} result options]
+  set text [sta::redirect_string_end]
+  if {$code == 1} {
+    puts $text
+    return -options $options $result
+  }
+  if {[regexp -line {^(Warning|Error)[^\n]*} $text line]} {
+    puts $text
+    error "$what: $line"
+  }
+  return $text
+}
+
+# Each file is written whole once its lines are known
+proc write_lines {path lines} {
+  set handle [open $path w]
+  puts $handle [join $lines "\n"]
+  close $handle
+}
+
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+# The partition a pin belongs to: a copy's instance path, or the top
+proc partition {pin} {
+  global copies
+  set name [get_full_name $pin]
+  foreach copy $copies {
+    if {[string first "$copy/" $name] == 0} {
+      return $copy
+    }
+  }
+  return top
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# ASAP7's clock gate gives its falling arc a condition that disables the
+# default arc, so a gate held open (shift mode) passes no rising edge and
+# leaves its registers unclocked. Each Liberty that has the arc is read from
+# a copy without that condition.
+proc mended_liberty {file folder} {
+  if {[file extension $file] ne ".lib"} {
+    return $file
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} {
+    return $file
+  }
+  file mkdir $folder
+  set copy $folder/[file tail $file]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  return $copy
+}
+
+set srams {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+foreach file [asap7_libs $platform_dir $corner $srams] {
+  read_liberty [mended_liberty $file $out_dir/liberty]
+}
+read_verilog $::env(FLAT_BLOCK_V)
+read_verilog $::env(FLAT_TOP_V)
+link_design $top
+
+set copies {}
+foreach cell [get_cells -filter "ref_name == $block" *] {
+  lappend copies [get_full_name $cell]
+}
+if {![llength $copies]} {
+  error "$top holds no instance of $block"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+quiet "top parasitics" { read_spef $::env(FLAT_TOP_SPEF) }
+foreach copy $copies {
+  quiet "parasitics of $copy" { read_spef -path $copy $::env(FLAT_BLOCK_SPEF) }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The top's SDC of the mode, read once the parasitics are in, so that its
+# port budgets count from the flat design's mean clock arrival
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set code [catch { read_sdc $::env(FLAT_SDC) } result options]
+set text [sta::redirect_string_end]
+if {$code == 1} {
+  puts $text
+  return -options $options $result
+}
+
+# The top's SDC sees each copy as a macro, so a false path may end at a
+# copy's input pin. Flat, that pin is hierarchical, and sta drops it as an
+# endpoint (STA-1551). Each such false path is applied again through the
+# pin, which cuts the same paths; any other warning stops the session.
+set dropped {}
+foreach line [split $text "\n"] {
+  if {[regexp {^Warning 1551: (\S+) line (\d+), '(.+)' is not a valid endpoint\.$} $line -> file number pin]} {
+    dict lappend dropped "$file $number" $pin
+  } elseif {[regexp {^(Warning|Error)} $line]} {
+    puts $text
+    error "constraints: $line"
+  }
+}
+
+# The whole command that ends on a line of an SDC file
+proc sdc_command {file number} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set first [expr {$number - 1}]
+  while {$first > 0 && [string match {*\\} [lindex $lines [expr {$first - 1}]]]} {
+    incr first -1
+  }
+  return [string map {"\\\n" " "} [join [lrange $lines $first [expr {$number - 1}]] "\n"]]
+}
+
+set through_pins 0
+set false_sides {}
+dict for {place pins} $dropped {
+  set command [sdc_command {*}$place]
+  if {![regexp {^set_false_path((?:\s+-(?:setup|hold))?)\s+-to\s} $command -> flags]} {
+    error "constraints: $place ends on a copy's pin, but is no false path: $command"
+  }
+  foreach pin $pins {
+    if {[partition [get_pins $pin]] eq "top"} {
+      error "constraints: $place names $pin, which is not a copy's pin"
+    }
+  }
+  set flags [string trim $flags]
+  set_false_path {*}$flags -through [get_pins $pins]
+  incr through_pins [llength $pins]
+  foreach pin $pins {
+    dict set false_sides $pin [dict get {"" {max min} -setup max -hold min} $flags]
+  }
+}
+set_propagated_clock [all_clocks]
+
+# The partition's SDC derates its SRAMs, which have typical views only. The
+# top's SDC holds no SRAM, so the derate is repeated here.
+set sram_cells [get_lib_cells -quiet */fakeram*]
+if {[llength $sram_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+set annotation [quiet "annotation" { report_parasitic_annotation -report_unannotated }]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  error "annotation report not understood: $annotation"
+}
+
+# A driver whose net has no load (an unused register bit) gets no
+# parasitics from extraction and counts apart
+set unannotated 0
+set unloaded 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+  if {$section ne "unannotated" || [string trim $line] eq ""} continue
+  set loads 0
+  foreach other [get_pins -quiet -of_objects [sta::Pin_net [get_pins [string trim $line]]]] {
+    if {[get_property $other direction] eq "input"} { incr loads }
+  }
+  if {$loads} { incr unannotated } else { incr unloaded }
+}
+if {$unannotated + $unloaded != $listed} {
+  error "annotation report: $listed drivers listed, [expr {$unannotated + $unloaded}] read"
+}
+
+set figures [list "# Flat timing figures, mode $mode, corner $corner, ps"]
+lappend figures [format "%-28s %s" mode $mode]
+lappend figures [format "%-28s %s" corner $corner]
+lappend figures [format "%-28s %d" copies [llength $copies]]
+lappend figures [format "%-28s %d" unannotated_drivers $unannotated]
+lappend figures [format "%-28s %d" unannotated_unloaded $unloaded]
+lappend figures [format "%-28s %d" copy_pin_false_paths $through_pins]
+foreach side {max min} kind {setup hold} {
+  lappend figures [format "%-28s %s" ${kind}_wns_ps [ps [sta::worst_slack_cmd $side]]]
+  lappend figures [format "%-28s %s" ${kind}_tns_ps [ps [sta::total_negative_slack_cmd $side]]]
+  lappend figures [format "%-28s %d" ${kind}_violations [sta::endpoint_violation_count $side]]
+}
+write_lines $out_dir/unannotated.txt [list $annotation]
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+foreach side {max min} kind {setup hold} {
+  report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $out_dir/paths_$kind.txt
+
+  set lines [list "slack_ps\tfrom\tto\tstartpoint\tendpoint"]
+  set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+              -sort_by_slack]
+  foreach path_end [lrange $ends 0 19] {
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    lappend lines [format "%.1f\t%s\t%s\t%s\t%s" [get_property $path_end slack] \
+      [partition $start] [partition $end] [get_full_name $start] [get_full_name $end]]
+  }
+  write_lines $out_dir/worst_$kind.tsv $lines
+}
+
+# ----------------------------------------------------------------------------
+# Slack at each port of each copy
+# ----------------------------------------------------------------------------
+# An input's worst path ends at a load inside the copy, an output's at a
+# load outside it, so the worst slack of those loads is the worst slack of
+# every path through the port.
+proc port_loads {copy pin} {
+  set loads {}
+  if {[get_property $pin direction] eq "input"} {
+    set net [sta::Term_net [sta::Pin_term $pin]]
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[get_property $load direction] eq "input"} {
+        lappend loads $load
+      }
+    }
+    return $loads
+  }
+  set net [sta::Pin_net $pin]
+  if {$net eq "NULL" || $net eq ""} {
+    return {}
+  }
+  set iterator [sta::Net_connected_pin_iterator $net]
+  while {[$iterator has_next]} {
+    set load [$iterator next]
+    if {![sta::Pin_is_leaf $load]} continue
+    if {[get_property $load direction] ne "input"} continue
+    if {[string first "$copy/" [get_full_name $load]] == 0} continue
+    lappend loads $load
+  }
+  $iterator finish
+  return $loads
+}
+
+proc worst_property {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} continue
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+set lines [list "copy\tport\tdirection\tsetup_ps\thold_ps\tstate"]
+set port_pins {}
+foreach copy $copies {
+  foreach pin [get_pins -of_objects [get_cells $copy]] {
+    set port [string range [get_full_name $pin] [string length "$copy/"] end]
+    set direction [get_property $pin direction]
+    set loads [port_loads $copy $pin]
+    set setup [worst_property $loads slack_max]
+    set hold  [worst_property $loads slack_min]
+
+    # A load's slack does not see a false path through the port, so a
+    # side that the SDC cuts there is left out
+    set cut [expr {[dict exists $false_sides "$copy/$port"] ? [dict get $false_sides "$copy/$port"] : {}}]
+    if {"max" in $cut} { set setup "" }
+    if {"min" in $cut} { set hold "" }
+    set state timed
+    if {![llength $loads]} {
+      set state unloaded
+    } elseif {[sta::pin_sim_logic_value [lindex $loads 0]] in {0 1}} {
+      set state constant
+    } elseif {[llength $cut] == 2} {
+      set state false_path
+    } elseif {$setup eq "" && $hold eq ""} {
+      set state untimed
+    }
+    lappend lines [format "%s\t%s\t%s\t%s\t%s\t%s" $copy $port $direction \
+      [expr {$setup eq "" ? "-" : [format %.1f $setup]}] \
+      [expr {$hold eq "" ? "-" : [format %.1f $hold]}] $state]
+    if {$setup ne ""} { lappend port_pins [list $setup max $pin] }
+    if {$hold ne ""}  { lappend port_pins [list $hold min $pin] }
+  }
+}
+write_lines $out_dir/ports.tsv $lines
+
+# ----------------------------------------------------------------------------
+# Paths across a copy's boundary
+# ----------------------------------------------------------------------------
+# The worst path through the worst bit of each port group (a bus, or a
+# single port), over all copies, for the twelve worst groups. The clock
+# port is left to the arrivals below.
+set clock_port [expr {[info exists ::env(FLAT_BLOCK_CLOCK)] ? $::env(FLAT_BLOCK_CLOCK) : "clk"}]
+set mismatches 0
+foreach side {max min} kind {setup hold} {
+  set worst_of_group {}
+  foreach entry [lsort -real -index 0 [lsearch -all -inline -index 1 $port_pins $side]] {
+    set name [get_full_name [lindex $entry 2]]
+    set group [regsub {\[\d+\]$} [string range $name [string last / $name]+1 end] ""]
+    if {$group eq $clock_port || [dict exists $worst_of_group $group]} continue
+    dict set worst_of_group $group $entry
+  }
+  set report $out_dir/crossing_$kind.txt
+  file delete $report
+  set lines [list "slack_ps\tport\tfrom\tto\tstartpoint\tendpoint"]
+  foreach entry [lrange [dict values $worst_of_group] 0 11] {
+    set pin [lindex $entry 2]
+    set path_end [lindex [find_timing_paths -path_delay $side -through $pin \
+                            -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq ""} {
+      incr mismatches
+      puts "port slack [lindex $entry 0] ps at [get_full_name $pin], but no path through it"
+      continue
+    }
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    set path_slack [get_property $path_end slack]
+    lappend lines [format "%.1f\t%s\t%s\t%s\t%s\t%s" $path_slack \
+      [get_full_name $pin] [partition $start] [partition $end] \
+      [get_full_name $start] [get_full_name $end]]
+
+    # The port table takes the loads' slack; the worst path through the
+    # port must agree with it
+    if {abs($path_slack - [lindex $entry 0]) > 0.5} {
+      incr mismatches
+      puts "port slack [lindex $entry 0] ps at [get_full_name $pin] against $path_slack ps on its worst path"
+    }
+    report_checks -path_delay $side -through $pin -digits 1 -fields {slew cap fanout} >> $report
+  }
+  write_lines $out_dir/crossing_$kind.tsv $lines
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# The latency of each register's and SRAM's active clock edge, midway
+# between early and late, by partition
+set lines [list "partition\tkind\tclock\tlatency_ps\tpin"]
+dict for {clock pins} [::clock_arrival::latencies {}] {
+  dict for {pin corners} $pins {
+    set master [[[$pin instance] cell] name]
+    set kind [expr {[string match fakeram* $master] ? "sram" : "register"}]
+    foreach {name seconds} $corners {
+      lappend lines [format "%s\t%s\t%s\t%s\t%s" [partition $pin] $kind $clock [ps $seconds] \
+        [get_full_name $pin]]
+    }
+  }
+}
+write_lines $out_dir/clock_pins.tsv $lines
+
+# The figures come last, so that a session that stops leaves none
+lappend figures [format "%-28s %d" port_slack_mismatches $mismatches]
+write_lines $out_dir/figures.txt $figures
+puts "flat timing $mode $corner: [exec cat $out_dir/figures.txt]"

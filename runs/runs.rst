@@ -244,3 +244,14 @@ and write channels on entry, because the slot clock gates' enables came
 from input ports in the cycle of use and missed setup by up to 181 ps at SS
 (run T4). After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test.
+
+4. Scan shift on the routed netlists
+====================================
+
+The shift simulation (``tests/scan_shift/scan_shift.py``) was run on the
+netlists written from the routed top (T8, ``5_3_route``) and the delivered
+bank (B5, ``5_2_route``), with every bank chain reached through the slice's
+ports. All 152 chains of 24,955 flops shifted their patterns through
+(760 checks passed, 0 failed, 4 min 47 s). ``make llc_slice-scan-shift``
+with ``SCAN_SLICE_STAGE=5_3_route`` repeats it, but rebuilds the bank's
+routed database first when its stamps have changed.

@@ -39,7 +39,7 @@ timing of both, all on commit e1f0cac's RTL.
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7 with the grid on M8-M9; sign-off `routing` passes at both levels | B5, T8 |
 | SLVT share | 35% | 0.86% of 215,477 cells, flat | F2 |
 | Skew, both levels | 100 ps | 156.0 ps at SS, 129.4 ps at FF flat; each bank copy's own tree 128 ps, the top alone 102.5 ps | F2 |
-| Static IR drop | 1% bank, 2% top | bank 5.04% (B5; 0.47% with the grid fix of B6); top passes its sign-off `ir` check | B5, B6, T8 |
+| Static IR drop | 1% bank, 2% top | bank 5.03% (B5; 0.47% with the grid fix of B6); top 1.35% | B5, B6, T8 |
 | Scan chains | 250 flops, none crossing a partition | 152 chains: 128 bank chains of 153 to 154, 24 top chains of 219 to 220; none crosses; shift simulation of all 152 on the routed netlists passes | F2, T8 |
 | DRC and LVS | clean | bank DRC and LVS clean; top LVS clean, top router 0 markers, top DRC deck not run to completion (40 of 586 windows) | B5, T8 |
 | Cells | about 185,000 | 141,930 synthesized (bank 15,575 x 8, top 17,330); 223,227 routed with scan, clock trees, repair buffers and taps (bank 22,893 x 8, top 40,083) | B5, T8 |

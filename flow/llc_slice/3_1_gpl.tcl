@@ -70,6 +70,33 @@ foreach {stage anchor} [list u_stage_base bottom u_stage_mid centre] {
   if {![llength $cells]} {
     error "spine stages: the netlist holds $stage, but no cell matches ${stage}/*"
   }
+
+  # The return path merges the base group's staged chain (lower_staged) with
+  # the one from mid-spine before its register in the band. Left free, the
+  # placer put those 286 OR gates just above the base box (T11), so that the
+  # staged chain climbed out of the box and the merged chain came back down
+  # through it: 1,287 of T11's 1,361 overflowing edges at placement lay in
+  # the rows just above the box. The gates that the staged chain drives join
+  # the base group, so that only the chain from mid-spine crosses the box.
+  if {$stage eq "u_stage_base"} {
+    set merged 0
+    foreach net [$block getNets] {
+      if {![regexp {^lower_staged\\?\[} [$net getName]]} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [regexp "^${stage}/" [$inst getName]]} continue
+        if {$inst in $cells} continue
+        lappend cells $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        incr merged
+      }
+    }
+    if {$merged == 0} {
+      error "spine stages: no cell is driven by lower_staged"
+    }
+    puts "spine stages: $merged return-path cells driven by lower_staged join $stage"
+  }
   set rows [expr {int(ceil($area / $stage_density / ($x_high - $x_low) / $row_height))}]
   set height [expr {$rows * $row_height}]
   if {$anchor eq "bottom"} {

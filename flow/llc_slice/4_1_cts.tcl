@@ -121,11 +121,17 @@ puts [format "clock sinks: %d bank pins, %d sinks for the register tree" \
 # With the banks off the net, the stock builder sees only the top's
 # registers and clock gates, and balances the gated branches against the
 # free ones. Its root is driven from the trunk afterwards.
+#
+# The builder's own rule on its root nets (double spacing) stays off: where
+# those nets met the trunk's rule at the spine base, the global router
+# stopped with an edge usage underflow (GRT-0228, T11). Only the trunk
+# carries a rule.
 clock_tree_synthesis \
   -root_buf                 $tree_master \
   -buf_list                 $tree_master \
   -distance_between_buffers 50 \
   -sink_clustering_enable \
+  -apply_ndr                none \
   -dont_use_dummy_load
 
 # Long runs of the register tree get repeaters, so that its delay stays in

@@ -28,9 +28,20 @@ set_propagated_clock [all_clocks]
 # net that adds to congestion (GRT-0273); the trunk's repeater spacing rests
 # on its width, so that stops the stage.
 set trunk_nets {}
+set other_rules {}
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend trunk_nets [$net getName] }
+  if {$rule eq "NULL"} continue
+  if {[$rule getName] eq "clock_trunk"} {
+    lappend trunk_nets [$net getName]
+  } else {
+    lappend other_rules "[$net getName] ([$rule getName])"
+  }
+}
+# Only the trunk carries a rule: the tree builder's root rules beside it
+# stopped the router with GRT-0228 (T11)
+if {[llength $other_rules]} {
+  error "nets on rules other than the trunk's: [join [lrange $other_rules 0 9] {, }]"
 }
 if {![llength $trunk_nets]} {
   error "no net carries the clock trunk's rule"

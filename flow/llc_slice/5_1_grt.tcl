@@ -48,7 +48,15 @@ if {![llength $trunk_nets]} {
 }
 puts "clock trunk: [llength $trunk_nets] nets on their own rule"
 
-set_global_routing_layer_adjustment M2-M7 0.25
+# A quarter of the tracks of M2 to M4 is held back for the detailed router's
+# pin access, less of the upper layers, which in the spine carry long
+# straight bus runs. With a quarter held on every layer, the rows just
+# above the base stage box overflowed on M3, M5 and M7 by one to three
+# tracks a gcell (T12's placement, 1,115 edges); with 0.15 on M5 and 0.10
+# on M6 and M7, 8 edges remained after five rounds (runs/llc_slice_t12.rst).
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 100 -verbose -resistance_aware -critical_nets_percentage 10 \

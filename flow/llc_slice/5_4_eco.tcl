@@ -63,7 +63,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The global router takes the routed database's guides before anything
 # changes, so that it follows every net that the repair touches and routes
 # only those again at the end
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

@@ -34,14 +34,49 @@ estimate_parasitics -global_routing
 bank_read_sdc $bank_sdc
 set_propagated_clock [all_clocks]
 
+set port_registers [bank_port_registers]
+set tree_routed [bank_branch_lines $port_registers {SS FF}]
+lappend tree_routed {*}[bank_port_skew_lines $port_registers {SS FF}]
+
+# ----------------------------------------------------------------------------
+# Tree balance on the routed clock wires
+# ----------------------------------------------------------------------------
+# The placement estimate cannot see where the router detours: the beat
+# channels between the data SRAMs are full of capture and syndrome logic and
+# the SRAMs' pin connections, and the router took short clock nets there
+# round the next SRAM column (on B8's trial a 35 um leaf net ran 57.8 ps
+# instead of 6.6 ps). The write-capture branches then came out up to 96 ps
+# behind the register mean, and hold repair padded the port inputs against
+# them. The tree is therefore balanced again here, on the global route's
+# parasitics and before any repair: the aim is the latency that 97 % of the
+# registers reach, and earlier branches and leaves get tree buffers ahead
+# of them, in rounds routed incrementally.
+set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+bank_balance_aims
+set routed_aim [bank_latency_share 0.97]
+set routed_balance {}
+foreach round {1 2 3} {
+  global_route -start_incremental
+  set line [bank_balance_tree $routed_aim 24.0 $balance_master 0]
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  lappend routed_balance [format "aim %.1f ps: %s" $routed_aim $line]
+  puts [lindex $routed_balance end]
+}
+bank_read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
+set port_registers [bank_port_registers]
+set tree_balanced [bank_branch_lines $port_registers {SS FF}]
+lappend tree_balanced {*}[bank_port_skew_lines $port_registers {SS FF}]
+puts [join $tree_balanced "\n"]
+
 set before {}
 foreach corner {SS FF} {
   dict set before $corner setup [bank_slack $corner max]
   dict set before $corner hold  [bank_slack $corner min]
 }
-set port_registers [bank_port_registers]
-set tree_routed [bank_branch_lines $port_registers {SS FF}]
-lappend tree_routed {*}[bank_port_skew_lines $port_registers {SS FF}]
 
 # ----------------------------------------------------------------------------
 # Repair on global route parasitics
@@ -86,7 +121,9 @@ foreach corner {SS FF} {
 }
 lappend lines {*}[bank_clock_lines {SS FF}]
 lappend lines {*}[bank_cell_lines]
-lappend lines "clock tree on the routed wires, before repair" {*}$tree_routed
+lappend lines "clock tree on the routed wires, before the balance" {*}$tree_routed
+lappend lines "balance on the routed wires" {*}$routed_balance
+lappend lines "clock tree on the routed wires, after the balance" {*}$tree_balanced
 lappend lines "clock tree after repair" {*}[bank_branch_lines $port_registers {SS FF}]
 lappend lines {*}[bank_port_skew_lines $port_registers {SS FF}]
 

@@ -65,6 +65,11 @@ foreach round {1 2 3} {
   lappend routed_balance [format "aim %.1f ps: %s" $routed_aim $line]
   puts [lindex $routed_balance end]
 }
+# The resizer refuses the parasitics of the incremental rounds (EST-0104,
+# inconsistent parasitics state, on the first repair after them), so the
+# balanced tree is routed again from scratch
+global_route -congestion_report_file $congestion
+estimate_parasitics -global_routing
 bank_read_sdc $bank_sdc
 set_propagated_clock [all_clocks]
 set port_registers [bank_port_registers]

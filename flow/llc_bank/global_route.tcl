@@ -65,10 +65,14 @@ foreach round {1 2 3} {
   lappend routed_balance [format "aim %.1f ps: %s" $routed_aim $line]
   puts [lindex $routed_balance end]
 }
-# The resizer refuses the parasitics of the incremental rounds (EST-0104,
-# inconsistent parasitics state, on the first repair after them), so the
-# balanced tree is routed again from scratch
-global_route -congestion_report_file $congestion
+# The balance's own edits leave nets marked for new parasitics, which the
+# resizer refuses (EST-0104, inconsistent parasitics state); a placement
+# estimate clears the marks, and the routed estimate follows. A route from
+# scratch would clear them too, but it takes other detours: on B9's first
+# trial it brought the spread from 55.1 back to 143.9 ps. The balanced
+# clock routes are therefore kept from here to the detailed route, and every
+# later change is routed incrementally.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 bank_read_sdc $bank_sdc
 set_propagated_clock [all_clocks]
@@ -98,10 +102,24 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+
+# The hold buffers and their incremental route leave long nets over the
+# slew limit (18 at SS on an earlier bank, up to 660 ps), which are
+# repaired once more. The detailed route then follows this stage's global
+# route as it stands: a route from scratch in the next stage (which cannot
+# route incrementally from a database, GRT-0228 after GRT-0304) would take
+# other detours and undo the tree's balance.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $congestion
 set route_log [utl::teeStringEnd]
-global_connect
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

@@ -12,40 +12,28 @@ if {![grt::have_routes]} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair on the final global route
+# Timing on the final global route
 # ----------------------------------------------------------------------------
-# The hold buffers and the incremental reroute of the global route stage
-# leave long nets over the slew limit (18 at SS, up to 660 ps), and the
-# setup and hold misses behind them. They are repaired once more on the
-# global route's parasitics, with the reference register picked on them.
+# The detailed route follows the global route of the previous stage as it
+# stands, since the tree was balanced on its clock wires there. No repair
+# runs here: a session that reads the route from the database cannot route
+# incrementally (GRT-0228 after GRT-0304), and a route from scratch takes
+# other detours (B9's first trial: register spread 55.1 ps on the balanced
+# route, 143.9 ps on a new one).
 estimate_parasitics -global_routing
 bank_read_sdc $bank_sdc
 set_propagated_clock [all_clocks]
 set before [list [bank_slack SS max] [bank_slack FF min]]
-
-# Incremental global route fails in a session that reads the route from the
-# database (GRT-0228 after GRT-0304 on the repaired nets), so the global
-# route runs whole after the repair.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
-detailed_placement
-global_connect
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_report_file $bank_dir/reports/5_2_route_congestion.rpt
-estimate_parasitics -global_routing
 
 check_placement -verbose
 bank_check_macros
 bank_check_supplies
 
 set lines [list \
-  [format "SS setup wns %7.1f ps before repair, %7.1f ps after, tns %8.1f ps" \
-     [lindex $before 0] [bank_slack SS max] [bank_tns SS max]] \
-  [format "FF hold  wns %7.1f ps before repair, %7.1f ps after, tns %8.1f ps" \
-     [lindex $before 1] [bank_slack FF min] [bank_tns FF min]]]
+  [format "SS setup wns %7.1f ps on the global route, tns %8.1f ps" \
+     [lindex $before 0] [bank_tns SS max]] \
+  [format "FF hold  wns %7.1f ps on the global route, tns %8.1f ps" \
+     [lindex $before 1] [bank_tns FF min]]]
 lappend lines {*}[bank_clock_lines {SS FF}]
 lappend lines {*}[bank_cell_lines]
 bank_report $bank_dir/reports/5_2_route_repair.txt $lines

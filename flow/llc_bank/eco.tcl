@@ -91,48 +91,10 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Clock branches
 # ----------------------------------------------------------------------------
-# The write capture branches decide the port skew: at SS the late end of
-# beat 1 ran 71 ps after the register mean and beat 0 48 ps, against 47.
+# The tree was balanced on the global route's clock wires, which the
+# detailed route followed. What extraction still shows is mended here by
+# moving port registers a level and giving far registers leaf buffers.
 #
-# Beat 1: the gate's first buffer stands 30 um south of the gate, and the
-# branch buffer for the northern leaves 36 um back north of it. That
-# branch buffer takes the gate output directly.
-set gate  [bank_find_inst {u_data/g_beat[1].u_gate/u_cell}]
-set gated [[$gate findITerm GCLK] getNet]
-foreach iterm [$gated getITerms] {
-  if {[$iterm getIoType] eq "INPUT"} { set first [$iterm getInst] }
-}
-set bypassed {}
-foreach iterm [[[$first getFirstOutput] getNet] getITerms] {
-  if {[$iterm getIoType] ne "INPUT"} continue
-  set branch [$iterm getInst]
-  if {[bank_distance $branch $gate] < [bank_distance $branch $first]} {
-    $iterm disconnect
-    $iterm connect $gated
-    lappend bypassed [$branch getName]
-  }
-}
-
-# Beat 0: one of the two balance buffers ahead of the gate goes. The gate
-# then opens 21 ps earlier at SS, and its enable check keeps a few ps, which
-# the setup repair below restores.
-set gate   [bank_find_inst {u_data/g_beat[0].u_gate/u_cell}]
-set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
-set balance [$driver getInst]
-if {![string match clkdelay_* [$balance getName]]} {
-  error "beat 0 capture gate: no balance buffer ahead of it"
-}
-set upstream [[$balance findITerm A] getNet]
-set removed_net [$driver getNet]
-foreach iterm [$removed_net getITerms] {
-  if {[$iterm getInst] eq $balance} continue
-  $iterm disconnect
-  $iterm connect $upstream
-}
-set removed_balance [$balance getName]
-odb::dbInst_destroy $balance
-odb::dbNet_destroy $removed_net
-
 # Port registers still more than 42 ps off the mean move one tree level:
 # early ones that hang on a branch net go to the nearest leaf buffer on
 # it, late ones go from their leaf to the leaf's input net.
@@ -196,8 +158,6 @@ foreach pin_slew [bank_clock_slew_pins 60.0] {
 global_connect
 
 lappend lines "clock branches" \
-  "  fed from the beat 1 capture gate directly: $bypassed" \
-  "  balance buffer removed ahead of the beat 0 capture gate: $removed_balance" \
   "  port registers moved one level: [llength $moved_registers]"
 foreach moved $moved_registers { lappend lines "    $moved" }
 lappend lines "  leaf buffers for far registers: $leaf_buffers"

@@ -528,7 +528,16 @@ foreach inst [$block getInsts] {
     foreach iterm [$output_net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} { set tap 1 }
     }
-    if {!$tap} {
+    # The branches to the top's own register trees (clk_regs_*, clk_row*_*)
+    # stay on the plain rule too. They end in the band and in the stage
+    # boxes, where the buses take every track, and the global router
+    # dropped their rule there (GRT-0273: clk_regs_branch on T11,
+    # clk_row2_branch on T12 after 64 rounds, at 518 overflowing edges on
+    # M6 and M7 after ten rounds). Without any rule T12's database routed
+    # with no overflow in ten rounds. Their runs are short, and the row
+    # groups are balanced on their own delay below.
+    set register_branch [regexp {^clk_(regs|row[0-9]+)_} [$inst getName]]
+    if {!$tap && !$register_branch} {
       assign_ndr -ndr clock_trunk -net [$output_net getName]
       incr ruled
     }

@@ -109,8 +109,11 @@ report_spine_flights $build/reports/3_2_spine_flights.txt
 # Congestion estimate
 # ----------------------------------------------------------------------------
 # A global route of the placed cells, kept out of the saved database. The
-# make rule copies its overflow table from the log into the report.
-set_global_routing_layer_adjustment M2-M7 0.25
+# make rule copies its overflow table from the log into the report. The
+# tracks held back by layer are those of 5_1_grt.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $build/reports/3_2_congestion.rpt
 estimate_parasitics -global_routing

@@ -1356,6 +1356,22 @@ the top's global route must show it without overflow. Eight separate return
 buses would need 8 x 286 wires plus the other 941, about 3,230, which is
 more than the spine has.
 
+Measured on T12's placed and repaired top (``runs/llc_slice_t12.rst``),
+1,793 nets cross the spine just above the base stage and 1,619 at the
+middle of row 1, in line with the count above. The global route holds back
+a quarter of M2 to M4 for the detailed router's pin access but only 0.15 of
+M5 and 0.10 of M6 and M7, where the spine's buses run straight, which leaves
+about 30 tracks a 0.57 um gcell across the spine. Two placement rules keep
+the crossings at that count:
+
+- the return path's 286 OR gates that merge the base stage's staged chain
+  with the one from mid-spine stand in the base stage's box, so that the
+  staged chain does not climb out of the box and the merged chain come back
+  down through it (572 crossings on T11);
+- the clock trunk alone carries a non-default rule; the branches to the
+  top's own register trees, which end in the band and in the stage boxes,
+  stay on the plain rule.
+
 8.7 Layers
 ----------
 
@@ -1609,12 +1625,47 @@ its tree (B8) is listed below.
      - 214.3 to 259.4 ps
      - 245.9 ps
 
+That balance holds on the placement estimate only. The global router
+detours clock nets in the beat channels, which the capture and syndrome
+logic and the SRAMs' pin connections fill, and on B8 the capture branches
+came out up to 96 ps late. The tree is therefore balanced a second time on
+the global route's parasitics, before any repair, at the latency that 97%
+of the registers reach, and that global route is kept through repair to the
+detailed route, since a route from scratch takes other detours (B9: spread
+55.1 ps on the balanced route, 143.9 ps on a new one). B9's figures on its
+global route after repair are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Corner
+     - Register mean
+     - Register and SRAM range
+     - Port skew
+   * - SS
+     - 521.4 ps
+     - 495.0 to 555.7 ps
+     - 34.3 ps
+   * - FF
+     - 310.9 ps
+     - 277.1 to 363.1 ps
+     - 52.2 ps
+
+The routed balance adds cell delay at SS to match branches whose excess is
+wire, so it holds less well at FF, where a buffer is worth less and the wire
+the same. It also puts the added delay below the write-capture clock gates,
+whose enables from the ports then have less time. Both are open
+(``runs/llc_bank_b9.rst``).
+
 The top's trunk is a chain of BUFx24 up the spine, at most 250 um apart,
 routed under a rule of its own (0.16 um wide on M6 and M7 at 0.096 um
 spacing), so that the buses on M7 do not load it. A bank clock pin is five
 buffers from the port. Each row's tap takes a weaker buffer where its bank
 pins would arrive more than 4 ps ahead of the latest row. The tap nets
-themselves, which cross the crowded bank pin area, stay on the plain rule.
+themselves, which cross the crowded bank pin area, stay on the plain rule,
+and so do the branches to the top's own register trees, which end in the
+band and the stage boxes (section 8.6).
 On the placement estimate of T10 the bank pins of all four rows arrive
 within 1.6 ps of each other at SS (259.0 to 260.6 ps). The top's own
 registers are delayed to the bank pins' arrival plus the bank's insertion

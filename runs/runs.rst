@@ -270,6 +270,29 @@ the stage did not produce the figure.
      - -
      - 6,365 (4_4_shift)
      - ``llc_slice_t11.rst``
+   * - B9
+     - llc_bank
+     - B8's tree balanced again on the global route's wires, global route
+       kept to the detailed route; ROUTE_STAGE
+     - -168.9 (global route)
+     - -5,107
+     - -29.8 (global route)
+     - 0
+     - -
+     - 3,364 (global route)
+     - ``llc_bank_b9.rst``
+   * - T12
+     - llc_slice
+     - staged RTL on B6r's views, merge gates in the base box, layer
+       reserves by layer; global route stopped after the router dropped a
+       register branch's rule (64 rounds)
+     - -111.0 (4_2_repair)
+     - -136
+     - +5.2 (FF, 4_3_hold)
+     - -
+     - -
+     - 6,369 (4_4_shift)
+     - ``llc_slice_t12.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

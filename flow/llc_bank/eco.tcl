@@ -72,6 +72,15 @@ lappend lines {*}[bank_port_skew_lines $port_registers]
 lappend lines "  pins over the slew limit at SS: [bank_slew_count SS]"
 lappend lines "  register clock pins over 60 ps at SS: [llength [bank_clock_slew_pins 60.0]]"
 lappend lines {*}[bank_clock_lines {SS TT FF}]
+lappend lines {*}[bank_branch_lines $port_registers]
+
+# The routed figures go to their own report before any edit, so that they
+# stand even if a later step of the ECO stops
+bank_report $bank_dir/reports/5_3_eco_extracted.txt $lines
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $bank_dir/reports/5_3_eco_extracted_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $bank_dir/reports/5_3_eco_extracted_hold_paths.txt
 
 set shapes_before [bank_net_shapes]
 set masters_before {}

@@ -175,26 +175,10 @@ lappend lines {*}[bank_port_skew_lines $port_registers]
 # ----------------------------------------------------------------------------
 # Padding on failing paths
 # ----------------------------------------------------------------------------
-# Hold buffers on paths that miss setup at SS go: the route stage put up to
-# six on a write data input, on global route parasitics. The hold repair
-# below puts back what the new clocks need.
-set padding {}
-foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 0] {
-  foreach pin [[$path_end path] pins] {
-    set inst [$pin instance]
-    if {$inst eq "" || $inst eq "NULL"} continue
-    set name [get_full_name $inst]
-    if {[string match hold* [file tail $name]] && $name ni $padding} {
-      lappend padding $name
-    }
-  }
-}
-# remove_buffers with no argument strips every buffer, the tree too
-if {[llength $padding]} {
-  remove_buffers {*}$padding
-}
-lappend lines "hold buffers removed from failing paths: [llength $padding]"
+# Hold buffers on paths that miss setup are left in place: removing a buffer
+# once the global route is loaded crashes the router (signal 11 in
+# GlobalRouter::removeNet, B9's first ECO), and the setup repair below may
+# not remove buffers either, for the same reason.
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -206,7 +190,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 lappend lines "  pins over the slew limit at SS after repair_design: [bank_slew_count SS]"
 
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 lappend lines {*}[bank_figures "after the setup repair"]
 
 # The SRAMs need 50 ps of hold on every input. The HB delay cells, which

@@ -51,45 +51,9 @@ lappend tree_routed {*}[bank_port_skew_lines $port_registers {SS FF}]
 # parasitics and before any repair: the aim is the latency that 97 % of the
 # registers reach, and earlier branches and leaves get tree buffers ahead
 # of them, in rounds routed incrementally.
-#
-# Each sink is aimed by a blend of the slow and fast corners: its offset
-# from the register mean at SS and its offset at FF, scaled to SS by the
-# ratio of the means, count half each. Aimed at SS alone (B9), the added
-# buffers matched branches whose excess is routed wire, which a buffer
-# matches at SS only: the spread came out 60.7 ps at SS but 86.0 ps at FF,
-# and 40 port registers stood over the 47 ps port skew at FF. The balance's
-# own measure (closing.tcl) is set aside for this stage.
-rename bank_sink_latencies bank_sink_latencies_ss
-proc bank_sink_latencies {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set mean_ss [dict get $means SS]
-  set mean_ff [dict get $means FF]
-  set scale [expr {$mean_ss / $mean_ff}]
-  set latencies {}
-  dict for {pin times} $pins {
-    set blended [expr {$mean_ss + (([dict get $times SS] - $mean_ss)
-                                   + ([dict get $times FF] - $mean_ff) * $scale) / 2.0}]
-    dict set latencies [bank_name [get_full_name $pin]] [expr {1e12 * $blended}]
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [get_pins "[$inst getName]/clk"]
-    set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
-    set blended [expr {$mean_ss + (([dict get $times SS] - $mean_ss)
-                                   + ([dict get $times FF] - $mean_ff) * $scale) / 2.0}]
-    dict set latencies [bank_name [get_full_name $pin]] [expr {1e12 * $blended}]
-  }
-  return $latencies
-}
-
 set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 bank_balance_aims
-set register_latencies {}
-dict for {pin latency} [bank_sink_latencies] {
-  if {![string match */clk $pin]} { lappend register_latencies $latency }
-}
-set register_latencies [lsort -real $register_latencies]
-set routed_aim [lindex $register_latencies [expr {int(0.97 * ([llength $register_latencies] - 1))}]]
+set routed_aim [bank_latency_share 0.97]
 set routed_balance {}
 foreach round {1 2 3} {
   global_route -start_incremental
@@ -101,9 +65,6 @@ foreach round {1 2 3} {
   lappend routed_balance [format "aim %.1f ps: %s" $routed_aim $line]
   puts [lindex $routed_balance end]
 }
-rename bank_sink_latencies ""
-rename bank_sink_latencies_ss bank_sink_latencies
-
 # The balance's own edits leave nets marked for new parasitics, which the
 # resizer refuses (EST-0104, inconsistent parasitics state); a placement
 # estimate clears the marks, and the routed estimate follows. A route from

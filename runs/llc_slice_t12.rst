@@ -110,9 +110,69 @@ At the same database 1,793 nets cross the spine just above the base box,
 (nets whose pins lie on both sides of the line), against the plan's count
 of 1,827 in the lower spine.
 
-5. Next
+5. T13: the rule on the trunk alone
+===================================
+
+T13 reruns T12 from 4_1_cts at commit 93b48c8, where only the trunk to the
+bank taps (five nets) carries the rule and the branches to the top's
+register trees stay plain. Its stages up to 4_4_shift gave T12's figures
+exactly (the rule changes no placement-estimate timing).
+
+The first global route of 5_1_grt needed 11 of its 100 rounds and ended
+with no overflow on any layer and no rule dropped::
+
+   Layer   Resource   Demand    Usage   Overflow
+   M2      1162345    202482    17.42%  0
+   M3      1488212    766480    51.50%  0
+   M4      1136231    247587    21.79%  0
+   M5      1219582    423711    34.74%  0
+   M6       908163     61139     6.73%  0
+   M7      1215018    207642    17.09%  0
+
+On that route setup at SS was -31.4 ps and hold at SS -36.9 ps, before
+repair. This is the first global route of the staged top without overflow
+(design review A3), on B6r's provisional bank views.
+
+After repair the stage routes again from scratch, and that route also
+ended with no overflow, after 10 rounds; the last repair is routed
+incrementally. The stage's figures (``5_1_grt.txt``, ``5_1_grt_clock.txt``,
+``5_1_grt_spine_flights.txt``):
+
+==========================================  ===============================
+figure                                      T13 at global route
+==========================================  ===============================
+setup at SS                                 -31.4 ps before repair, -72.8
+                                            ps after (TNS -123.8 ps); the
+                                            two misses are scan inputs
+                                            (``scan_in[155]`` and
+                                            ``scan_in[141]``) into the first
+                                            flop of a top chain far up the
+                                            spine; the next endpoint has
+                                            +11.1 ps
+hold at SS                                  -36.9 ps before repair, -14.9 ps
+                                            after (TNS -216.2 ps)
+bank clock pins at SS                       284.3 to 302.1 ps (17.8 ps apart
+                                            on global-route wires, against
+                                            1.5 ps on the placement
+                                            estimate)
+top registers against the bank registers    627.8 to 725.1 ps against 633.2
+                                            ps (bank pins plus B6r's 344.3
+                                            ps insertion)
+spine flights                               every one met; least +98.7 ps
+                                            (write bus into bank 3, row 1)
+cells                                       47,153 (6,469.9 um2)
+==========================================  ===============================
+
+The detailed route of T13 was not started: it stands on B6r's provisional
+views, whose insertion delay (344.3 ps) is not the staged bank's (B9: 478.6
+ps at SS extracted), so the top's tree must be built again on B9's views.
+
+6. Next
 =======
 
-- Commit 93b48c8 keeps the rule on the trunk to the bank taps only; the
-  register-tree branches stay plain. T13 runs it from 4_1_cts.
-- Route the top on the staged bank's views (A3's test in the flow itself).
+- Build the top's tree again on the staged bank's views and route it.
+- Start each top chain at a flop near its scan input: two chains begin at
+  a flop far up the spine (on T12, 590 ps of repeated wire from
+  ``scan_in[155]`` to the first flop), which fails setup in functional
+  mode on the scan input.
+- Balance the trunk's taps on the global route's wires (17.8 ps apart).

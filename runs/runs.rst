@@ -273,14 +273,25 @@ the stage did not produce the figure.
    * - B9
      - llc_bank
      - B8's tree balanced again on the global route's wires, global route
-       kept to the detailed route; ROUTE_STAGE
-     - -168.9 (global route)
-     - -5,107
-     - -29.8 (global route)
+       kept to the detailed route, routed, ECO, final, GDS, sign-off:
+       SIGNOFF FAIL on stale pending rows, then OPEN (slack, slew)
+     - -147.9 (sign-off)
+     - -306
+     - -2.0 (FF, sign-off)
+     - 0
+     - 0
+     - 3,391 (final)
+     - ``llc_bank_b9.rst``
+   * - B10
+     - llc_bank
+     - B9's global route with the balance aimed by SS and FF; not routed
+     - -180.3 (global route)
+     - -8,963
+     - -47.4 (global route)
      - 0
      - -
-     - 3,364 (global route)
-     - ``llc_bank_b9.rst``
+     - 3,425 (global route)
+     - ``llc_bank_b9.rst``, section 5
    * - T12
      - llc_slice
      - staged RTL on B6r's views, merge gates in the base box, layer
@@ -293,6 +304,17 @@ the stage did not produce the figure.
      - -
      - 6,369 (4_4_shift)
      - ``llc_slice_t12.rst``
+   * - T13
+     - llc_slice
+     - T12 with the rule on the trunk alone, through global route on B6r's
+       views: no overflow (design review A3); not detail-routed
+     - -72.8 (5_1_grt)
+     - -124
+     - -14.9 (SS, 5_1_grt)
+     - 0
+     - -
+     - 6,470 (5_1_grt)
+     - ``llc_slice_t12.rst``, section 5
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

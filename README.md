@@ -20,26 +20,31 @@ and timed the slice flat: the bank (B5) read SIGNOFF OPEN and the top (T9)
 SIGNOFF FAIL. Flat timing then showed every spine flight losing 150 to 250
 ps a bank row, so the RTL was changed once after its freeze to put a
 register stage on every spine flight (*Irvine-LLC specification*, section
-6.6), and frozen again at commit 4707a55. No database of the staged RTL
-has been detail-routed yet: the bank (B8) stopped at global route, where
-its clock tree came apart, and the top (T11, on provisional bank views)
-stopped at its global route. The misses stand in `signoff/pending` and in
-section 2.
+6.6), and frozen again at commit 4707a55. On the staged RTL the bank (B9)
+is routed, streamed and signed: its clock tree is balanced on the global
+route's wires, port skew (38.9 ps) and IR drop (0.75%) pass, DRC and LVS
+are clean, and it misses setup by 147.9 ps at SS on the write-capture gate
+enables and write data, hold by 2.0 ps at FF and the slew limit at two
+clock pins. The top (T13, on provisional bank views) global-routes with no
+overflow but is not detail-routed, and nothing of the staged RTL has been
+timed flat. The misses stand in `signoff/pending` and in section 2.
 
 ## 1. Targets and measured results
 
 Each figure names its run (`runs/runs.rst`) and the commit that recorded
 it. Figures of B5, T9, F2 and F3 come from the RTL of commit e1f0cac and
-are the last routed and signed-off results; they do not describe the
-staged RTL. Figures of B8, T10 and T11 come from the staged RTL (T10 from
-e1f0cac's RTL) and are estimates from placement, clock tree or global
-route. Every slack rests on the SRAMs' typical-only views and is an
-estimate in that respect.
+are the last routed top and flat results; they do not describe the staged
+RTL. B9 is the routed and signed bank of the staged RTL (sign-off run on
+its final database, commit 5ca01dc with the ECO script of af6596a). Figures
+of B8, T10, T11 and T13 are estimates from placement, clock tree or global
+route (T10 on e1f0cac's RTL; T11 and T13 on provisional bank views). Every
+slack rests on the SRAMs' typical-only views and is an estimate in that
+respect.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank -127.9 ps at global route, write inputs padded by hold buffers; top -15.3 ps after the tree and repair (a scan input), every spine flight +142 ps or more at placement. Routed, e1f0cac: bank -95.4 ps, top -142.8 ps, flat -189.8 ps | B8 (9a499c9), T11 (9a499c9); B5 (00c711b), T9 (b0cfab9), F3 (fa16679) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank -74.8 ps at FF (global route); top +5.6 ps at FF, +13.2 ps (SS) and +6.1 ps (FF) in shift mode after the tree. Routed, e1f0cac: top -36.2 ps at FF; flat -37.6 ps at FF, -93.0 ps in shift | B8, T11; T9, F3 |
+| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank -147.9 ps at SS and -16.3 ps at TT by sign-off, on the write-capture gate enables and write data from the ports (530 ps port budget); top -72.8 ps at global route on two scan inputs, every spine flight +98.7 ps or more. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B9 (5ca01dc, af6596a), T13 (93b48c8); T9 (b0cfab9), F3 (fa16679) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank +7.8 ps at SS, -2.0 ps at FF (one write-data input) by sign-off, in both modes; top -14.9 ps at SS at global route. Routed, e1f0cac: top -36.2 ps at FF; flat -37.6 ps at FF, -93.0 ps in shift | B9, T13; T9, F3 |
 | Slice port budgets: request 330, write 380, fill 420 ps in; read 470, victim 510 ps out; AXI4-Lite half its period | met by the top's SDC | the top's SDC passes the `sdc` check of sign-off, also in the early run of the staged RTL | T9 (0d1cb49), CI (69a901c) |
 | Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | not yet measured on the staged RTL; on e1f0cac worst setup `wr_data` -189.8 ps (row 3); the budget set before revision is recorded in `constraints/llc_bank_budgets_before.tsv` | F3 (fa16679) |
 | Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (4707a55) |
@@ -47,12 +52,12 @@ estimate in that respect.
 | Bank starting utilization | 54% | 53.9% (54.5% with scan flops) | B1 (4972b59), B2 (6581d39) |
 | Channels between partitions | 10 um | 1.92 um, all six | F2 (00c711b) |
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7, grid on M8-M9; sign-off `routing` passes | B5 (00c711b), T9 (b0cfab9) |
-| SLVT share | 35% | 0.7% of the bank's cells (B8), 0.86% of 215,477 cells flat (F2) | B8, F2 (00c711b) |
-| Clock skew across both levels | 100 ps | not yet measured on the staged RTL. The bank's own spread is 43.9 ps at SS after its tree but 127.0 ps on global-route wires; the top's trunk brings all eight bank pins within 1.8 ps on the placement estimate (245.6 to 247.4 ps at SS). Flat on e1f0cac: 169.9 ps | B8, T11; F3 (fa16679) |
-| Static IR drop, bank and top shares | 1% and 2% | top 0.88% on VDD and 0.96% on VSS with the new grid, by the flow's own analysis on a placed top (estimate); bank 0.47% with B6's grid fix. Sign-off on T9's grid: 4.09% VSS, 2.99% VDD | T10 (2042e07), B6 (00c711b), T9 (0d1cb49) |
+| SLVT share | 35% | 1.8% of the bank's cells (B9), 0.86% of 215,477 cells flat (F2) | B9, F2 (00c711b) |
+| Clock skew across both levels | 100 ps | not yet measured flat on the staged RTL. The bank alone: 77.4 ps clock skew and 38.9 ps port skew (limit 47 ps) by sign-off, register and SRAM spread 67.4 / 76.3 / 85.2 ps at SS / TT / FF extracted; the top's bank clock pins 284.3 to 302.1 ps at global route. Flat on e1f0cac: 169.9 ps | B9, T13; F3 (fa16679) |
+| Static IR drop, bank and top shares | 1% and 2% | bank 0.75% (5.26 mV) by sign-off; top 0.88% on VDD and 0.96% on VSS with the new grid, by the flow's own analysis on a placed top (estimate). Sign-off on T9's grid: 4.09% VSS, 2.99% VDD | B9, T10 (2042e07), T9 (0d1cb49) |
 | Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, each stitched inside its own level; the flat check of crossings and the shift simulation have not run on the staged RTL | B8, T11 |
-| DRC and LVS | clean | e1f0cac: bank DRC and LVS clean; top LVS clean; top DRC clean on the 586 of 2,926 windows that the deck checks (T8); not run on the staged RTL | B5 (00c711b), T8 (8ed5909) |
-| Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); 236,246 at the top's 4_4_shift and the bank's global route, with scan, clock trees, repair buffers and taps | B8, T11 |
+| DRC and LVS | clean | staged RTL: bank DRC (65 of 323 windows) and LVS clean by sign-off; top not routed. e1f0cac: top LVS clean, top DRC clean on 586 of 2,926 windows (T8) | B9; T8 (8ed5909) |
+| Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); 242,233 with B9's final bank (24,385 x 8 with taps) and T13's top at global route (47,153), with scan, clock trees, repair buffers and taps | B9, T13 |
 | SRAMs | 88 | 88 | B8, T11 |
 | Outline | bank 30,100-30,720 um2, slice 283,000-288,700 um2 | bank 167.616 x 181.440 um (30,412 um2); slice 375.246 x 761.670 um (285,814 um2) | B8, T11 |
 
@@ -63,28 +68,28 @@ estimate in that respect.
 
 Closed: latency and read interval on the staged RTL, the bank's starting
 utilization, channels, routing layers, SLVT share, scan chain lengths, SRAM
-count and outlines. On the RTL of e1f0cac: bank DRC and LVS, top LVS and the
-shift simulation of all chains.
+count and outlines. On the staged RTL's bank (B9): port skew, IR drop, DRC,
+LVS, equivalence, gate-level simulation, mutants and power by sign-off. On
+the RTL of e1f0cac: top LVS and the shift simulation of all chains.
 
 Open, each with its figure in `signoff/pending`:
 
-- No database of the staged RTL has been detail-routed, signed off or timed
-  flat. Every routed figure above is from the RTL of e1f0cac.
-- The bank's clock tree holds on the placement estimate (spread 43.9 ps,
-  port skew 21.9 ps at SS) but not on global-route wires (127.0 ps and
-  96.3 ps), because the write-capture branches are routed round the SRAMs.
-  Hold repair then pads the port inputs, which costs their setup
-  (`runs/llc_bank_b8.rst`).
-- The top's global route stops with GRT-0228 where the tree's own
-  non-default rules meet the trunk's at the spine base. With either set of
-  rules taken off it routes, but it still overflows at the spine base
-  after 25 rounds: 1,318 of the 1,361 overflowing edges of the placement
-  estimate lie around the base stage's box, on the write bus and the lower
-  return chain. This is design review finding A3, whose test has not
-  passed (`runs/llc_slice_t11.rst`).
-- Skew across both levels, IR drop by sign-off at both levels, the bank's
-  port skew and slew, the top's slew, the port-budget revision, DRC of the
-  top and the ECO stages of both levels.
+- The bank (B9) misses setup by 147.9 ps at SS and 16.3 ps at TT on the
+  write-capture gate enables (`wr_valid`, `wr_last`) and on `wr_data` into
+  the capture registers. The routed balance put its delay below the gates,
+  so their clock pins stand far ahead of the register mean that the 530 ps
+  port budget counts from; that budget still assumes the 780 um flights of
+  the unstaged spine. The budget revision from a flat run has not been
+  made. It also misses hold by 2.0 ps at FF on one write-data input and
+  the slew limit at two clock leaf inputs (`runs/llc_bank_b9.rst`).
+- The bank's register and SRAM spread is 67.4 ps at SS but 85.2 ps at FF
+  extracted, since the balance matches routed wire with buffers at SS.
+- The top (T13) global-routes with no overflow (design review A3) but is
+  not detail-routed. It stands on B6r's provisional bank views and must be
+  built again on B9's. Two top chains start far up the spine and fail
+  setup on their scan inputs in functional mode (`runs/llc_slice_t12.rst`).
+- Flat timing, flat skew and the port-budget revision on the staged RTL,
+  the top's IR drop by sign-off, its slew, DRC, and the top's ECO stage.
 
 Two functional-mode false paths are written in the top's SDC with their
 reasons: to `scan_out`, which the specification defines only in shift mode,

@@ -1380,6 +1380,25 @@ over the banks on M7 only. M8 and M9 carry power. The bank's signal pins are
 on M4 of its port edge and its supply pins are its M6 straps. The slice pins
 are on M5 of the south edge.
 
+8.8 Layout pictures
+-------------------
+
+The pictures in ``doc/images`` are drawn from the databases by
+``flow/llc_bank/picture.tcl``, ``flow/llc_slice/image.tcl`` and
+``flow/llc_slice/image.py`` (make targets ``llc_bank-picture``,
+``llc_bank-picture-routed``, ``llc_slice-image``,
+``llc_slice-picture-routed`` and ``llc_slice-picture-readme``):
+
+- ``llc_slice.png``, at the head of the README: the placed slice with its
+  eight banks (T11, staged RTL, 3_2_place) and the bank beside it;
+- ``llc_slice_placed.png``: the placed slice with the bank slots, the spine,
+  the south band, the stage registers and the pins by channel (T11);
+- ``llc_bank_placed.png``: the bank after its clock tree, SRAMs with their
+  names and pin edges, cell density and port pins by group (B8, 4_cts);
+- ``llc_bank_routed.png``: the routed bank of the staged RTL (B9, 6_final);
+- ``llc_slice_routed.png``: the last routed top, of the RTL of e1f0cac (T9),
+  drawn with the earlier script; no top of the staged RTL is routed.
+
 9. Power
 ========
 

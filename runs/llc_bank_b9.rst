@@ -185,4 +185,23 @@ goals                       outline 30,412 um2, inside the goal
 The stale rows (port skew, IR) were removed and rows were added for setup
 at TT and hold in shift mode (commit 1c2a5f4); the second run is below.
 
-SECOND_RUN
+The second run, on the same database and otherwise the same inputs, ended
+``SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack,
+electrical, record; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults``. No row was written to ``runs/signoff.csv``, since the
+bank is not signed off.
+
+8. Next
+=======
+
+- Revise the bank's port budgets once from a flat run of the staged levels
+  (the 530 ps write and 520 ps request budgets date from the unstaged
+  spine; T13's spine flights have +98.7 ps or more), and close the gate
+  enables and write data against the revised budgets.
+- Keep the write-capture gates' clock pins near the register mean: put the
+  routed balance's delay ahead of a gate where its whole branch allows it,
+  or place the gates nearer their registers.
+- Balance for SS and FF together without letting the repair's
+  incremental routes move the clock routes afterwards (B10).
+- Give the poison capture registers beside the ports a short clock branch
+  of their own (the two slew misses).

@@ -21,7 +21,7 @@ SIGNOFF FAIL. Flat timing then showed every spine flight losing 150 to 250
 ps a bank row, so the RTL was changed once after its freeze to put a
 register stage on every spine flight (*Irvine-LLC specification*, section
 6.6), and frozen again at commit 4707a55. On the staged RTL the bank (B9)
-is routed, streamed and signed: its clock tree is balanced on the global
+is routed and streamed, and `signoff` reads SIGNOFF OPEN on it: its clock tree is balanced on the global
 route's wires, port skew (38.9 ps) and IR drop (0.75%) pass, DRC and LVS
 are clean, and it misses setup by 147.9 ps at SS on the write-capture gate
 enables and write data, hold by 2.0 ps at FF and the slew limit at two

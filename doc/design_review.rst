@@ -227,12 +227,10 @@ run that covers each case.
        in the lower spine, where the staged buses of both groups run side
        by side, so about 370 of them must use M3.
      - global route of the top on the staged RTL, no overflow in the spine;
-       wire counts in *Irvine-LLC specification*, section 8.6. Not passed
-       by a stage of the flow yet. T11 overflowed around the base stage's
-       box, on the write bus and the lower return chain. On T12 the return
-       path's merge gates joined the box and the upper layers hold back
-       fewer tracks: 1,793 nets cross the spine just above the box (1,827
-       counted), and a probe global route on T12's database with no
-       non-default rule had no overflow after ten rounds; the flow's own
-       route, with the clock rules, still dropped a branch's rule after 64
-       rounds (``runs/llc_slice_t12.rst``)
+       wire counts in *Irvine-LLC specification*, section 8.6. Passed on
+       provisional bank views: T13's global routes (5_1_grt, commit
+       93b48c8) ended with no overflow before and after repair, after T11
+       had overflowed around the base stage's box and T12's router had
+       dropped a clock branch's rule; 1,793 nets cross the spine above the
+       box, against 1,827 counted (``runs/llc_slice_t12.rst``). To be
+       repeated on the staged bank's own views

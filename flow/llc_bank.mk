@@ -10,7 +10,8 @@ BANK_REPORTS  := $(BANK_DIR)/reports
 BANK_LOGS     := $(BANK_DIR)/logs
 BANK_ORFS     := $(BANK_DIR)/orfs
 BANK_RESULTS  := $(BANK_ORFS)/results/asap7/llc_bank/base
-BANK_THREADS  ?= 6
+# Runs repeat exactly only at a fixed thread count: B8 and B9 ran on 8
+BANK_THREADS  ?= 8
 PLATFORM_COPY := $(BUILD)/platform/asap7
 
 BANK_RTL      := $(sort $(wildcard rtl/llc_bank*.v) $(wildcard rtl/llc_sram_*.v)) \

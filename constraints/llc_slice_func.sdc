@@ -120,13 +120,13 @@ set_false_path -to [get_ports scan_out[*]]
 set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name == llc_bank" *] \
   -filter "direction == input && name =~ scan_in*"]
 
-# A scan input port reaches, through buffers only, either the scan data pin
-# of its chain's first flop or a bank's scan_in pin, and every scan flop's
-# scan enable comes from the scan_en port, which functional mode holds low.
-# No functional capture depends on a scan input; shift mode times the same
-# wires at 10 ns. The check scan-ports proves the structure on the stitched
-# netlist.
-set_false_path -from [get_ports scan_in[*]]
+# A top chain's scan input reaches, through buffers only, the scan data pin
+# of the chain's first flop, whose scan enable comes from the scan_en port
+# that functional mode holds low. Shift mode times the same wires at 10 ns.
+# The path is cut at the top's registers only, so that the banks' scan_in
+# pins keep their arrivals and stay under the false path above. The check
+# scan-ports proves the structure on the stitched netlist.
+set_false_path -from [get_ports scan_in[*]] -to [all_registers]
 
 # ----------------------------------------------------------------------------
 # Resets

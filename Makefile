@@ -34,6 +34,7 @@ bench:
 
 # Whole sign-off runs, the bank first; reports in build/signoff/NAME
 signoff: all
+	$(MAKE) scan-ports SCAN_BANK_STAGE=6_final SCAN_SLICE_STAGE=6_final
 	signoff run signoff/llc_bank.toml
 	signoff run signoff/llc_slice.toml
 

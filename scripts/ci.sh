@@ -56,6 +56,8 @@ step floorplan_bad  make llc_bank-check-bad
 step scan_check_bad make llc_bank-check-scan-bad
 step scan_shift     make llc_bank-scan-shift SCAN_BANK_STAGE=3_place
 step scan_shift_bad make scan-shift-bad
+step scan_ports     make llc_bank-scan-ports SCAN_BANK_STAGE=3_place
+step scan_ports_bad make scan-ports-bad
 step xcheck         make xcheck
 step xcheck_bad     make xcheck-bad
 step flat_bad       make flat-timing-bad flat-levels-bad flat-budgets-bad

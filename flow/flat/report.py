@@ -456,6 +456,8 @@ def ports_part(report, args):
                      ["Port", "Dir", "Budget\nbefore", "Budget\nafter", "Worst bit"] + headers
                      + ["Verdict"], rows)
 
+    outside_part(report, args, budgets)
+
     if budgets and before and not revised:
         report.text(f"The budgets have not been revised yet: the partition's SDC gives the same set "
                     f"as ``{args.budgets_before}``.")
@@ -465,6 +467,53 @@ def ports_part(report, args):
                 f"before it are kept in ``{args.budgets_before}``. The clock port is left out, since the "
                 f"skew table covers it. A port held by case analysis shows as constant, one that no check "
                 f"times as untimed, one that the top's SDC cuts as false_path.")
+
+
+def outside_part(report, args, budgets):
+    """The outside delay that the top leaves each port group, against its budget."""
+    sides = [("max", args.setup_session), ("min", args.hold_session)]
+    measured = {}
+    for side, session in sides:
+        if not session:
+            continue
+        path = args.timing / session / "outside.tsv"
+        try:
+            rows = read_table(path, ("copy", "port", "direction", "mean_ps", "outside_max_ps",
+                                     "outside_min_ps"))
+        except Unreadable as error:
+            report.fail(f"ports: outside delays: {error}")
+            continue
+        for row in rows:
+            value = row[f"outside_{side}_ps"]
+            if value == "-":
+                continue
+            value = number(value, f"{path} {row['copy']} {row['port']}")
+            group = measured.setdefault(bus(row["port"]), {"direction": row["direction"]})
+            worst = group.get(side)
+            if worst is None or (value > worst[0] if side == "max" else value < worst[0]):
+                group[side] = (value, row["port"], row["copy"])
+    if not measured:
+        return
+    func = budgets.get("func", {})
+    rows = []
+    for name in sorted(measured, key=natural):
+        group = measured[name]
+        members = [port for port in func if bus(port) == name]
+        budget = "; ".join(sorted({budget_text(func[port]) for port in members})) or "-"
+        cells = []
+        for side in ("max", "min"):
+            worst = group.get(side)
+            cells.append("-" if worst is None else f"{worst[0]:.1f} ({worst[1]}, {worst[2]})")
+        rows.append([name, "in" if group["direction"] == "input" else "out", budget] + cells)
+    late = session_name(args.setup_session)[1] if args.setup_session else "-"
+    early = session_name(args.hold_session)[1] if args.hold_session else "-"
+    report.table(f"The outside delay that the top leaves each port group in functional mode is given "
+                 f"below in ps, in the terms of the partition's SDC: counted from the mean clock "
+                 f"arrival of the copy's registers, the latest over all copies and bits at {late} "
+                 f"and the earliest at {early}, with the bit and copy that set it. A budget covers "
+                 f"a group while its -max is at least the latest figure and its -min at most the "
+                 f"earliest.",
+                 ["Port", "Dir", "Budget now", "Latest", "Earliest"], rows)
 
 
 # ----------------------------------------------------------------------------

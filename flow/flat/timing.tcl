@@ -375,6 +375,100 @@ dict for {clock pins} [::clock_arrival::latencies {}] {
 }
 write_lines $out_dir/clock_pins.tsv $lines
 
+# ----------------------------------------------------------------------------
+# Outside delays at each copy's ports
+# ----------------------------------------------------------------------------
+# What the top leaves each port, in the terms of the partition's SDC: an
+# input's arrival and an output's external delay, both counted from the
+# mean clock arrival of the copy's registers. An input is read at its loads
+# inside the copy, so the copy's own wire from its pin counts as outside.
+# An output's required time is its driver's arrival plus slack, which the
+# top's clock uncertainty has already reduced, so that is added back.
+proc sdc_uncertainty {file side} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^set_clock_uncertainty\\s+-$side\\s+(\\S+)\\s" $text -> value]} {
+    error "no $side uncertainty in $file"
+  }
+  return $value
+}
+set setup_uncertainty [sdc_uncertainty $::env(FLAT_SDC) setup]
+set hold_uncertainty  [sdc_uncertainty $::env(FLAT_SDC) hold]
+set period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
+
+set register_sum {}
+set register_count {}
+foreach line [lrange $lines 1 end] {
+  lassign [split $line "\t"] part kind clock latency
+  if {$kind ne "register" || $clock ne "clk" || $part eq "top"} continue
+  dict incr register_count $part
+  if {![dict exists $register_sum $part]} { dict set register_sum $part 0.0 }
+  dict set register_sum $part [expr {[dict get $register_sum $part] + $latency}]
+}
+
+proc worst_arrival {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+    if {$path eq "NULL" || $path eq ""} continue
+    set value [get_property $path arrival]
+    if {abs($value) > 1e20} continue
+    if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+set lines [list "copy\tport\tdirection\tmean_ps\toutside_max_ps\toutside_min_ps"]
+foreach copy $copies {
+  if {![dict exists $register_count $copy]} {
+    error "outside delays: $copy has no clocked register"
+  }
+  set mean [expr {[dict get $register_sum $copy] / [dict get $register_count $copy]}]
+  foreach pin [get_pins -of_objects [get_cells $copy]] {
+    set port [string range [get_full_name $pin] [string length "$copy/"] end]
+    if {$port eq $clock_port} continue
+    set direction [get_property $pin direction]
+    set outside_max ""
+    set outside_min ""
+    if {$direction eq "input"} {
+      set loads [port_loads $copy $pin]
+      set late  [worst_arrival $loads max]
+      set early [worst_arrival $loads min]
+      if {$late ne ""}  { set outside_max [expr {$late - $mean}] }
+      if {$early ne ""} { set outside_min [expr {$early - $mean}] }
+    } else {
+      set net [sta::Term_net [sta::Pin_term $pin]]
+      set drivers {}
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "output" && [partition $other] eq $copy} {
+          lappend drivers $other
+        }
+      }
+      foreach driver $drivers {
+        set late  [worst_arrival [list $driver] max]
+        set early [worst_arrival [list $driver] min]
+        set setup [get_property $driver slack_max]
+        set hold  [get_property $driver slack_min]
+        if {$late ne "" && [string is double -strict $setup] && abs($setup) < 1e20} {
+          set value [expr {$period + $mean - $setup_uncertainty - ($late + $setup)}]
+          if {$outside_max eq "" || $value > $outside_max} { set outside_max $value }
+        }
+        if {$early ne "" && [string is double -strict $hold] && abs($hold) < 1e20} {
+          set value [expr {$mean + $hold_uncertainty - ($early - $hold)}]
+          if {$outside_min eq "" || $value < $outside_min} { set outside_min $value }
+        }
+      }
+    }
+    lappend lines [format "%s\t%s\t%s\t%.1f\t%s\t%s" $copy $port $direction $mean \
+      [expr {$outside_max eq "" ? "-" : [format %.1f $outside_max]}] \
+      [expr {$outside_min eq "" ? "-" : [format %.1f $outside_min]}]]
+  }
+}
+write_lines $out_dir/outside.tsv $lines
+
 # The figures come last, so that a session that stops leaves none
 lappend figures [format "%-28s %d" port_slack_mismatches $mismatches]
 write_lines $out_dir/figures.txt $figures

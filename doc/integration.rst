@@ -189,7 +189,12 @@ and every output drives 4 fF.
      - ``clk``
      - 470
      - section 4.2
-   * - ``scan_in``, ``scan_en``, ``test_mode``
+   * - ``scan_in``
+     - in
+     - ``clk``
+     - 330
+     - false path to the top's registers in ``func``
+   * - ``scan_en``, ``test_mode``
      - in
      - ``clk``
      - 330
@@ -207,7 +212,9 @@ and every output drives 4 fF.
 
 In ``shift`` every port has 2,500 ps outside the slice, a quarter of the
 10 ns period. ``scan_out`` is defined only in ``shift``, so its functional
-path is cut. The reset ports count from the clock edge at the port, because
+path is cut. A ``scan_in`` port reaches only scan data pins, whose scan
+enable ``func`` holds low, so its functional paths into the top's registers
+are cut too. The reset ports count from the clock edge at the port, because
 they go straight to the reset synchronizers. Assertion is asynchronous, so
 the path into the synchronizers is bounded by one core period, and release is
 synchronized, so it has no hold check.

@@ -91,10 +91,12 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing, flat skew and the port-budget revision on the staged RTL,
   the top's IR drop by sign-off, its slew, DRC, and the top's ECO stage.
 
-Two functional-mode false paths are written in the top's SDC with their
+Three functional-mode false paths are written in the top's SDC with their
 reasons: to `scan_out`, which the specification defines only in shift mode,
-and to the banks' `scan_in` pins, which reach only scan-data pins whose
-scan enable is held low in functional mode.
+to the banks' `scan_in` pins, and from the `scan_in` ports to the top's
+registers. The last two reach only scan-data pins whose scan enable is held
+low in functional mode; `make scan-ports` proves that structure on each
+level's stitched netlist (CI runs it on the placed bank and on a bad case).
 
 ## 3. Tools and tests
 

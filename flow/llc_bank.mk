@@ -155,21 +155,32 @@ $(BANK_STAMPS)/route: $(BANK_DIR)/5_1_global_route.odb FORCE
 $(BANK_DIR)/5_2_route.odb: $(BANK_STAMPS)/route
 	$(call bank_openroad,route)
 
-# ECO on the routed bank's extracted parasitics: clock branch edits for the
-# port skew, then slew, setup and hold repair, legalization of the new and
-# resized cells only, and a new route (runs/llc_bank_b7.rst)
+# ECO on the routed bank's extracted parasitics in two rounds: the clock
+# branch edits for port skew and clock slew, routed and extracted again;
+# then slew, setup and hold repair. Each round legalizes only its new and
+# resized cells and reroutes only the nets it touched (runs/llc_bank_b9.rst).
 llc_bank-eco: $(BANK_DIR)/5_3_eco.odb
 
 # Parasitics of a routed stage for the next one, from a session that does
 # not save the database
-$(BANK_DIR)/%.spef: $(BANK_DIR)/%.odb flow/llc_bank/extract.tcl
+$(BANK_STAMPS)/extract: FORCE
+	@scripts/stamp.sh $@ flow/llc_bank/extract.tcl flow/llc_bank/setup.tcl
+
+$(BANK_DIR)/%.spef: $(BANK_DIR)/%.odb $(BANK_STAMPS)/extract
 	rm -f $@
 	BANK_THREADS=$(BANK_THREADS) BANK_STAGE=$* \
 	  openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/extract.tcl \
 	  2>&1 | tee $(BANK_LOGS)/extract_$*.log
 
-$(BANK_STAMPS)/eco: $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef flow/llc_bank/eco.tcl \
+$(BANK_STAMPS)/eco_clock: $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef \
+	  flow/llc_bank/eco_clock.tcl flow/llc_bank/eco_common.tcl $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_DIR)/5_3_clock.odb: $(BANK_STAMPS)/eco_clock
+	$(call bank_openroad,eco_clock)
+
+$(BANK_STAMPS)/eco: $(BANK_DIR)/5_3_clock.odb $(BANK_DIR)/5_3_clock.spef FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_3_clock.odb $(BANK_DIR)/5_3_clock.spef flow/llc_bank/eco.tcl flow/llc_bank/eco_common.tcl \
 	  $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_DIR)/5_3_eco.odb: $(BANK_STAMPS)/eco

@@ -90,26 +90,12 @@ dict for {register values} [bank_port_offsets $port_registers] {
 # against 60.
 set far_registers [bank_clock_slew_pins 60.0]
 
-# A clock buffer whose input slew is near the Liberty limit (320 ps) gets a
-# repeater halfway out to it. B9's beat-1 capture branch ran 80 to 100 um
-# out to the leaf buffers of the poison capture registers by the ports,
-# whose inputs read 351 and 330 ps.
-set slow_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  set slow {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} continue
-    set vertex [lindex [$pin vertices] 0]
-    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
-    if {$slew > 300.0} { lappend slow [list $iterm $slew] }
-  }
-  if {[llength $slow]} { lappend slow_nets [list $net $slow] }
-}
+# The two clock leaf buffers whose inputs break the Liberty slew limit
+# (B9: 351 and 330 ps at SS against 320, at the end of the beat-1 capture
+# branch's long second-level net) get no repeater here. B11 put one halfway
+# out to them: the split net ran about 100 ps faster, which moved five leaves
+# and 125 port registers up to 121 ps ahead of the mean. A repeater needs a
+# delay that matches the old wire, measured on a routed round of its own.
 
 set shapes_before  [bank_net_shapes]
 set masters_before [bank_masters]
@@ -151,43 +137,11 @@ foreach pin_slew $far_registers {
   lappend leaf_buffers [format "%s (%.1f ps)" $pin_name $slew]
 }
 
-set repeaters {}
-foreach entry $slow_nets {
-  lassign $entry net slow
-  set x 0
-  set y 0
-  foreach load $slow {
-    lassign [bank_location [[lindex $load 0] getInst]] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-  }
-  lassign [bank_location [[$net getFirstOutput] getInst]] driver_x driver_y
-  set x [expr {round(($driver_x + $x / [llength $slow]) / 2.0)}]
-  set y [expr {round(($driver_y + $y / [llength $slow]) / 2.0)}]
-
-  set name "clkrep_[llength $repeaters]_eco"
-  set buffer [odb::dbInst_create $block $clock_master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach load $slow {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  lappend repeaters [format "%s for %s" $name [join [lmap load $slow {
-    format "%s (%.1f ps)" [[[lindex $load 0] getInst] getName] [lindex $load 1]}] ", "]]
-}
 global_connect
 
 lappend lines "clock branches" "  port registers moved one level: [llength $moved]"
 foreach line $moved { lappend lines "    $line" }
 lappend lines "  leaf buffers for far registers: $leaf_buffers"
-lappend lines "  clock repeaters for slew: [llength $repeaters]"
-foreach line $repeaters { lappend lines "    $line" }
 
 # ----------------------------------------------------------------------------
 # Legalization and route

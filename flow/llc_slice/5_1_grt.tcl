@@ -70,6 +70,11 @@ foreach {line name} [regexp -all -inline {GRT-0273\] Disabled NDR[^:]*: (\S+)} $
 
 estimate_parasitics -global_routing
 strengthen_clock_leaves 45
+
+# A leaf resized on routed parasitics leaves the estimator's state
+# inconsistent, and the next repair stops on it (EST-0104, T14). A placement
+# estimate ahead of the routed one clears it, as in the bank's flow.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 set before [corner_lines $corners]
 puts [join $before "\n"]
@@ -155,6 +160,8 @@ proc repair_by_layer {} {
 # ----------------------------------------------------------------------------
 # The incremental route after repair ran 13 minutes without output on the
 # first database, so the repaired placement is routed again from scratch
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_by_layer
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 

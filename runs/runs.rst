@@ -315,6 +315,18 @@ the stage did not produce the figure.
      - -
      - 6,470 (5_1_grt)
      - ``llc_slice_t12.rst``, section 5
+   * - B11
+     - llc_bank
+     - B9's routed database, ECO in two rounds with a clock repeater for
+       slew; the repeater put 125 port registers up to 121 ps early, the
+       repair round was stopped
+     - -192.7 (5_3_clock, extracted)
+     - -10,754
+     - -81.7 (FF, 5_3_clock)
+     - -
+     - 0 (5_3_clock)
+     - 3,364 (5_3_clock)
+     - ``llc_bank_b11.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

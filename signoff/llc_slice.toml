@@ -69,6 +69,17 @@ to     = ["u_axi_reset.u_sync_first", "u_axi_reset.u_sync_second"]
 modes  = ["func"]
 reason = "AXI reset port, released through its two-flop synchronizer"
 
+# In functional mode every path from a scan input is cut: it reaches only
+# scan data pins, the banks' among them, whose scan enable is held low
+# there (make scan-ports proves the structure). The inputs therefore read
+# as asynchronous into the banks' clock domain.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["bank[*].u_bank.scan_in"]
+modes  = ["func"]
+reason = "scan data into the banks' scan data pins, captured only in shift mode; functional mode holds scan_en low"
+
 # ----------------------------------------------------------------------------
 # Scan, stitched after global placement
 # ----------------------------------------------------------------------------

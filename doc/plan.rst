@@ -1396,8 +1396,8 @@ The pictures in ``doc/images`` are drawn from the databases by
 - ``llc_bank_placed.png``: the bank after its clock tree, SRAMs with their
   names and pin edges, cell density and port pins by group (B8, 4_cts);
 - ``llc_bank_routed.png``: the routed bank of the staged RTL (B9, 6_final);
-- ``llc_slice_routed.png``: the last routed top, of the RTL of e1f0cac (T9),
-  drawn with the earlier script; no top of the staged RTL is routed.
+- ``llc_slice_routed.png``: the routed top of the staged RTL on B9's views
+  (T14, 6_final), with the stage boxes and cell density.
 
 9. Power
 ========
@@ -1689,6 +1689,13 @@ On the placement estimate of T10 the bank pins of all four rows arrive
 within 1.6 ps of each other at SS (259.0 to 260.6 ps). The top's own
 registers are delayed to the bank pins' arrival plus the bank's insertion
 delay from the final views.
+On the routed top T14 the bank pins still agree within 9.8 ps at global
+route (301.7 to 311.5 ps at SS), but the top's own registers, balanced on
+the placement estimate, came out about 145 ps after the banks' registers
+once routed: flat, 4,734 of the 6,608 top registers arrive between 975 and
+1,000 ps at SS, the banks' between 798 and 886 ps (F4, skew 216.7 ps). The
+top's register tree is therefore to be balanced on the global route's
+wires, as the bank's is.
 
 Skew is held to 100 ps across both levels and measured flat by the
 project's own script. About 60 ps of it is left to the spread of a bank's
@@ -1845,6 +1852,17 @@ spine stages were added (section 6.6). The stages shorten every staged
 flight to at most about 370 um from its stage register, so the budgets are
 conservative for the ``req_``, ``wr_``, ``cfg_`` and ``rd_`` ports and are
 left as they are until their revision from flat timing.
+
+The first flat run of the staged RTL (F4, routed top T14 on the routed
+bank B9) measured the outside delays that the top leaves the bank's ports.
+The request and write inputs arrived 543 to 783 ps after the bank
+registers' mean at SS and the earliest outputs were required up to 131 ps
+before it at FF, which breaks the budgets in both directions. The top's
+register tree, balanced on the placement estimate only, arrived about 145
+ps after the banks' registers once routed, and every one of those figures
+carries that offset. The budgets are therefore revised from the next flat
+run, after the top's tree is balanced on routed wires, so that the offset
+is not passed to the bank.
 
 Synthesis maps to LVT and RVT cells only, and SLVT cells enter through timing
 repair alone, because a bank synthesized with SLVT on offer came out with

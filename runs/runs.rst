@@ -327,6 +327,28 @@ the stage did not produce the figure.
      - 0 (5_3_clock)
      - 3,364 (5_3_clock)
      - ``llc_bank_b11.rst``
+   * - T14
+     - llc_slice
+     - staged RTL on B9's views, scan-input false path, routed with 0
+       violations, final, GDS; sign-off without drc and function
+     - +13.5 (5_1_grt)
+     - 0
+     - -5.8 (SS, 5_1_grt)
+     - 0
+     - 0 (router)
+     - 6,487 (5_3_route)
+     - ``llc_slice_t14.rst``
+   * - F4
+     - flat
+     - T14 and B9 routed, all eight placements, timing, ports, skew and
+       physical parts; skew 216.7 ps from the top's late register tree
+     - -153.8 (func SS)
+     - -12,334
+     - -127.2 (func FF), -213.8 (shift SS)
+     - -
+     - -
+     - -
+     - ``flat_f4.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

@@ -1,0 +1,73 @@
+=====================================================
+llc_slice T14: the staged top on the routed bank's views
+=====================================================
+
+1. Run
+======
+
+T14 builds the top of the staged RTL (commit 4707a55) on B9's views, the
+first views of a routed bank of that RTL (register mean 445.8 ps at SS,
+276.1 ps at FF, one session a corner). It runs from the floorplan, since
+the bank's abstract changed, through global route on 8 threads and the
+detailed route on 10, with two changes from T13:
+
+- commit 55616d4: the functional SDC cuts the paths from the ``scan_in``
+  ports to the top's registers (T13's two setup misses at global route,
+  -72.8 and -51.0 ps, were ``scan_in[155]`` and ``scan_in[141]`` into
+  chains that start far up the spine). The cut ends at the top's
+  registers, since cut at the ports it left the banks' ``scan_in`` pins
+  with no arrival (128 unconstrained endpoints in ``check_setup``).
+  ``make llc_slice-scan-ports`` proves the structure behind it on the
+  stitched netlist: 156 ports reach 128 bank ``scan_in`` pins and 28 scan
+  data pins through 823 repeaters, and 6,604 scan enables and 8 bank
+  ``scan_en`` pins come from ``scan_en`` (6,768 checks passed on
+  ``3_2_place``).
+- commit 5d4f50b: the global route stage takes a placement estimate ahead
+  of the routed one after the clock leaves are strengthened and before the
+  repair. Its first run stopped there with EST-0104 after one leaf was
+  resized (``clk_row0_node_0``, 57.6 ps at its registers).
+
+2. Figures
+==========
+
+The stage reports give the figures below (SS unless marked).
+
+==========================  ============================================
+stage                       figures
+==========================  ============================================
+3_2_place                   39,948 cells, setup +1.8 ps
+4_1_cts                     bank clock pins 254.8 to 256.3 ps, bank
+                            registers 701.3 ps, top registers 676.6 to
+                            740.6 ps (mean 694.4), 66 delay buffers
+4_2_repair                  setup +10.5 ps, hold +2.7 ps, 43,674 cells
+4_3_hold                    hold at FF +5.4 ps, 47,071 cells
+4_4_shift                   shift hold at SS +17.9 ps
+5_1_grt                     0 overflow after both routes (10 and 10
+                            rounds), setup +8.2 -> +13.5 ps, hold -20.4
+                            -> -5.8 ps, 47,466 cells
+==========================  ============================================
+
+At global route the bank clock pins lie within 9.8 ps of each other (301.7
+to 311.5 ps, against 17.8 ps on T13), which meets the aim of about 10 ps.
+The global route moved the top's registers later than the banks': the bank
+registers' mean is 751.3 ps and the top registers' 801.9 ps (744.3 to
+827.2 ps). Every spine flight has slack at global route, the least 13.5 ps
+on ``write`` into bank 3 (``5_1_grt_spine_flights.txt``).
+
+3. Detailed route and final database
+====================================
+
+The detailed route of commit 5d4f50b ran on 10 threads and converged in
+24 rounds to 0 violations in 41 minutes (peak 13.0 GB), against 1 h 54 min
+on 7 threads for T9::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1113644 um.
+   Total number of vias = 501862.
+
+The final stage placed 1,032,577 fillers, wrote the DEF, netlist and SPEF,
+and the GDS was streamed with B9's bank layout merged. The ECO stage
+(``5_4_eco``) was not run: the flat run F4 showed a clock offset that an
+ECO on this tree cannot mend (``flat_f4.rst``).

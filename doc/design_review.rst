@@ -232,5 +232,7 @@ run that covers each case.
        93b48c8) ended with no overflow before and after repair, after T11
        had overflowed around the base stage's box and T12's router had
        dropped a clock branch's rule; 1,793 nets cross the spine above the
-       box, against 1,827 counted (``runs/llc_slice_t12.rst``). To be
-       repeated on the staged bank's own views
+       box, against 1,827 counted (``runs/llc_slice_t12.rst``). Passed
+       again on the routed bank's views: T14's global routes (commit
+       5d4f50b) ended with no overflow, and its detailed route with no
+       violation (``runs/llc_slice_t14.rst``)

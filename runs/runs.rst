@@ -327,6 +327,18 @@ the stage did not produce the figure.
      - 0 (5_3_clock)
      - 3,364 (5_3_clock)
      - ``llc_bank_b11.rst``
+   * - B12
+     - llc_bank
+     - B9's routed database, ECO in two rounds (clock edits routed and
+       extracted, then repair with delay cells), final, GDS, views,
+       sign-off: hold met, OPEN on setup and slew
+     - -147.5 (sign-off)
+     - -307
+     - +6.1 (FF, sign-off)
+     - -
+     - 0
+     - 3,390 (final)
+     - ``llc_bank_b12.rst``
    * - T14
      - llc_slice
      - staged RTL on B9's views, scan-input false path, routed with 0

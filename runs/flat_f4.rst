@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 F4: first flat run of the staged RTL, routed on both levels
-==========================================================
+===========================================================
 
 1. Run
 ======

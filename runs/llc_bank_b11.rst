@@ -1,6 +1,6 @@
-=================================================
+=========================================
 llc_bank B11: a clock repeater in the ECO
-=================================================
+=========================================
 
 1. Run
 ======

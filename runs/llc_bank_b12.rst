@@ -1,6 +1,6 @@
-=============================================
+===================================
 llc_bank B12: the ECO in two rounds
-=============================================
+===================================
 
 1. Run
 ======

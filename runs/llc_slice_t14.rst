@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 llc_slice T14: the staged top on the routed bank's views
-=====================================================
+========================================================
 
 1. Run
 ======
@@ -71,3 +71,37 @@ The final stage placed 1,032,577 fillers, wrote the DEF, netlist and SPEF,
 and the GDS was streamed with B9's bank layout merged. The ECO stage
 (``5_4_eco``) was not run: the flat run F4 showed a clock offset that an
 ECO on this tree cannot mend (``flat_f4.rst``).
+
+4. Sign-off without drc
+=======================
+
+``signoff run`` of the groups logic, layout and timing and the lvs check
+ran on T14's final database with B9's views and layout (``-D bank``), 4
+cores, from commit 5d4f50b's checkout; the function checks and drc were
+left out, so its verdict is partial. Size, structure, equivalence, rtl,
+placement, grid, macros, corners, parasitics, clocks, sdc, constrained,
+exceptions, power and lvs passed; the other results are listed below.
+
+============  ========  ===================================================
+check         result    figure or first item
+============  ========  ===================================================
+ir            pass      0.96% on VDD, 0.59% on VSS (limit 2%), fed at the
+                        bumps; the pending row from T9 was stale
+crossings     fail      128 unlisted crossings from ``scan_in`` to the
+                        banks' ``scan_in`` pins, which the new false path
+                        left without a timed path; listed as scheme
+                        ``other`` in commit e4ceca4, after which
+                        ``--only crossings`` passed 5 of 5
+slack         open      setup -151.8 ps at SS (103 endpoints); hold -122.0,
+                        -119.6 and -118.0 ps at SS, TT and FF; shift hold
+                        -123.3 ps; removal in shift -55.1 ps at FF
+electrical    fail      slew 102 pins over at SS, worst 666 ps behind the
+                        reset hold delay chain; 34 ports meet logic with no
+                        buffer
+============  ========  ===================================================
+
+The setup and hold misses have the cause found flat (``flat_f4.rst``):
+the top's own registers run about 145 ps behind the banks' once routed.
+The worst setup path launches from the core reset's second stage into the
+error register, and the worst hold paths run from a bank's error outputs
+into the same register.

@@ -55,7 +55,7 @@ the SRAMs' typical-only views and is an estimate in that respect.
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7, grid on M8-M9; sign-off `routing` passes | B5 (00c711b), T9 (b0cfab9) |
 | SLVT share | 35% | 1.55% of 234,796 cells flat; 1.8% of the bank's cells | F4, B12 |
 | Clock skew across both levels | 100 ps | flat 216.7 ps at SS and 172.0 ps at FF: each bank copy spreads 66 ps at SS, the top's registers arrive up to 1,014.9 ps against the banks' 798 to 886 ps. The bank alone: clock skew 77.7 ps and port skew 38.9 ps (limit 47 ps) by sign-off; the bank pins within 9.8 ps at the top's global route | F4, B12, T14 |
-| Static IR drop, bank and top shares | 1% and 2% | bank 0.75% (5.26 mV) by sign-off; top 0.88% on VDD and 0.96% on VSS with the new grid, by the flow's own analysis on a placed top (estimate). Sign-off on T9's grid: 4.09% VSS, 2.99% VDD | B9, T10 (2042e07), T9 (0d1cb49) |
+| Static IR drop, bank and top shares | 1% and 2% | bank 0.75% on VDD and 0.71% on VSS by sign-off; top 0.96% on VDD and 0.59% on VSS by sign-off, fed at the bumps (1,440 VDD and 1,260 VSS points) | B12, T14 |
 | Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check; the shift simulation has not run on the staged RTL | F4 |
 | DRC and LVS | clean | staged RTL: bank DRC (65 of 323 windows) and LVS clean by sign-off; top LVS clean by sign-off, top DRC not run. e1f0cac: top DRC clean on 586 of 2,926 windows (T8) | B12, T14; T8 (8ed5909) |
 | Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); 242,434 in the routed design, B12's final bank (24,371 x 8) and T14's routed top (47,466), with scan, clock trees, repair buffers and taps; the flat check counts 234,796 without the top's taps | B12, T14, F4 |
@@ -72,8 +72,8 @@ utilization, channels, routing layers, SLVT share, scan chain lengths and
 partition crossings (flat), SRAM count and outlines. On the staged RTL's
 bank (B12): hold in both modes, port skew, clock-pin slew, IR drop, DRC, LVS,
 equivalence, gate-level simulation, mutants and power by sign-off. On the
-staged RTL's top (T14): LVS, equivalence, crossings, clocks, constraints,
-exceptions and power by sign-off. On the RTL of e1f0cac: the shift
+staged RTL's top (T14): IR drop, LVS, equivalence, crossings, clocks,
+constraints, exceptions and power by sign-off. On the RTL of e1f0cac: the shift
 simulation of all chains.
 
 Open, each with its figure in `signoff/pending`:
@@ -95,9 +95,8 @@ Open, each with its figure in `signoff/pending`:
   `runs/flat_f4.rst`).
 - The top misses the slew limit at 102 pins at SS behind the reset hold
   delay chain, and 34 ports meet logic with no buffer.
-- The port-budget revision waits for the next flat run; the top's DRC and
-  IR drop by sign-off on the staged RTL are not yet run or not yet passed
-  (see the table).
+- The port-budget revision waits for the next flat run, and the top's DRC
+  has not run on the staged RTL.
 
 Three functional-mode false paths are written in the top's SDC with their
 reasons: to `scan_out`, which the specification defines only in shift mode,

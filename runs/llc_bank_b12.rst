@@ -55,3 +55,18 @@ mean, because the routed balance put its delay below the gates.
 
 B12's views were written, but no top was built on them; T14 and F4 use
 B9's.
+
+4. Sign-off
+===========
+
+The first sign-off run on B12's final database (commit f7a25c4's checkout,
+6 cores) read SIGNOFF FAIL only on the two stale hold rows. With them
+removed, the second run read::
+
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, electrical, record
+
+with setup -147.5 ps at SS, -15.4 ps at TT and +56.8 ps at FF, hold +17.3,
++16.1 and +6.1 ps at SS, TT and FF in both modes, port skew 38.9 ps, clock
+skew 77.7 ps, IR 0.75% on VDD and 0.71% on VSS, DRC 0 on 65 of the 323
+windows, LVS clean and 59.3 mW. The lock check was N/A, since the run was
+made from a checkout beside the project.

@@ -36,16 +36,19 @@ foreach port {rst_n rst_axi_n} {
     -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]]
 }
 
+# Every other port that meets logic gets a buffer of its own (load.tcl),
+# test_mode among them
+buffer_bare_ports BUFx4_ASAP7_75t_R
+
 # The spine flights run up to 700 um. On M3 a 200 um run between repeaters
 # took up to 147 ps once routed; at most 100 um apart (spine_repeater_length)
 # each run takes about a quarter of that.
 #
-# Scan shift is left free for the design repair, so that the scan chains'
-# nets and the scan enable get their slew and fanout repair too.
+# Scan shift and test mode are left free for the design repair, so that
+# the scan chains' nets, the scan enable and the test mode net get their
+# slew and fanout repair too (load.tcl).
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $spine_repeater_length
-set_case_analysis 0 [get_ports scan_en]
+repair_design_all_modes -max_wire_length $spine_repeater_length
 
 # Buffer removal would take those repeaters off again: on the bank error
 # flight it left a 330 um net unbuffered and cost 117 ps.

@@ -18,30 +18,24 @@ set tree_master     BUFx12_ASAP7_75t_L
 set delay_master    BUFx4_ASAP7_75t_L
 set repeater_length 250.0
 
-# A clock buffer at x y (um, centre) between two nets; the legalizer moves
-# it onto the nearest free site later
-proc clock_buffer {name master_name x y input_net} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
-                    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block ${name}_clk]
-  $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  return $output_net
-}
+# The branches to the top's register trees route on the plain rule (see the
+# trunk below), whose wire has about five times the trunk rule's resistance
+# a um. On T14 the register branch ran 222 um without a repeater: 76 ps at
+# global route, 148 ps once routed at SS, which put the top's registers
+# about 100 ps after the banks'. Plain-rule runs get a repeater every
+# branch_repeater_length um, so that their delay lies in cells.
+set branch_repeater_length 75.0
 
-# Repeaters on a straight run from one point to another, at most
-# repeater_length apart; returns the net at the far end
-proc clock_run {name master input_net from to} {
+# Repeaters on a straight run from one point to another, at most spacing
+# um apart (the trunk rule's repeater_length unless given); returns the net
+# at the far end
+proc clock_run {name master input_net from to {spacing ""}} {
   global repeater_length
+  if {$spacing eq ""} { set spacing $repeater_length }
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(0, int(ceil($length / $repeater_length)) - 1)}]
+  set count [expr {max(0, int(ceil($length / $spacing)) - 1)}]
   for {set i 1} {$i <= $count} {incr i} {
     set fraction [expr {double($i) / ($count + 1)}]
     set input_net [clock_buffer ${name}_$i $master \
@@ -54,16 +48,6 @@ proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # ----------------------------------------------------------------------------
@@ -218,7 +202,7 @@ foreach iterm $register_roots {
 set target_x [mean [lmap point $root_points {lindex $point 0}]]
 set target_y [mean [lmap point $root_points {lindex $point 1}]]
 set branch_net [clock_run clk_regs_run $trunk_master $branch_net \
-  [list $branch_x $branch_y] [list $target_x $target_y]]
+  [list $branch_x $branch_y] [list $target_x $target_y] $branch_repeater_length]
 set register_head [clock_buffer clk_regs_head $tree_master $target_x $target_y $branch_net]
 foreach iterm $register_roots {
   $iterm connect $register_head
@@ -266,7 +250,8 @@ dict for {row iterms} $row_sinks {
   set x [mean [lmap sink $sinks {lindex $sink 1}]]
   set y [mean [lmap sink $sinks {lindex $sink 2}]]
   set net [clock_buffer clk_row${row}_branch $trunk_master [expr {$tap_x - 3.0}] $tap_y $feed]
-  set net [clock_run clk_row${row}_run $trunk_master $net [list [expr {$tap_x - 3.0}] $tap_y] [list $x $y]]
+  set net [clock_run clk_row${row}_run $trunk_master $net [list [expr {$tap_x - 3.0}] $tap_y] [list $x $y] \
+    $branch_repeater_length]
   set head_net [clock_buffer clk_row${row}_head $tree_master $x $y $net]
   set depth [expr {max(0, int(ceil(log(double([llength $sinks]) / $leaf_size) / log(2))))}]
   group_tree clk_row${row}_node $sinks $head_net $depth
@@ -371,19 +356,6 @@ proc bank_pin_mean {} {
   return [mean $values]
 }
 
-proc pad_ahead {inst input count} {
-  global delay_master padded
-  lassign [inst_centre $inst] x y
-  for {set i 0} {$i < $count} {incr i} {
-    incr padded
-    set pin [$inst findITerm $input]
-    set old_net [$pin getNet]
-    $pin disconnect
-    set new_net [clock_buffer clk_delay_$padded $delay_master $x $y $old_net]
-    $pin connect $new_net
-  }
-}
-
 set taps {}
 foreach iterm $bank_pins {
   set tap [[[$iterm getNet] getFirstOutput] getInst]
@@ -425,37 +397,22 @@ proc zone_means {} {
   return $means
 }
 
-# Delay buffers straight ahead of a zone's head come out again when the
-# zone overshoots; returns how many did
-proc unpad_ahead {inst input count} {
-  set removed 0
-  while {$removed < $count} {
-    set pin [$inst findITerm $input]
-    set driver [[$pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} break
-    set buffer [$driver getInst]
-    set output_net [$pin getNet]
-    $pin disconnect
-    $pin connect [[$buffer findITerm A] getNet]
-    if {[llength [$output_net getITerms]] == 1} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output_net
-    }
-    incr removed
-  }
-  return $removed
-}
-
 # Each zone learns the delay of one of its buffers from its own first
 # padding: ahead of a clock gate it is larger than ahead of a buffer
 set padded 0
 set steps {}
 set balance {}
+# The zones aim placement_lead ps ahead of the banks' registers, since
+# global route adds more to the top's tree wires than to the trunk's: on T14
+# the row zones grew 5 to 20 ps more than the bank pins from here to global
+# route, the register tree 65 ps with its unrepeated branch. 5_1_grt then
+# brings each zone to its aim on the routed estimate, by adding delay only.
+set placement_lead 25.0
 for {set round 1} {$round <= 8} {incr round} {
-  set target [expr {[bank_pin_mean] + $insertion}]
+  set target [expr {[bank_pin_mean] + $insertion - $placement_lead}]
   set means [zone_means]
   lassign [register_latency_range clk] low high top_mean
-  set line [format "round %d: bank registers %.1f ps, top registers %.1f to %.1f ps," $round $target $low $high]
+  set line [format "round %d: aim %.1f ps (bank registers less %.0f), top registers %.1f to %.1f ps," $round $target $placement_lead $low $high]
   set gaps {}
   dict for {zone value} $means {
     append line [format " %s %.1f" $zone $value]

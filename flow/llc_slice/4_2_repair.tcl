@@ -27,9 +27,7 @@ puts [join $before "\n"]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $spine_repeater_length
-set_case_analysis 0 [get_ports scan_en]
+repair_design_all_modes -max_wire_length $spine_repeater_length
 
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 

@@ -13,6 +13,171 @@ set_dont_use $asap7_dont_use
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Zone balance on the routed estimate
+# ----------------------------------------------------------------------------
+# The top's registers hang on zone heads: clk_regs_head (the register tree,
+# zone base), clk_row<N>_head (the registers beside bank row N) and the
+# divider's clock gate (zone axi, clk_axi's registers). 4_1_cts aims each
+# zone at the banks' registers (their pin plus the view's insertion) on the
+# placement estimate. On T14 the zones came out 3 to 57 ps late at global
+# route, and the register tree about 155 ps late once routed, most of it on
+# one long branch wire that 4_1_cts now repeats. Here each zone is aimed
+# again on the global route's wires, with delay buffers put in ahead of
+# its head and the changed nets routed incrementally. None is taken out:
+# removing a buffer once the router's routes exist crashes the router (see
+# the repeater spacing below), so 4_1_cts aims the zones early enough that
+# this stage only adds.
+#
+# The aim lies zone_lead ps ahead of the banks' registers: on T14, from
+# global route to extraction, the top's row zones grew 11 ps and the
+# register tree 26 ps (its branch wire aside) more than the bank pins did.
+set zone_lead 15.0
+
+proc zone_heads {} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {$name eq "clk_regs_head"} { dict set heads base [list $inst A] }
+    if {[regexp {^clk_(row[0-9]+)_head$} $name -> zone]} { dict set heads $zone [list $inst A] }
+  }
+  set gate [[ord::get_db_block] findInst u_clock_divider/u_gate/u_cell]
+  if {$gate ne "NULL"} { dict set heads axi [list $gate CLK] }
+  return $heads
+}
+
+# The zone whose head lies above a register, or "other"
+proc zone_above {inst by_head} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return other }
+  set net [$iterm getNet]
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[dict exists $by_head [$cell getName]]} { return [dict get $by_head [$cell getName]] }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return other
+}
+
+# Mean SS latency of each zone's registers, in ps
+proc zone_latencies {heads} {
+  set by_head {}
+  dict for {zone head} $heads { dict set by_head [[lindex $head 0] getName] $zone }
+  set values {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {clock pins} $all {
+    dict for {pin corners} $pins {
+      set value [sta::time_sta_ui [lindex [dict values $corners] 0]]
+      if {$clock eq "clk_axi"} {
+        dict lappend values axi $value
+      } else {
+        dict lappend values [zone_above [sta::sta_to_db_inst [$pin instance]] $by_head] $value
+      }
+    }
+  }
+  return [dict map {zone list} $values {mean $list}]
+}
+
+# The nets from each head up to the first cell that is no delay buffer
+# lose their dont_touch while the delay buffers change; returns them
+proc free_head_nets {heads} {
+  set freed {}
+  dict for {zone head} $heads {
+    lassign $head inst input
+    set net [[$inst findITerm $input] getNet]
+    while {$net ne "NULL"} {
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend freed $net
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $freed
+}
+
+# Rounds of balance; returns report lines
+proc balance_zones {label rounds} {
+  global delay_master padded zone_lead
+  set delay_master BUFx4_ASAP7_75t_L
+  set padded 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_delay_([0-9]+)$} [$inst getName] -> index]} {
+      set padded [expr {max($padded, $index)}]
+    }
+  }
+  set heads [zone_heads]
+  set insertion [bank_insertion]
+  set steps {}
+  set lines {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    set pins {}
+    foreach bank [get_cells -filter "ref_name == llc_bank" *] {
+      lappend pins [clock_pin_arrival [get_pins -of_objects $bank -filter "name == clk"]]
+    }
+    set target [expr {[mean $pins] + $insertion}]
+    set means [zone_latencies $heads]
+    set line [format "%s round %d: bank registers %.1f ps, aim %.1f;" $label $round $target \
+      [expr {$target - $zone_lead}]]
+    dict for {zone value} $means { append line [format " %s %.1f" $zone $value] }
+    lappend lines $line
+    puts $line
+    if {$round == $rounds} break
+
+    set changes {}
+    dict for {zone head} $heads {
+      if {![dict exists $means $zone]} continue
+      set gap [expr {$target - $zone_lead - [dict get $means $zone]}]
+      set step [expr {[dict exists $steps $zone] ? [dict get $steps $zone] : 20.0}]
+      set count [expr {int(round($gap / $step))}]
+      if {$count != 0} { dict set changes $zone $count }
+    }
+    if {![dict size $changes]} break
+
+    global_route -start_incremental
+    set freed [free_head_nets $heads]
+    set moved {}
+    dict for {zone count} $changes {
+      lassign [dict get $heads $zone] inst input
+      if {$count > 0} {
+        pad_ahead $inst $input $count
+        dict set moved $zone $count
+      } else {
+        lappend lines [format "  %s is late by %.1f ps: no delay buffer is taken out here" \
+          $zone [expr {[dict get $means $zone] - $target + $zone_lead}]]
+      }
+    }
+    foreach net $freed { $net setDoNotTouch 1 }
+    global_connect
+    pull_into_rows
+    detailed_placement
+    global_route -end_incremental
+    if {![dict size $moved]} break
+
+    # Each zone learns the delay of one buffer from its first change
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    set after [zone_latencies $heads]
+    dict for {zone count} $moved {
+      if {![dict exists $steps $zone]} {
+        set change [expr {([dict get $after $zone] - [dict get $means $zone]) / $count}]
+        dict set steps $zone [expr {max(8.0, $change)}]
+      }
+    }
+    lappend lines "  delay buffers changed: $moved"
+  }
+  return $lines
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Signals on M2 to M7, clock nets between buffers on M6 and M7. The bank
@@ -74,6 +239,9 @@ strengthen_clock_leaves 45
 # A leaf resized on routed parasitics leaves the estimator's state
 # inconsistent, and the next repair stops on it (EST-0104, T14). A placement
 # estimate ahead of the routed one clears it, as in the bank's flow.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set balance_lines [balance_zones "route" 4]
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 set before [corner_lines $corners]
@@ -148,9 +316,7 @@ proc repair_by_layer {} {
     puts [format "repeater spacing: %d nets on %s at %.0f um" \
       [llength [dict get $classes $layer]] $layer [dict get $spacing $layer]]
     foreach net $held { $net setDoNotTouch 1 }
-    unset_case_analysis [get_ports scan_en]
-    repair_design -max_wire_length [dict get $spacing $layer]
-    set_case_analysis 0 [get_ports scan_en]
+    repair_design_all_modes -max_wire_length [dict get $spacing $layer]
     foreach net $held { $net setDoNotTouch 0 }
   }
 }
@@ -181,6 +347,9 @@ pull_into_rows
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_slew.rpt
 
+# The repair and the new route move the zones again
+lappend balance_lines {*}[balance_zones "repaired" 3]
+
 global_connect
 check_legal
 check_supplies 1
@@ -193,6 +362,9 @@ set lines {}
 foreach line_before $before line_after $after {
   lappend lines [format "%-40s %s" [lindex $line_before 0] "[lindex $line_before 1] -> [lindex $line_after 1]"]
 }
+lappend lines {*}$balance_lines
+set bare [bare_ports]
+lappend lines [format "%-24s %d %s" bare_ports [llength $bare] [lrange $bare 0 9]]
 report_stage 5_1_grt $lines
 
 set report $build/reports/5_1_grt_timing.txt

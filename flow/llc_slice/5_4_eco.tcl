@@ -74,9 +74,7 @@ global_route -start_incremental
 # Clock slew is judged at TT (60 ps); 65 ps at SS leaves room for it
 strengthen_clock_leaves 65
 
-unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $spine_repeater_length
-set_case_analysis 0 [get_ports scan_en]
+repair_design_all_modes -max_wire_length $spine_repeater_length
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 6 -repair_tns 100
 

@@ -116,6 +116,161 @@ proc save_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock buffers
+# ----------------------------------------------------------------------------
+# A clock buffer at x y (um, centre) between two nets; the legalizer moves
+# it onto the nearest free site later
+proc clock_buffer {name master_name x y input_net} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+                    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_clk]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay buffers (delay_master) ahead of a zone's head, numbered on from
+# padded
+proc pad_ahead {inst input count} {
+  global delay_master padded
+  lassign [inst_centre $inst] x y
+  for {set i 0} {$i < $count} {incr i} {
+    incr padded
+    set pin [$inst findITerm $input]
+    set old_net [$pin getNet]
+    $pin disconnect
+    set new_net [clock_buffer clk_delay_$padded $delay_master $x $y $old_net]
+    $pin connect $new_net
+  }
+}
+
+# Delay buffers straight ahead of a zone's head come out again when the
+# zone overshoots; returns how many did
+proc unpad_ahead {inst input count} {
+  set removed 0
+  while {$removed < $count} {
+    set pin [$inst findITerm $input]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} break
+    set buffer [$driver getInst]
+    set output_net [$pin getNet]
+    $pin disconnect
+    $pin connect [[$buffer findITerm A] getNet]
+    if {[llength [$output_net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+    }
+    incr removed
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Design repair in every mode
+# ----------------------------------------------------------------------------
+# Functional mode holds scan_en and test_mode constant, and the resizer
+# leaves a net that a constant drives alone. Both nets run to every bank and
+# both synchronizers, so they are freed for the design repair: T14 left
+# test_mode unrepaired, 471 ps of slew at its port and 666 ps at the core
+# reset's test bypass at SS, against sign-off's 320 ps. The slew and
+# capacitance margins cover the longer routed nets, as in the bank's flow.
+proc repair_design_all_modes {args} {
+  set ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $ports
+  repair_design -slew_margin 20 -cap_margin 20 {*}$args
+  set_case_analysis 0 $ports
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer between every digital port and the logic. T14's
+# routed top had 34 ports without one (the AXI inputs among them), whose nets
+# were short enough that the repair never buffered them. A port is bare if
+# its net reaches any cell but a buffer (an input) or is driven by one or
+# also reaches logic (an output). Each bare port gets a buffer of its own
+# beside its pin, on a new net between the pin and the buffer. Returns the
+# number of ports buffered.
+proc port_buffer_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc port_is_bare {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set buffer [expr {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {!$buffer} { return 1 }
+    } elseif {[$iterm isOutputSignal]} {
+      if {!$buffer} { return 1 }
+    } else {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_bare_ports {master_name} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] eq "clk" || ![port_is_bare $bterm]} continue
+    set box [$bterm getBBox]
+    set name "[string map {[ _ ] _} [$bterm getName]]_port_buffer"
+    set inst [port_buffer_cell $master_name $name \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]]
+    set pin_net [odb::dbNet_create $block "${name}_pin"]
+    $bterm disconnect
+    $bterm connect $pin_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $pin_net
+      [$inst findITerm Y] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $pin_net
+    }
+    incr count
+  }
+  puts "port buffers: $count bare ports buffered"
+  return $count
+}
+
+# Bare ports, for the stages after the buffers went in; names them
+proc bare_ports {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] ne "clk" && [port_is_bare $bterm]} { lappend names [$bterm getName] }
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------------
 # Cells off the rows
 # ----------------------------------------------------------------------------
 # Rows exist only in the band and the spine. The resizer and the tree builder

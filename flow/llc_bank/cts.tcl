@@ -89,6 +89,80 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock gate split
+# ----------------------------------------------------------------------------
+# A clock gate's enable must arrive before the gate's own clock, which runs
+# ahead of its registers by the depth of the tree below the gate. The write
+# capture gates take their enables from the wr_valid and wr_last ports,
+# whose budget leaves about 300 ps inside the bank. On B9 and B12 each of
+# them drove 258 registers spread 125 um up the beat channel: the tree below
+# the gate was five levels deep, its clock pin came 371 ps ahead of the
+# register mean, and the enables missed setup by 147.5 ps at SS. A gate with
+# more than split_size registers is split by place, as the row groups of
+# the top are: the registers are bisected along the longer side of their
+# box until each part holds at most split_size, and each part gets a copy
+# of the gate at its centre, on the same clock, enable and test enable. The
+# tree below each copy is then one or two levels deep, and the balance below
+# puts the delay the registers need ahead of the gate's clock pin.
+set split_size 64
+
+proc bank_split_parts {sinks size} {
+  if {[llength $sinks] <= $size} { return [list $sinks] }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bank_split_parts [lrange $sorted 0 $half-1] $size] \
+                 [bank_split_parts [lrange $sorted $half end] $size]]
+}
+
+set split_lines {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] <= $split_size} continue
+  set parts [bank_split_parts $sinks $split_size]
+  set index 0
+  foreach part $parts {
+    set xs [lmap sink $part {lindex $sink 1}]
+    set ys [lmap sink $part {lindex $sink 2}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  lappend split_lines [format "%s: %d registers in %d parts" [$gate getName] [llength $sinks] [llength $parts]]
+}
+puts [join $split_lines "\n"]
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # LVT BUFx12 throughout: clock wire on M5, few levels and low insertion
@@ -258,6 +332,7 @@ foreach corner {SS FF} {
 }
 lappend lines {*}[bank_clock_lines {SS TT FF}]
 lappend lines {*}[bank_cell_lines]
+lappend lines "clock gates split" {*}$split_lines
 lappend lines "clock tree before the balance" {*}$tree_before
 lappend lines "balance" {*}$balance_lines
 lappend lines "clock tree after the balance and repair" {*}[bank_branch_lines $port_registers]

@@ -148,13 +148,23 @@ while 1 {
     error "eco: detailed route failed: $message"
   }
   foreach {line pin} $pins {
-    set pin [string map {\\ ""} $pin]
-    set split [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 $split-1]]
-    if {$inst eq "NULL"} {
-      set net [[[ord::get_db_block] findBTerm $pin] getNet]
-    } else {
-      set net [[$inst findITerm [string range $pin $split+1 end]] getNet]
+    # The router prints the database's own name, escapes and all (T15:
+    # u_fill_buffer/byte_lane\[2\].slot\[1\].data\[1\]$_DFF_P_/SE); the
+    # name without its escapes is tried too
+    set net "NULL"
+    foreach name [list $pin [string map {\\ ""} $pin]] {
+      set split [string last / $name]
+      set inst [[ord::get_db_block] findInst [string range $name 0 $split-1]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name $split+1 end]]
+        if {$iterm ne "NULL"} { set net [$iterm getNet] }
+      } elseif {[set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
+        set net [$bterm getNet]
+      }
+      if {$net ne "NULL"} break
+    }
+    if {$net eq "NULL"} {
+      error "eco: no pin or port named $pin, which the router names"
     }
     puts "eco: [$net getName] loses its wires, $pin has no access point"
     destroy_wire $net

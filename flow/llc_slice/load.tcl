@@ -204,8 +204,10 @@ proc repair_design_all_modes {args} {
 # were short enough that the repair never buffered them. A port is bare if
 # its net reaches any cell but a buffer (an input) or is driven by one or
 # also reaches logic (an output). Each bare port gets a buffer of its own
-# beside its pin, on a new net between the pin and the buffer. Returns the
-# number of ports buffered.
+# beside its pin. The port keeps its net, whose name the netlist gives the
+# port, and the logic moves to a new net behind the buffer: T15 moved the
+# port instead, and its written netlist read each buffer as undriven and
+# each output as a loop. Returns the number of ports buffered.
 proc port_buffer_cell {master_name name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -243,15 +245,17 @@ proc buffer_bare_ports {master_name} {
     set name "[string map {[ _ ] _} [$bterm getName]]_port_buffer"
     set inst [port_buffer_cell $master_name $name \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]]
-    set pin_net [odb::dbNet_create $block "${name}_pin"]
-    $bterm disconnect
-    $bterm connect $pin_net
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$inst findITerm A] connect $pin_net
-      [$inst findITerm Y] connect $net
-    } else {
       [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $pin_net
+      [$inst findITerm Y] connect $inner
+    } else {
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
     }
     incr count
   }

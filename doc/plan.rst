@@ -1673,9 +1673,26 @@ global route after repair are listed below.
 
 The routed balance adds cell delay at SS to match branches whose excess is
 wire, so it holds less well at FF, where a buffer is worth less and the wire
-the same. It also puts the added delay below the write-capture clock gates,
-whose enables from the ports then have less time. Both are open
-(``runs/llc_bank_b9.rst``).
+the same. It also put the added delay below the write-capture clock gates,
+whose enables from the ports then had less time (``runs/llc_bank_b9.rst``):
+on B12 each of those gates drove 258 registers spread 125 um up its beat
+channel through a tree five levels deep, its clock pin came 371 ps ahead of
+the register mean, and the enables from ``wr_valid`` and ``wr_last`` missed
+setup by 147.5 ps at SS.
+
+Since B13 every clock gate of more than 64 registers is split by place
+before the tree is built: its registers are bisected along the longer side
+of their box into parts of at most 64, and each part gets a copy of the gate
+at its centre, on the same clock, enable and test enable. The write-capture
+gates become six copies each, the syndrome gates eight and the tag result
+gate two. The tree below each copy is one or two levels deep, so the
+balance puts the delay its registers need ahead of the copy's clock pin.
+On B13's global route the capture enables miss by 32 ps instead of 169 ps
+and the worst setup slack is -48.9 ps (TNS -280 ps) against -168.9 ps
+(TNS -5,107 ps) on B9's, with the port skew at 39.0 ps
+(``runs/llc_bank_b13.rst``). The split lowers the insertion delay, from
+521.4 to 456.3 ps at SS on the global route, so the top must be balanced
+again on B13's views.
 
 The top's trunk is a chain of BUFx24 up the spine, at most 250 um apart,
 routed under a rule of its own (0.16 um wide on M6 and M7 at 0.096 um
@@ -1693,9 +1710,21 @@ On the routed top T14 the bank pins still agree within 9.8 ps at global
 route (301.7 to 311.5 ps at SS), but the top's own registers, balanced on
 the placement estimate, came out about 145 ps after the banks' registers
 once routed: flat, 4,734 of the 6,608 top registers arrive between 975 and
-1,000 ps at SS, the banks' between 798 and 886 ps (F4, skew 216.7 ps). The
-top's register tree is therefore to be balanced on the global route's
-wires, as the bank's is.
+1,000 ps at SS, the banks' between 798 and 886 ps (F4, skew 216.7 ps). Most
+of that offset was one wire: the branch from the trunk to the register
+tree's root ran 222 um on the plain rule without a repeater, 76 ps at global
+route and 148 ps once routed (T14 extracted, ``runs/llc_slice_t14.rst``).
+
+Since T15 the plain-rule branches to the register trees carry a repeater
+every 75 um. The zones (the register tree, each row's group and the
+divider's gate) are aimed 25 ps ahead of the banks' registers on the
+placement estimate and brought to that aim again on the global route's
+wires by delay buffers ahead of each zone's head, added only, since a
+buffer removed after the global route stops the router. On T15's global
+route the bank pins agree within 1.6 ps (255.2 to 256.8 ps), the register
+tree's mean lies 25.1 ps after the banks' registers (726.7 against
+701.6 ps) and the row groups 2 to 21 ps before them
+(``runs/llc_slice_t15.rst``).
 
 Skew is held to 100 ps across both levels and measured flat by the
 project's own script. About 60 ps of it is left to the spread of a bank's

@@ -105,3 +105,43 @@ the top's own registers run about 145 ps behind the banks' once routed.
 The worst setup path launches from the core reset's second stage into the
 error register, and the worst hold paths run from a bank's error outputs
 into the same register.
+
+5. Where the late tree came from, and an ECO trial
+==================================================
+
+A diagnostic read of T14's databases (not committed; one session on the
+global route's estimate of ``5_1_grt`` and one on the SPEF of ``6_final``,
+B9's views, SS) gives the clock arrival at each zone head and the mean of
+each zone's registers.
+
+=======================================  ==========  ==========
+point (SS)                               global      extracted
+                                         route
+=======================================  ==========  ==========
+bank clock pins, mean                    306.6 ps    388.7 ps
+``clk_regs_branch`` input                255.1 ps    326.4 ps
+first delay buffer after the branch      331.1 ps    474.1 ps
+``clk_regs_head`` input                  529.7 ps    693.0 ps
+register tree zone (5,547 registers)     808.3 ps    989.5 ps
+row zones (4 groups, 953 registers)      753.9 to    827.3 to
+                                         770.6 ps    865.8 ps
+=======================================  ==========  ==========
+
+The bank pins grew 82 ps from global route to extraction, the row zones
+73 to 105 ps, the register tree 181 ps. 72 ps of the register tree's
+excess is one wire: the branch from the trunk beside the lowest row's tap
+to the register tree's root, 222 um on the plain rule without a repeater
+(76 ps at global route, 148 ps extracted). The rest of its excess over the
+bank pins, about 26 ps, lies in its delay chain and tree. T15 repeats
+that branch and balances the zones again on the global route.
+
+The top ECO (``5_4_eco``) was tried on T14's routed database on 5
+threads, its first run. On the extracted parasitics the hold repair put
+in 5,184 buffers (hold -122.0 to +6.0 ps at SS), and 9,235 nets lost their
+wires. The incremental global route took about 28 minutes on one thread,
+and the detailed route's first pass reported 19,028 violations at half
+way. The trial was stopped there to free the cores for T15 and B13. It shows
+that the repair and the incremental global route run on the routed top;
+whether the detailed route converges, and how long it takes, was not
+seen. T15, whose tree should leave far fewer hold misses, is the next
+test.

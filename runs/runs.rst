@@ -361,6 +361,41 @@ the stage did not produce the figure.
      - -
      - -
      - ``flat_f4.rst``
+   * - B13
+     - llc_bank
+     - B12's placement, clock gates over 64 registers split by place, tree,
+       global route, detailed route (0 violations), ECO in two rounds,
+       final; sign-off started, result lost with the machine
+     - -22.9 (final stage)
+     - -70.7
+     - +7.8 (SS), +8.7 (FF), final stage
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``llc_bank_b13.rst``
+   * - T15
+     - llc_slice
+     - staged RTL on B12's views, port buffers, repeated register branches,
+       zone balance; routed with 0 violations, final; sign-off without drc
+       and function checks; ECO stopped on DRT-1231
+     - -65.5 (sign-off)
+     - -
+     - -47.6 (FF, sign-off), -87.0 (shift SS)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``llc_slice_t15.rst``
+   * - F5
+     - flat
+     - T15 and B12: stopped reading the top's parasitics on the port-buffer
+       netlist defect (``fill_data[100]`` not connected)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``llc_slice_t15.rst``, section 3
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

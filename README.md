@@ -21,14 +21,18 @@ SIGNOFF FAIL. Flat timing then showed every spine flight losing 150 to 250
 ps a bank row, so the RTL was changed once after its freeze to put a
 register stage on every spine flight (*Irvine-LLC specification*, section
 6.6), and frozen again at commit 4707a55. On the staged RTL both levels
-are now routed and streamed. The bank (B12) reads SIGNOFF OPEN: hold, port
-skew, IR drop, DRC and LVS pass, and it misses setup by 147.5 ps at SS on
-the write-capture gate enables and the slew limit at two clock pins. The
-top (T14, on the routed bank's views) routed with no violation, and the
-first flat run of both routed levels (F4) misses setup by 153.8 ps and
-hold by 127.2 ps at FF with 216.7 ps of skew, because the top's register
-tree arrives about 145 ps after the banks' registers once routed. The
-misses stand in `signoff/pending` and in section 2.
+are routed and streamed. The bank of record (B12) reads SIGNOFF OPEN on
+setup (-147.5 ps at SS, the write-capture gate enables) and slew at two
+clock pins. B13 splits every clock gate of more than 64 registers by
+place; its final stage reports setup -22.9 ps at SS, hold met at SS, TT
+and FF and no slew violation; its sign-off run was lost with the build
+folder when the machine was replaced, and the bank is being rebuilt from
+the committed scripts as B14 (`runs/llc_bank_b13.rst`). The top T15 (on B12's
+views, no ECO) misses setup by 65.5 ps and hold by 47.6 ps at FF by
+sign-off (T14: -151.8 and -118.0 ps), and its netlist carried a
+port-buffer defect (structure, equivalence and the flat run fail on it)
+that commit 53af8e7 mends without a routed run yet (`runs/llc_slice_t15.rst`).
+The misses stand in `signoff/pending` and in section 2.
 
 ## 1. Targets and measured results
 
@@ -86,6 +90,13 @@ Open, each with its figure in `signoff/pending`:
   not close it: the delay must stand ahead of the gates. It also misses the
   slew limit at two clock leaf inputs; a repeater there (B11) ran the branch
   100 ps early (`runs/llc_bank_b11.rst`, `runs/llc_bank_b12.rst`).
+- T15 (commit 079b0f4): the register tree, now repeated and balanced again
+  at global route, lies 25 ps after the banks' registers there; setup
+  -65.5 ps, hold -47.6 ps at FF, 32 slew pins at SS, and a port-buffer
+  netlist defect mended in commit 53af8e7 but not yet rebuilt. The ECO
+  stopped on a pin-name lookup, also mended, not yet rerun. B13's views
+  change the bank's insertion delay (456.3 against 521.4 ps at global
+  route), so the top must be balanced again on them.
 - The top (T14) is routed but its register tree, balanced on the placement
   estimate, arrives about 145 ps after the banks' registers once routed.
   That offset sets its setup (-151.8 ps), hold (-122.0 ps) and removal

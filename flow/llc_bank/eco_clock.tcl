@@ -100,6 +100,18 @@ set far_registers [bank_clock_slew_pins 60.0]
 set shapes_before  [bank_net_shapes]
 set masters_before [bank_masters]
 
+# With no edit the routed database goes forward as it is. B13's round found
+# nothing to edit and still spent 8,626 s in a detailed route of the whole
+# bank that changed no wire.
+if {![llength $moves] && ![llength $far_registers]} {
+  lappend lines "clock branches" "  no edit: port registers within 42 ps, no clock pin over 60 ps" \
+    "  the routed database goes forward unchanged; no route run"
+  bank_save 5_3_clock
+  lappend lines {*}[bank_cell_lines]
+  bank_report $bank_dir/reports/5_3_clock.txt $lines
+  exit
+}
+
 # The global route is opened for changes before the first edit. Opened
 # after the edits, on pins that had already moved, it stopped with GRT-0703
 # (no segment connects to the pin position).

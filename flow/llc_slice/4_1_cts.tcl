@@ -402,21 +402,35 @@ proc zone_means {} {
 set padded 0
 set steps {}
 set balance {}
-# The zones aim placement_lead ps ahead of the banks' registers, since
+# The zones aim their lead (zone_lead) ahead of the banks' registers, since
 # global route adds more to the top's tree wires than to the trunk's: on T14
 # the row zones grew 5 to 20 ps more than the bank pins from here to global
 # route, the register tree 65 ps with its unrepeated branch. 5_1_grt then
 # brings each zone to its aim on the routed estimate, by adding delay only.
-set placement_lead 25.0
+# A zone can only be slowed there, so each must reach the global route early.
+# On T15 (lead 25 ps for all) the register tree and the divider zone grew
+# about 50 ps more than the bank pins from here to global route and came
+# out 25.1 and 29.7 ps late; the row groups grew 4 to 23 ps and came out
+# 2 to 21 ps early. The leads below put each zone at or ahead of 5_1_grt's
+# aim there on the same growth (25 ps early for the register tree and the
+# divider zone, 10 ps for the rows), so that it only adds delay.
+set placement_leads {base 80.0 axi 80.0}
+set row_lead 40.0
+proc zone_lead {zone} {
+  global placement_leads row_lead
+  if {[dict exists $placement_leads $zone]} { return [dict get $placement_leads $zone] }
+  return $row_lead
+}
 for {set round 1} {$round <= 8} {incr round} {
-  set target [expr {[bank_pin_mean] + $insertion - $placement_lead}]
+  set target [expr {[bank_pin_mean] + $insertion}]
   set means [zone_means]
   lassign [register_latency_range clk] low high top_mean
-  set line [format "round %d: aim %.1f ps (bank registers less %.0f), top registers %.1f to %.1f ps," $round $target $placement_lead $low $high]
+  set line [format "round %d: bank registers %.1f ps, top registers %.1f to %.1f ps, zone (aim):" $round $target $low $high]
   set gaps {}
   dict for {zone value} $means {
-    append line [format " %s %.1f" $zone $value]
-    dict set gaps $zone [expr {$target - $value}]
+    set aim [expr {$target - [zone_lead $zone]}]
+    append line [format " %s %.1f (%.1f)" $zone $value $aim]
+    dict set gaps $zone [expr {$aim - $value}]
   }
   lappend balance "$line, $padded delay buffers"
   puts [lindex $balance end]

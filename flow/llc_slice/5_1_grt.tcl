@@ -28,10 +28,18 @@ set_propagated_clock [all_clocks]
 # the repeater spacing below), so 4_1_cts aims the zones early enough that
 # this stage only adds.
 #
-# The aim lies zone_lead ps ahead of the banks' registers: on T14, from
-# global route to extraction, the top's row zones grew 11 ps and the
-# register tree 26 ps (its branch wire aside) more than the bank pins did.
-set zone_lead 15.0
+# Each zone's aim lies its lead ahead of the banks' registers: on T14, from
+# global route to extraction, the top's row zones grew -9 to +13 ps (11 ps
+# on average) and the register tree 27 ps (its branch wire aside) more than
+# the bank pins did (runs/llc_slice_t14.rst, section 5). The divider zone
+# sits beside the register tree's head and takes its lead.
+set zone_leads {base 25.0 axi 25.0}
+set row_zone_lead 10.0
+proc zone_lead {zone} {
+  global zone_leads row_zone_lead
+  if {[dict exists $zone_leads $zone]} { return [dict get $zone_leads $zone] }
+  return $row_zone_lead
+}
 
 proc zone_heads {} {
   set heads {}
@@ -104,7 +112,7 @@ proc free_head_nets {heads} {
 
 # Rounds of balance; returns report lines
 proc balance_zones {label rounds} {
-  global delay_master padded zone_lead
+  global delay_master padded
   set delay_master BUFx4_ASAP7_75t_L
   set padded 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -125,9 +133,10 @@ proc balance_zones {label rounds} {
     }
     set target [expr {[mean $pins] + $insertion}]
     set means [zone_latencies $heads]
-    set line [format "%s round %d: bank registers %.1f ps, aim %.1f;" $label $round $target \
-      [expr {$target - $zone_lead}]]
-    dict for {zone value} $means { append line [format " %s %.1f" $zone $value] }
+    set line [format "%s round %d: bank registers %.1f ps; zone (aim):" $label $round $target]
+    dict for {zone value} $means {
+      append line [format " %s %.1f (%.1f)" $zone $value [expr {$target - [zone_lead $zone]}]]
+    }
     lappend lines $line
     puts $line
     if {$round == $rounds} break
@@ -135,7 +144,7 @@ proc balance_zones {label rounds} {
     set changes {}
     dict for {zone head} $heads {
       if {![dict exists $means $zone]} continue
-      set gap [expr {$target - $zone_lead - [dict get $means $zone]}]
+      set gap [expr {$target - [zone_lead $zone] - [dict get $means $zone]}]
       set step [expr {[dict exists $steps $zone] ? [dict get $steps $zone] : 20.0}]
       set count [expr {int(round($gap / $step))}]
       if {$count != 0} { dict set changes $zone $count }
@@ -152,7 +161,7 @@ proc balance_zones {label rounds} {
         dict set moved $zone $count
       } else {
         lappend lines [format "  %s is late by %.1f ps: no delay buffer is taken out here" \
-          $zone [expr {[dict get $means $zone] - $target + $zone_lead}]]
+          $zone [expr {[dict get $means $zone] - $target + [zone_lead $zone]}]]
       }
     }
     foreach net $freed { $net setDoNotTouch 1 }

@@ -44,7 +44,7 @@ FORCE:
 
 .PHONY: llc_bank-synth llc_bank-floorplan llc_bank-gpl llc_bank-place llc_bank-picture llc_bank-picture-routed \
         llc_bank-cts llc_bank-grt llc_bank-route llc_bank-eco llc_bank-final llc_bank-gds \
-        llc_bank-views llc_bank-check llc_bank-check-bad llc_bank-check-scan-bad platform FORCE
+        llc_bank-views llc_bank-views-early llc_bank-check llc_bank-check-bad llc_bank-check-scan-bad platform FORCE
 
 # ----------------------------------------------------------------------------
 # Platform copy
@@ -270,6 +270,35 @@ $(BANK_VIEWS)/READY: $(BANK_STAMPS)/views
 	if [ -d $(BANK_VIEWS) ]; then mv --exchange -T $(BANK_VIEWS_NEW) $(BANK_VIEWS); \
 	else mv -T $(BANK_VIEWS_NEW) $(BANK_VIEWS); fi
 	rm -rf $(BANK_VIEWS_NEW)
+
+# Early views of the routed stage, before the ECO, in a folder of their own:
+# the slice can be placed and routed on them (SLICE_BANK_VIEWS) while the
+# bank's ECO runs. Nothing delivered is built from them.
+BANK_EARLY_VIEWS := $(BANK_DIR)/views_5_2_route
+
+llc_bank-views-early: $(BANK_EARLY_VIEWS)/READY
+
+$(BANK_STAMPS)/views_early: $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef flow/llc_bank/views.tcl \
+	  flow/llc_bank/check_views.py $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_EARLY_VIEWS)/READY: $(BANK_STAMPS)/views_early
+	@mkdir -p $(BANK_LOGS)
+	rm -rf $(BANK_EARLY_VIEWS).new
+	for corner in SS TT FF; do \
+	  BANK_THREADS=$(BANK_THREADS) BANK_CORNER=$$corner BANK_VIEWS_STAGE=5_2_route \
+	    BANK_VIEWS_DIR=$(BANK_EARLY_VIEWS).new \
+	    openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/views.tcl \
+	    2>&1 | tee $(BANK_LOGS)/views_early_$$corner.log; \
+	  test -s $(BANK_EARLY_VIEWS).new/llc_bank_$$corner.lib; \
+	done
+	BANK_THREADS=$(BANK_THREADS) BANK_CORNER=SS BANK_VIEWS_MODE=shift BANK_VIEWS_STAGE=5_2_route \
+	  BANK_VIEWS_DIR=$(BANK_EARLY_VIEWS).new \
+	  openroad -exit -no_init -threads $(BANK_THREADS) flow/llc_bank/views.tcl \
+	  2>&1 | tee $(BANK_LOGS)/views_early_shift.log
+	python3 flow/llc_bank/check_views.py $(BANK_EARLY_VIEWS).new | tee $(BANK_REPORTS)/views_early_check.txt
+	rm -rf $(BANK_EARLY_VIEWS)
+	mv -T $(BANK_EARLY_VIEWS).new $(BANK_EARLY_VIEWS)
 
 $(addprefix $(BANK_VIEWS)/,llc_bank.lef llc_bank_SS.lib llc_bank_TT.lib llc_bank_FF.lib): $(BANK_VIEWS)/READY
 	@test -s $@

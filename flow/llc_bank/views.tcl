@@ -9,6 +9,10 @@ source flow/llc_bank/closing.tcl
 
 set corner $::env(BANK_CORNER)
 set views  $::env(BANK_VIEWS_DIR)
+# The delivered views come from the final database. Early views of the
+# routed stage (BANK_VIEWS_STAGE = 5_2_route) let the slice start while the
+# bank's ECO runs; the slice is built again on the final views.
+set stage  [expr {[info exists ::env(BANK_VIEWS_STAGE)] ? $::env(BANK_VIEWS_STAGE) : "6_final"}]
 file mkdir $views
 
 # ----------------------------------------------------------------------------
@@ -18,7 +22,7 @@ file mkdir $views
 # every arc. The tree is built, so the arcs run from the clock pin through it.
 set ::llc_bank_views   1
 set ::clock_tree_built 1
-bank_open_corners 6_final [list $corner] 0
+bank_open_corners $stage [list $corner] 0
 
 # Shift mode gives only its constraints, from a session of its own
 if {[info exists ::env(BANK_VIEWS_MODE)] && $::env(BANK_VIEWS_MODE) eq "shift"} {
@@ -27,7 +31,7 @@ if {[info exists ::env(BANK_VIEWS_MODE)] && $::env(BANK_VIEWS_MODE) eq "shift"} 
   exit
 }
 
-read_spef -corner $corner $bank_dir/6_final.spef
+read_spef -corner $corner $bank_dir/$stage.spef
 bank_read_sdc $bank_sdc
 set_propagated_clock [all_clocks]
 
@@ -56,8 +60,9 @@ set handle [open $library w]
 puts -nonewline $handle $text
 close $handle
 
-bank_report $bank_dir/reports/views_$corner.txt [bank_clock_lines [list $corner]]
-file copy -force $bank_dir/reports/views_$corner.txt $views/clock_$corner.txt
+set report $bank_dir/reports/views_[expr {$stage eq "6_final" ? "" : "${stage}_"}]$corner.txt
+bank_report $report [bank_clock_lines [list $corner]]
+file copy -force $report $views/clock_$corner.txt
 
 # The other views come from the slow corner's session
 if {$corner ne "SS"} {
@@ -69,7 +74,7 @@ if {$corner ne "SS"} {
 # ----------------------------------------------------------------------------
 write_verilog -remove_cells {FILLER* TAPCELL*} $views/llc_bank.v
 write_sdc $views/llc_bank_func.sdc
-file copy -force $bank_dir/6_final.spef $views/llc_bank.spef
+file copy -force $bank_dir/$stage.spef $views/llc_bank.spef
 
 # ----------------------------------------------------------------------------
 # Abstract

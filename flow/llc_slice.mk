@@ -186,11 +186,12 @@ $(SLICE_STAMPS)/5_3_route: FORCE $(SLICE_DIR)/5_1_grt.odb
 $(SLICE_DIR)/5_3_route.odb: $(SLICE_STAMPS)/5_3_route
 	$(call slice_openroad,5_3_route)
 
-# ECO on extracted parasitics, kept out of the chain to the final database:
-# its detailed route reassigns the tracks of every net and takes as long as
-# the first route (about two hours). The extraction runs in a session of
-# its own, since the extractor drops the router's patches from the
-# database it reads.
+# ECO on extracted parasitics, in the chain to the final database since
+# T16: only the nets it touches lose their wires (T9's first ECO reassigned
+# every net and was kept out of the chain for that). T15 without it missed
+# hold by 47.6 ps at FF and setup by 65.5 ps at SS by sign-off. The
+# extraction runs in a session of its own, since the extractor drops the
+# router's patches from the database it reads.
 $(SLICE_DIR)/5_3_route.spef: $(SLICE_DIR)/5_3_route.odb flow/llc_slice/extract.tcl
 	$(SLICE_ENV) SLICE_STAGE=5_3_route openroad -exit -no_init -threads $(SLICE_THREADS) \
 	  flow/llc_slice/extract.tcl 2>&1 | tee $(SLICE_LOGS)/5_4_extract.log
@@ -203,8 +204,8 @@ $(SLICE_STAMPS)/5_4_eco: FORCE $(SLICE_DIR)/5_3_route.spef
 $(SLICE_DIR)/5_4_eco.odb: $(SLICE_STAMPS)/5_4_eco
 	$(call slice_openroad,5_4_eco)
 
-$(SLICE_STAMPS)/6_final: FORCE $(SLICE_DIR)/5_3_route.odb
-	@scripts/stamp.sh $@ $(SLICE_DIR)/5_3_route.odb $(SLICE_COMMON) flow/llc_slice/6_final.tcl \
+$(SLICE_STAMPS)/6_final: FORCE $(SLICE_DIR)/5_4_eco.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_4_eco.odb $(SLICE_COMMON) flow/llc_slice/6_final.tcl \
 	  flow/llc_slice/checks.tcl
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_STAMPS)/6_final

@@ -5,7 +5,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 
 read_views
-read_db $build/5_3_route.odb
+read_db $build/5_4_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -105,6 +105,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
+# Setup once more on the hold buffers' routes. On B13 and B14 the setup
+# repair ended at -1.1 ps and the hold buffers, their legalization and
+# route took it to -48.9 ps: a BUFx2 hold buffer came to drive the 26 fF
+# wire from a write data input to its beat-0 capture register (154 ps).
+# The hold buffers stay, so no buffer is removed.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+
 # The hold buffers and their incremental route leave long nets over the
 # slew limit (18 at SS on an earlier bank, up to 660 ps), which are
 # repaired once more. The detailed route then follows this stage's global

@@ -1694,6 +1694,15 @@ and the worst setup slack is -48.9 ps (TNS -280 ps) against -168.9 ps
 521.4 to 456.3 ps at SS on the global route, so the top must be balanced
 again on B13's views.
 
+The bank's global route repairs setup, then hold, and since B14 setup once
+more after the hold buffers' incremental route, with buffer removal off so
+that the hold buffers stay. On B13 the hold buffers and their route took
+setup from -1.1 to -48.9 ps: a BUFx2 hold buffer came to drive the 26 fF
+wire from a write data input to its capture register. B14 ends its global
+route at -22.7 ps (TNS -55.5 ps, against -279.9 ps), on three write-capture
+gate copies' enables, and reads -6.3 ps on the extracted wires of its
+detailed route (B13: -24.2 ps) (``runs/llc_bank_b14.rst``).
+
 The top's trunk is a chain of BUFx24 up the spine, at most 250 um apart,
 routed under a rule of its own (0.16 um wide on M6 and M7 at 0.096 um
 spacing), so that the buses on M7 do not load it. A bank clock pin is five

@@ -1,0 +1,91 @@
+=====================================================================
+llc_bank B14: rebuilt from scratch, setup repaired after hold buffers
+=====================================================================
+
+1. Run
+======
+
+B14 builds the bank of the staged RTL (commit 4707a55) from an empty
+build folder on a replaced machine, with the committed scripts of commit
+8a3a525 and the global route stage of commit ef43c5a. Synthesis to
+placement ran on 8 threads, the tree, global route and detailed route on
+12, the ECO rounds and the final stage on 8.
+
+The tree stage and the first part of the global route gave B13's figures
+to the tenth of a picosecond (register mean 456.3 ps at SS, spread 67.2
+ps, setup -48.9 ps after the repair, hold +18.2 ps at SS and -3.5 ps at
+FF, 23,027 cells), although B13 ran them on 3 and 4 threads: those stages
+repeat across thread counts.
+
+2. Global route: setup once more after the hold buffers
+=======================================================
+
+B13's global route ended its setup repair at -1.1 ps; the hold repair
+that followed, its legalization and incremental route took setup to
+-48.9 ps. The worst path then ran from ``wr_data[123]`` through two hold
+buffers at the port and a BUFx2 hold buffer that drove the 26 fF wire to
+the beat-0 capture register (154.5 ps on that stage alone). Commit ef43c5a
+runs the setup repair once more after the hold buffers' route, with buffer
+removal off so that the hold buffers stay.
+
+===============================  ==================  ==================
+figure at global route (SS)      B13                 B14
+===============================  ==================  ==================
+setup after repair               -48.9 ps            -22.7 ps
+setup TNS                        -279.9 ps           -55.5 ps
+hold SS / FF                     +18.2 / -3.5 ps     +18.2 / -3.5 ps
+register mean, range             456.3 ps,           456.3 ps,
+                                 417.3 to 484.5      417.3 to 484.5
+cells                            23,027              23,021
+run time                         3,034 s (4 thr.)    1,435 s (12 thr.)
+===============================  ==================  ==================
+
+The four paths left below zero are the enables of three beat-1 write
+capture gate copies from ``wr_last`` and ``wr_valid`` (-22.7 to -3.6 ps):
+the enable crosses the beat channel to six copies, and each copy's clock
+pin stands 105 to 135 ps ahead of its registers.
+
+3. Detailed route and extraction
+================================
+
+The detailed route took 1,240 s on 12 threads (B13: 4,733 s on 7) and
+ended with no violation. The clock ECO round found no port register more
+than 42 ps off the mean and no clock pin over 60 ps of slew, and since
+commit 8a3a525 wrote the routed database forward without a route (51 s;
+B13's round took 8,626 s for the same outcome). On the extracted wires,
+before the repair round:
+
+==============================  ===================  ===================
+figure (extracted)              B13                  B14
+==============================  ===================  ===================
+setup SS                        -24.2 ps             -6.3 ps (TNS -20.7)
+hold SS / FF                    -                    +0.1 / -7.8 ps
+port skew SS / TT / FF          -                    33.5 / 27.3 / 26.8
+pins over the slew limit, SS    -                    67
+register mean, range (SS)       -                    425.1 ps, 391.6 to
+                                                     448.3
+==============================  ===================  ===================
+
+4. Trials not taken into the flow
+=================================
+
+Two changes aimed at the gate enables were tried on B14's global-route
+database and left out:
+
+* Delay buffers ahead of the clock pin of each gate copy whose enable
+  misses setup (one BUFx2, about 25 ps at SS, with its registers kept
+  within 35 ps of the mean). On the global route's parasitics, after the
+  incremental route of the changed clock nets, the worst setup went from
+  -24.2 to -30.8 ps: the copies that shared a parent net with a changed
+  one came out up to 30 ps earlier, so their enables and data inputs got
+  worse. A clock edit needs a routed round of its own to be judged, as the
+  clock ECO round does.
+* Write-capture copies of at most 32 registers, each driving its
+  registers directly as an ICGx4 with the tree buffers below it removed
+  (84 buffers), so that the balance puts the delay ahead of the gate. At
+  the tree stage the gate clock pins stood 95 to 107 ps ahead of the
+  register mean (the ICG's own delay is most of it), against 105 to 135
+  ps with the tree, the enables read +0.6 ps (B14's tree stage: the
+  worst path +0.4 ps elsewhere), and the register range widened from
+  342.9-393.4 ps (50.5 ps) to 319.1-403.4 ps (84.3 ps). It was stopped at
+  the tree stage.

@@ -43,7 +43,7 @@ endef
 FORCE:
 
 .PHONY: llc_bank-synth llc_bank-floorplan llc_bank-gpl llc_bank-place llc_bank-picture llc_bank-picture-routed \
-        llc_bank-cts llc_bank-grt llc_bank-route llc_bank-eco llc_bank-final llc_bank-gds \
+        llc_bank-cts llc_bank-grt llc_bank-route llc_bank-eco llc_bank-trim llc_bank-final llc_bank-gds \
         llc_bank-views llc_bank-views-early llc_bank-check llc_bank-check-bad llc_bank-check-scan-bad platform FORCE
 
 # ----------------------------------------------------------------------------
@@ -186,11 +186,23 @@ $(BANK_STAMPS)/eco: $(BANK_DIR)/5_3_clock.odb $(BANK_DIR)/5_3_clock.spef FORCE
 $(BANK_DIR)/5_3_eco.odb: $(BANK_STAMPS)/eco
 	$(call bank_openroad,eco)
 
+# Delay cells that the ECO's hold repair left on failing setup paths, read
+# on the ECO's own extracted wires and swapped for buffers where hold allows
+# (B14: an HB4xp67 on a 51 um write data net, 230 ps at SS)
+llc_bank-trim: $(BANK_DIR)/5_4_trim.odb
+
+$(BANK_STAMPS)/eco_trim: $(BANK_DIR)/5_3_eco.odb $(BANK_DIR)/5_3_eco.spef FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_3_eco.odb $(BANK_DIR)/5_3_eco.spef flow/llc_bank/eco_trim.tcl \
+	  flow/llc_bank/eco_common.tcl $(BANK_CLOSING) $(BANK_SDC)
+
+$(BANK_DIR)/5_4_trim.odb: $(BANK_STAMPS)/eco_trim
+	$(call bank_openroad,eco_trim)
+
 # Fill, final database, DEF, parasitics and sign-off timing
 llc_bank-final: $(BANK_DIR)/6_final.odb
 
-$(BANK_STAMPS)/final: $(BANK_DIR)/5_3_eco.odb FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/5_3_eco.odb flow/llc_bank/final.tcl $(BANK_CLOSING) $(BANK_SDC)
+$(BANK_STAMPS)/final: $(BANK_DIR)/5_4_trim.odb FORCE
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_4_trim.odb flow/llc_bank/final.tcl $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_DIR)/6_final.odb: $(BANK_STAMPS)/final
 	$(call bank_openroad,final)

@@ -5,8 +5,8 @@ source flow/llc_bank/setup.tcl
 source flow/llc_bank/closing.tcl
 set ::clock_tree_built 1
 
-# BANK_ROUTED names the routed database: the ECO stage's by default
-set routed [expr {[info exists ::env(BANK_ROUTED)] ? $::env(BANK_ROUTED) : "5_3_eco"}]
+# BANK_ROUTED names the routed database: the trim round's by default
+set routed [expr {[info exists ::env(BANK_ROUTED)] ? $::env(BANK_ROUTED) : "5_4_trim"}]
 bank_open_corners $routed {SS TT FF} 0
 
 set views $bank_dir/views

@@ -89,3 +89,68 @@ database and left out:
   worst path +0.4 ps elsewhere), and the register range widened from
   342.9-393.4 ps (50.5 ps) to 319.1-403.4 ps (84.3 ps). It was stopped at
   the tree stage.
+
+5. ECO round
+============
+
+The repair round (``5_3_eco``, 2,295 s on 8 threads) repaired 67 slew
+pins, setup (-6.3 to -4.8 ps) and hold at FF (-7.8 to +7.2 ps, two delay
+cells ahead of endpoints the repair left), and rerouted 207 touched nets.
+Its first detailed route stopped on a pin without access point
+(DRT-1231, ``u_read/g_beat[0].g_word[3].u_encoder/_138_/A``); the retry
+freed that pin's net and ended with 551 router violations that stayed
+for all 64 passes, metal spacing between the split gates' root clock nets
+and the supply rails on M1 and M2, inside the cells' own pin shapes. The
+sign-off deck read none of them (``signoff run --only drc`` on the final
+stage of this round: pass, 65 of 323 windows), and the next round's route
+cleared them.
+
+Extracted again at the final stage, setup read -25.9 ps at SS (TNS -82.8
+ps): the hold repair had put an HB4xp67 delay cell halfway along the
+51 um net from ``wr_data[27]`` to its input buffer, where the repair saw
+no wire, and routed it drove 13.9 fF in 230 ps at SS, while hold on the
+same paths kept 95.3 ps at FF. ``wr_data[43]`` had the same.
+
+6. Trim round
+=============
+
+The trim round (``5_4_trim``, commit 254a109, 1,360 s on 8
+threads) reads the repair round's extracted wires, and gives each delay
+or hold cell on a path that misses setup at SS the fastest buffer that
+keeps the paths through it 12 ps inside hold at FF, timed on the same
+wires before anything moves:
+
+=====================  ====================  ==========================
+cell                   before                BUFx4 in its place
+=====================  ====================  ==========================
+``hold11801``          setup -25.9 ps,       setup +157.2 ps,
+(``wr_data[27]``)      hold +95.3 ps at FF   hold +20.4 ps at FF
+``hold11859``          setup -13.1 ps,       setup +158.7 ps,
+(``wr_data[43]``)      hold +94.9 ps at FF   hold +24.1 ps at FF
+=====================  ====================  ==========================
+
+Only the two cells' four nets were routed again, with no violation left.
+
+7. Final stage
+==============
+
+==========================================  ============  =============
+figure (final stage's own report)           B13           B14
+==========================================  ============  =============
+setup at SS / TT / FF                       -22.9 /       -5.5 / +78.9
+                                            +102.1 /      / +129.2 ps
+                                            +150.6 ps
+setup TNS at SS                             -70.7 ps      -10.2 ps
+hold at SS / TT / FF                        +7.8 / +11.1  +7.0 / +10.4
+                                            / +8.7 ps     / +7.9 ps
+register mean at SS, range                  425.3 ps,     425.3 ps,
+                                            391.5-447.9   392.1-448.7
+cells                                       23,136        23,126
+==========================================  ============  =============
+
+The last miss at the flow's budget (530 ps on ``wr_`` inputs) is the
+enable of ``u_data/g_beat[1].u_gate/u_cell_split_3`` from ``wr_last``
+(-5.5 ps); sign-off's own port budget for every input is 520 ps. The
+views (one session a corner) give the register mean as the clock tree
+path: 394.4 ps at SS, 296.8 ps at TT and 241.5 ps at FF, within 0.2 ps of
+the early views of the routed stage that the top T16 was built on.

@@ -22,6 +22,89 @@ set lines [bank_figures "extracted, after the ECO"]
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout cap slew} -digits 1 \
   > $bank_dir/reports/5_4_trim_extracted_paths.txt
 
+# ----------------------------------------------------------------------------
+# Clock gate flavours
+# ----------------------------------------------------------------------------
+# A write-capture gate copy whose enable misses setup stands its own delay
+# and the tree below it ahead of its registers (B14: the clock pin of
+# u_data/g_beat[1].u_gate/u_cell_split_3 128 ps ahead of the mean, enable
+# -5.5 ps at SS). A faster flavour of the same gate (same footprint and
+# pins, so no wire changes) sets up in less time but clocks its registers
+# earlier, so each gate takes the flavour whose worst slack over its
+# enable and its registers' data inputs is best.
+# Data pins of the registers behind a clock gate, through tree buffers
+set trim_data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ne "D"} continue
+  dict set trim_data_pins [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+}
+proc trim_gate_registers {gate} {
+  global trim_data_pins
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load getFirstOutput] getNet]
+      } elseif {[dict exists $trim_data_pins [$load getName]]} {
+        lappend pins [dict get $trim_data_pins [$load getName]]
+      }
+    }
+  }
+  if {![llength $pins]} { error "no register behind clock gate [$gate getName]" }
+  return $pins
+}
+
+proc trim_worst {pins} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -to $pins -path_delay max -corner SS \
+                      -group_path_count [llength $pins] -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+set gate_misses {}
+foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max 5.0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[file tail [get_full_name $pin]] ne "ENA"} continue
+  lappend gate_misses [list [sta::sta_to_db_inst [$pin instance]] $pin [$pin instance]]
+}
+set gate_swaps 0
+foreach miss $gate_misses {
+  lassign $miss gate enable sta_gate
+  set original [$gate getMaster]
+  set family [regsub {_(L|R|SL)$} [$original getName] ""]
+  set pins [concat [list $enable] [trim_gate_registers $gate]]
+  set best_master $original
+  set best [trim_worst $pins]
+  set line [format "  %s: %s %.1f ps" [bank_name [$gate getName]] [$original getName] $best]
+  foreach flavor {L R SL} {
+    set master [[ord::get_db] findMaster ${family}_$flavor]
+    if {$master eq "NULL" || $master eq $original} continue
+    $gate swapMaster $master
+    set worst [trim_worst $pins]
+    append line [format ", %s %.1f ps" [$master getName] $worst]
+    if {$worst > $best} {
+      set best $worst
+      set best_master $master
+    }
+  }
+  $gate swapMaster $best_master
+  if {$best_master ne $original} { incr gate_swaps }
+  lappend lines "$line: [$best_master getName] kept"
+}
+lappend lines "clock gate flavours changed: $gate_swaps of [llength $gate_misses] gates with enables under 5 ps"
+lappend lines {*}[bank_figures "after the gate flavours"]
+
+# ----------------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------------
 set hold_margin 12.0
 # Replacements from the fastest to the slowest; each cell takes the fastest
 # that keeps the paths through it at the hold margin at FF

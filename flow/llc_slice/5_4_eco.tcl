@@ -128,11 +128,12 @@ puts "eco: $touched nets lose their wires"
 global_route -end_incremental -congestion_report_file $build/reports/5_4_congestion.rpt
 
 # The detailed router can stop on a pin of an untouched net whose access
-# the new wires took (DRT-1231). That net loses its wires too, and the
-# router runs again.
-set attempts 0
-while 1 {
-  incr attempts
+# the new cells took (DRT-1231). On T16 freeing only the named nets let the
+# next run stop on another pin four times over, each run starting again from
+# more violations (9,338 to 11,108). After the first stop every signal net
+# loses its wires and keeps its guides, and the router runs once more.
+proc run_detailed_route {} {
+  global build
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
@@ -142,39 +143,41 @@ while 1 {
       -verbose              1
   } message]
   set text [utl::teeStringEnd]
-  if {!$failed} break
+  return [list $failed $message $text]
+}
+
+set attempts 1
+set rerouted_all 0
+lassign [run_detailed_route] failed message text
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempts >= 4 || ![llength $pins]} {
+  if {![llength $pins]} {
     error "eco: detailed route failed: $message"
   }
-  foreach {line pin} $pins {
-    # The router prints the database's own name, escapes and all (T15:
-    # u_fill_buffer/byte_lane\[2\].slot\[1\].data\[1\]$_DFF_P_/SE); the
-    # name without its escapes is tried too
-    set net "NULL"
-    foreach name [list $pin [string map {\\ ""} $pin]] {
-      set split [string last / $name]
-      set inst [[ord::get_db_block] findInst [string range $name 0 $split-1]]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $name $split+1 end]]
-        if {$iterm ne "NULL"} { set net [$iterm getNet] }
-      } elseif {[set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
-        set net [$bterm getNet]
-      }
-      if {$net ne "NULL"} break
+  foreach {line pin} $pins { puts "eco: $pin has no access point" }
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
     }
-    if {$net eq "NULL"} {
-      error "eco: no pin or port named $pin, which the router names"
-    }
-    puts "eco: [$net getName] loses its wires, $pin has no access point"
-    destroy_wire $net
+  }
+  puts "eco: every signal net loses its wires ($unwired), the guides stay"
+  set rerouted_all $unwired
+  incr attempts
+  lassign [run_detailed_route] failed message text
+  if {$failed} {
+    error "eco: detailed route failed again: $message"
   }
 }
 
 set violations [drt::detailed_route_num_drvs]
 save_stage 5_4_eco
 
-set lines [list [format "%-24s %d" nets_rerouted $touched] [format "%-24s %d" router_violations $violations]]
+set lines [list [format "%-24s %d" nets_rerouted $touched] \
+  [format "%-24s %d" nets_rerouted_all $rerouted_all] [format "%-24s %d" router_runs $attempts] \
+  [format "%-24s %d" router_violations $violations]]
 foreach line $before {
   lappend lines [format "%-40s %s" "[lindex $line 0] (extracted, before)" [lindex $line 1]]
 }

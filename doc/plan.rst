@@ -1703,6 +1703,19 @@ route at -22.7 ps (TNS -55.5 ps, against -279.9 ps), on three write-capture
 gate copies' enables, and reads -6.3 ps on the extracted wires of its
 detailed route (B13: -24.2 ps) (``runs/llc_bank_b14.rst``).
 
+After its ECO round (repair on the extracted wires, then a reroute of the
+touched nets only) the bank has a trim round of its own (``5_4_trim``),
+timed on the ECO's extracted wires without moving anything first. Each
+clock gate whose enable misses setup takes the flavour of the same gate
+(same footprint, no wire change) whose worst slack over its enable and its
+registers' data inputs is best, and each delay or hold cell on a path that
+misses setup takes the fastest buffer that keeps the paths through it 12 ps
+inside hold at FF. The ECO's hold repair sees no wire on the nets of the
+cells it adds: on B14 it put an HB4xp67 halfway along a 51 um write data
+net, which routed took 230 ps at SS. With the three beat-1 capture gate
+copies on ICGx1_L and four delay cells swapped, B14 reads setup +2.4 ps and
+hold +6.8 ps by sign-off, and every sign-off check passes.
+
 The top's trunk is a chain of BUFx24 up the spine, at most 250 um apart,
 routed under a rule of its own (0.16 um wide on M6 and M7 at 0.096 um
 spacing), so that the buses on M7 do not load it. A bank clock pin is five

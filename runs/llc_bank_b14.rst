@@ -131,26 +131,64 @@ cell                   before                BUFx4 in its place
 
 Only the two cells' four nets were routed again, with no violation left.
 
-7. Final stage
-==============
+7. Final stage after the trim round
+===================================
 
 ==========================================  ============  =============
 figure (final stage's own report)           B13           B14
 ==========================================  ============  =============
-setup at SS / TT / FF                       -22.9 /       -5.5 / +78.9
-                                            +102.1 /      / +129.2 ps
+setup at SS / TT / FF                       -22.9 /       +2.6 / +90.8
+                                            +102.1 /      / +133.5 ps
                                             +150.6 ps
-setup TNS at SS                             -70.7 ps      -10.2 ps
-hold at SS / TT / FF                        +7.8 / +11.1  +7.0 / +10.4
-                                            / +8.7 ps     / +7.9 ps
-register mean at SS, range                  425.3 ps,     425.3 ps,
-                                            391.5-447.9   392.1-448.7
+setup TNS at SS                             -70.7 ps      0 ps
+hold at SS / TT / FF                        +7.8 / +11.1  +6.7 / +10.1
+                                            / +8.7 ps     / +7.6 ps
+register mean at SS                         425.3 ps      425.3 ps
 cells                                       23,136        23,126
 ==========================================  ============  =============
 
-The last miss at the flow's budget (530 ps on ``wr_`` inputs) is the
-enable of ``u_data/g_beat[1].u_gate/u_cell_split_3`` from ``wr_last``
-(-5.5 ps); sign-off's own port budget for every input is 520 ps. The
-views (one session a corner) give the register mean as the clock tree
+With the trim round of commit 254a109 alone (delay cells only) the final
+stage read -5.5 ps at SS, on the enable of
+``u_data/g_beat[1].u_gate/u_cell_split_3`` from ``wr_last``, and sign-off
+read -6.4 ps there (3 endpoints, -13.1 ps in all), its only failing check
+besides three stale pending rows. Commit 3967c67 adds the gate flavours to
+the round: the three beat-1 copies whose enables missed take ICGx1_L
+(split_3 -5.4 -> +8.3 ps over its enable and its registers, split_4 -2.4
+-> +9.1 ps, split_5 -2.3 -> -2.1 ps), and with four delay cells swapped
+(``hold11801``, ``hold11859``, ``hold11863`` and ``hold8511``) the round
+ran in 1,269 s and its route ended with no violation.
+
+The views (one session a corner) give the register mean as the clock tree
 path: 394.4 ps at SS, 296.8 ps at TT and 241.5 ps at FF, within 0.2 ps of
 the early views of the routed stage that the top T16 was built on.
+
+8. Sign-off
+===========
+
+``signoff run signoff/llc_bank.toml -j 8 --record`` on the final database
+of section 7 (commit 07054b8, 10 minutes) reads::
+
+   SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+======================  ================================================
+check                   figure
+======================  ================================================
+setup, func and shift   +2.4 ps at SS (``wr_data[180]`` into its capture
+                        register), +90.3 ps at TT
+hold, func and shift    +6.8 ps at SS, +9.2 ps at TT, +7.5 ps at FF
+                        (``wr_data[68]`` into its capture register)
+port skew               32.8 / 27.6 / 27.0 ps at SS / TT / FF (limit 47)
+clock slew at TT        50.0 ps (limit 60)
+slew, capacitance       0 pins over in every mode and corner
+IR drop                 0.64% on VDD and VSS (limit 1%)
+drc                     0 violations on 65 of 323 windows
+lvs, equiv, gatesim,    pass
+mutants, bench, power
+power                   59.3 mW at TT
+======================  ================================================
+
+The run wrote the bank's row of ``runs/signoff.csv``. A run without
+``--record`` on the same database read SIGNOFF OPEN, open only on that
+record. B14 is the bank of record from here on; the top has yet to be
+built on its final views (``llc_slice_t16.rst``).

@@ -396,6 +396,30 @@ the stage did not produce the figure.
      - -
      - -
      - ``llc_slice_t15.rst``, section 3
+   * - B14
+     - llc_bank
+     - rebuilt from scratch: setup repaired again after the hold buffers at
+       global route, ECO, trim round (gate flavours, delay cells on failing
+       paths), final, GDS, views; sign-off: every check passes, recorded
+     - +2.4 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 (sign-off drc, 65 of 323 windows)
+     - 3,296 (final)
+     - ``llc_bank_b14.rst``
+   * - T16
+     - llc_slice
+     - staged RTL on B14's early views (routed stage), mended port
+       buffers, zone leads by zone; routed with 0 violations; first ECO
+       stopped on DRT-1231 four times
+     - -30.2 (5_3_route, extracted)
+     - -31.7
+     - -24.9 (FF, 5_3_route, extracted)
+     - 0
+     - 0 (router)
+     - 6,537 (5_3_route)
+     - ``llc_slice_t16.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

@@ -462,9 +462,9 @@ and the top's run counts each bank at the 57.0 mW of its own run.
 =====  ===========  ===============================================  ======
 Level  Share        Measured                                         Run
 =====  ===========  ===============================================  ======
-bank   1% (7 mV)    5.03%, 0.47% with the grid fix                   B5, B6
-top    2% (14 mV)   4.09% on VSS, 2.99% on VDD                       T9
-both   3% (21 mV)   not met                                          B5, T9
+bank   1% (7 mV)    0.64% on VDD and VSS by sign-off                 B14
+top    2% (14 mV)   0.96% on VDD, 0.59% on VSS by sign-off           T14
+both   3% (21 mV)   1.60% on VDD, 1.23% on VSS, the sum of the two   B14, T14
 =====  ===========  ===============================================  ======
 
 4. Clock

@@ -14,42 +14,46 @@ machine. The specification is `doc/plan.rst`, the ports and registers
 
 ![Placed slice with its eight banks, and the bank partition beside it](doc/images/llc_slice.png)
 
-**The design is not signed off.** The first full pass (RTL of commit
-e1f0cac) routed both levels, streamed them to GDS, ran `signoff` on each
-and timed the slice flat: the bank (B5) read SIGNOFF OPEN and the top (T9)
-SIGNOFF FAIL. Flat timing then showed every spine flight losing 150 to 250
-ps a bank row, so the RTL was changed once after its freeze to put a
-register stage on every spine flight (*Irvine-LLC specification*, section
-6.6), and frozen again at commit 4707a55. On the staged RTL both levels
-are routed and streamed. The bank of record (B12) reads SIGNOFF OPEN on
-setup (-147.5 ps at SS, the write-capture gate enables) and slew at two
-clock pins. B13 splits every clock gate of more than 64 registers by
-place; its final stage reports setup -22.9 ps at SS, hold met at SS, TT
-and FF and no slew violation; its sign-off run was lost with the build
-folder when the machine was replaced, and the bank is being rebuilt from
-the committed scripts as B14 (`runs/llc_bank_b13.rst`). The top T15 (on B12's
-views, no ECO) misses setup by 65.5 ps and hold by 47.6 ps at FF by
-sign-off (T14: -151.8 and -118.0 ps), and its netlist carried a
-port-buffer defect (structure, equivalence and the flat run fail on it)
-that commit 53af8e7 mends without a routed run yet (`runs/llc_slice_t15.rst`).
-The misses stand in `signoff/pending` and in section 2.
+**The design is not signed off: the bank is, the top is not.** The first
+full pass (RTL of commit e1f0cac) routed both levels, streamed them to GDS,
+ran `signoff` on each and timed the slice flat: the bank (B5) read SIGNOFF
+OPEN and the top (T9) SIGNOFF FAIL. Flat timing then showed every spine
+flight losing 150 to 250 ps a bank row, so the RTL was changed once after
+its freeze to put a register stage on every spine flight (*Irvine-LLC
+specification*, section 6.6), and frozen again at commit 4707a55.
+
+On the staged RTL the bank B14, rebuilt from an empty build folder, reads
+**SIGNOFF PASS** (commit 07054b8, recorded in `runs/signoff.csv`): setup
++2.4 ps at SS, hold +6.8 ps, port skew 32.8 ps, IR drop 0.64%, drc and lvs
+clean (`runs/llc_bank_b14.rst`). It took three changes over B12 (setup
+-147.5 ps by sign-off): clock gates split by place (B13), setup repaired
+again after the hold buffers at global route, and a trim round after the
+ECO that swaps delay cells and clock gate flavours on failing paths. The
+top T16 is routed with no violation on B14's early views (written from
+its detailed route, before the ECO) and reads setup -30.2 ps and hold
+-24.9 ps at FF on its extracted wires (T15: -65.5 and -47.6 ps by
+sign-off); its ECO is being mended (`runs/llc_slice_t16.rst`). The top must
+be built again on B14's final views before both levels and the flat run
+can be judged together. The misses stand in `signoff/pending` and in
+section 2.
 
 ## 1. Targets and measured results
 
 Each figure names its run (`runs/runs.rst`) and the commit that recorded
 it. Figures of B5, T9, F2 and F3 come from the RTL of commit e1f0cac and
-do not describe the staged RTL. B12 is the routed and signed bank of the
-staged RTL (sign-off run on its final database, commit f7a25c4), T14 the
-routed top on B9's views (commit 5d4f50b, sign-off without drc and the
-function checks) and F4 the flat run of T14 with B9. B9 and B12 share
-their placement, tree and route. Figures of B8, T10, T11 and T13 are
+do not describe the staged RTL. B14 is the signed-off bank of the staged
+RTL (SIGNOFF PASS on its final database, commit 07054b8), T16 the routed
+top on B14's early views (commit 6b3102f; figures on its extracted wires
+before the ECO), T15 the routed top on B12's views (sign-off without drc
+and the function checks, commit 079b0f4), T14 the routed top on B9's views
+and F4 the flat run of T14 with B9. Figures of B8, T10, T11 and T13 are
 estimates from placement, clock tree or global route. Every slack rests on
 the SRAMs' typical-only views and is an estimate in that respect.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank -147.5 ps at SS and -15.4 ps at TT by sign-off, on the write-capture gate enables, whose clock pins stand about 370 ps ahead of the register mean; top -151.8 ps by sign-off (core reset into the error register, top tree about 145 ps late once routed); flat -153.8 ps. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B12 (f7a25c4), T14 (5d4f50b), F4 (1dc4105); T9 (b0cfab9), F3 (fa16679) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank +17.3 ps at SS and +6.1 ps at FF by sign-off, in both modes; top -122.0 ps at SS and -118.0 ps at FF by sign-off; flat -149.5 ps at SS, -127.2 ps at FF, -213.8 ps in shift. Routed, e1f0cac: flat -37.6 ps at FF | B12, T14, F4; F3 |
+| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank +2.4 ps at SS and +90.3 ps at TT by sign-off (SIGNOFF PASS); top -30.2 ps on T16's extracted wires before its ECO, and -65.5 ps by sign-off on T15 (no ECO, B12's views); flat -153.8 ps on T14 and B9 (F4), not run on B14. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B14 (07054b8), T16 (6b3102f), T15 (079b0f4), F4 (1dc4105); T9 (b0cfab9), F3 (fa16679) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top -14.2 ps at SS and -24.9 ps at FF on T16's extracted wires before its ECO; flat -127.2 ps at FF on F4. Routed, e1f0cac: flat -37.6 ps at FF | B14, T16, F4; F3 |
 | Slice port budgets: request 330, write 380, fill 420 ps in; read 470, victim 510 ps out; AXI4-Lite half its period | met by the top's SDC | the top's SDC passes the `sdc` check of sign-off, also in the early run of the staged RTL | T9 (0d1cb49), CI (69a901c) |
 | Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | measured on the staged RTL (F4): the top leaves the request and write inputs 543 to 783 ps after the bank registers' mean at SS (budgets 520 and 530 ps) and needs outputs up to 131 ps before it at FF (budget 0 ps), all carrying the top tree's offset; not revised from F4 for that reason (plan, section 12). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F4 (1dc4105) |
 | Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (4707a55) |
@@ -57,12 +61,12 @@ the SRAMs' typical-only views and is an estimate in that respect.
 | Bank starting utilization | 54% | 53.9% (54.5% with scan flops) | B1 (4972b59), B2 (6581d39) |
 | Channels between partitions | 10 um | 1.92 um, all six | F4 |
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7, grid on M8-M9; sign-off `routing` passes | B5 (00c711b), T9 (b0cfab9) |
-| SLVT share | 35% | 1.55% of 234,796 cells flat; 1.8% of the bank's cells | F4, B12 |
-| Clock skew across both levels | 100 ps | flat 216.7 ps at SS and 172.0 ps at FF: each bank copy spreads 66 ps at SS, the top's registers arrive up to 1,014.9 ps against the banks' 798 to 886 ps. The bank alone: clock skew 77.7 ps and port skew 38.9 ps (limit 47 ps) by sign-off; the bank pins within 9.8 ps at the top's global route | F4, B12, T14 |
-| Static IR drop, bank and top shares | 1% and 2% | bank 0.75% on VDD and 0.71% on VSS by sign-off; top 0.96% on VDD and 0.59% on VSS by sign-off, fed at the bumps (1,440 VDD and 1,260 VSS points) | B12, T14 |
+| SLVT share | 35% | 1.3% of the bank's cells (B14); 1.55% of 234,796 cells flat on F4 | B14, F4 |
+| Clock skew across both levels | 100 ps | flat 216.7 ps at SS on F4 (T14 with B9), not run since. The bank alone (B14): register range 392.1 to 448.7 ps at SS (56.6 ps), port skew 32.8 ps at SS (limit 47 ps) by sign-off. T16 at global route: bank pins within 1.6 ps, the top's registers 613.4 to 680.2 ps against the banks' registers at 649.2 ps | F4, B14, T16 |
+| Static IR drop, bank and top shares | 1% and 2% | bank 0.64% on VDD and VSS by sign-off (B14); top 0.96% on VDD and 0.59% on VSS by sign-off, fed at the bumps (1,440 VDD and 1,260 VSS points) (T14) | B14, T14 |
 | Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check; the shift simulation has not run on the staged RTL | F4 |
-| DRC and LVS | clean | staged RTL: bank DRC (65 of 323 windows) and LVS clean by sign-off; top LVS clean by sign-off, top DRC not run. e1f0cac: top DRC clean on 586 of 2,926 windows (T8) | B12, T14; T8 (8ed5909) |
-| Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); 242,434 in the routed design, B12's final bank (24,371 x 8) and T14's routed top (47,466), with scan, clock trees, repair buffers and taps; the flat check counts 234,796 without the top's taps | B12, T14, F4 |
+| DRC and LVS | clean | staged RTL: bank DRC (65 of 323 windows) and LVS clean by sign-off (B14); top LVS clean by sign-off on T14, top DRC not run. e1f0cac: top DRC clean on 586 of 2,926 windows (T8) | B14, T14; T8 (8ed5909) |
+| Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); B14's final bank 23,126 cells with taps (x 8 = 185,008) and T16's routed top 47,775, 232,783 in all before the top's ECO | B14, T16 |
 | SRAMs | 88 | 88 | B8, T11 |
 | Outline | bank 30,100-30,720 um2, slice 283,000-288,700 um2 | bank 167.616 x 181.440 um (30,412 um2); slice 375.246 x 761.670 um (285,814 um2) | B8, T11 |
 
@@ -73,41 +77,31 @@ the SRAMs' typical-only views and is an estimate in that respect.
 
 Closed: latency and read interval on the staged RTL, the bank's starting
 utilization, channels, routing layers, SLVT share, scan chain lengths and
-partition crossings (flat), SRAM count and outlines. On the staged RTL's
-bank (B12): hold in both modes, port skew, clock-pin slew, IR drop, DRC, LVS,
-equivalence, gate-level simulation, mutants and power by sign-off. On the
-staged RTL's top (T14): IR drop, LVS, equivalence, crossings, clocks,
-constraints, exceptions and power by sign-off. On the RTL of e1f0cac: the shift
-simulation of all chains.
+partition crossings (flat), SRAM count and outlines. The bank of the staged
+RTL (B14): every check of the sign-off command, SIGNOFF PASS, recorded. On
+the staged RTL's top (T14): IR drop, LVS, equivalence, crossings, clocks,
+constraints, exceptions and power by sign-off. On the RTL of e1f0cac: the
+shift simulation of all chains.
 
 Open, each with its figure in `signoff/pending`:
 
-- The bank (B12) misses setup by 147.5 ps at SS and 15.4 ps at TT on the
-  write-capture gate enables (`wr_valid`, `wr_last`). The routed balance
-  put its delay below the gates, so their clock pins stand about 370 ps
-  ahead of the register mean that the port budgets count from. Flat timing
-  (F4) shows the same enable at -153.8 ps, so a budget revision alone does
-  not close it: the delay must stand ahead of the gates. It also misses the
-  slew limit at two clock leaf inputs; a repeater there (B11) ran the branch
-  100 ps early (`runs/llc_bank_b11.rst`, `runs/llc_bank_b12.rst`).
-- T15 (commit 079b0f4): the register tree, now repeated and balanced again
-  at global route, lies 25 ps after the banks' registers there; setup
-  -65.5 ps, hold -47.6 ps at FF, 32 slew pins at SS, and a port-buffer
-  netlist defect mended in commit 53af8e7 but not yet rebuilt. The ECO
-  stopped on a pin-name lookup, also mended, not yet rerun. B13's views
-  change the bank's insertion delay (456.3 against 521.4 ps at global
-  route), so the top must be balanced again on them.
-- The top (T14) is routed but its register tree, balanced on the placement
-  estimate, arrives about 145 ps after the banks' registers once routed.
-  That offset sets its setup (-151.8 ps), hold (-122.0 ps) and removal
-  misses, the flat skew of 216.7 ps and the outside delays measured at the
-  bank ports. The tree must be balanced on the global route's wires, as the
-  bank's is; the ECO stage was not run on T14 (`runs/llc_slice_t14.rst`,
-  `runs/flat_f4.rst`).
-- The top misses the slew limit at 102 pins at SS behind the reset hold
-  delay chain, and 34 ports meet logic with no buffer.
-- The port-budget revision waits for the next flat run, and the top's DRC
-  has not run on the staged RTL.
+- The top has no signed-off run on the staged RTL. T16 (commit 6b3102f,
+  on B14's early views) routed with no violation and reads setup -30.2 ps
+  and hold -24.9 ps at FF with 38 slew violations on its extracted wires.
+  Its ECO put in 2,454 hold buffers and 250 repair buffers, and its
+  detailed route stopped four times on a pin without access point
+  (DRT-1231); commit 6b3102f reroutes every signal net on its guides after
+  the first stop (`runs/llc_slice_t16.rst`).
+- The top must be built again on B14's final views: the early views give
+  the same register mean (394.2 against 394.4 ps at SS), but the abstracts
+  differ near the port pins, where B14's ECO rerouted port nets.
+- The top's zone balance at global route assumed 20 ps a delay buffer;
+  ahead of the register tree and the divider zone one buffer cost 61 and
+  72 ps, so T16's divider zone ended 29.6 ps and two rows 14 to 18 ps
+  after their aims (runs/llc_slice_t16.rst, section 2).
+- The flat run on B14 and a routed top, the one revision of the bank's
+  port budgets from it, and the top's DRC have not run on the staged RTL.
+  F4's figures (skew 216.7 ps, setup -153.8 ps) describe T14 with B9.
 
 Three functional-mode false paths are written in the top's SDC with their
 reasons: to `scan_out`, which the specification defines only in shift mode,
@@ -134,8 +128,10 @@ early sign-off of both levels, the four-state reset simulation, the scan shift
 simulation, each of the project's checkers on a bad input, and the document
 build, and prints `ci: N passed, N failed`.
 
-`make` builds both levels to GDS and their hand-off views (about five hours
-on twelve threads). `make signoff` runs the sign-off command on both levels,
+`make` builds both levels to GDS and their hand-off views. From an empty
+build folder the bank took about two hours (B14: tree, global and detailed
+route on 12 threads, the rest on 8) and the top 70 minutes to its detailed
+route on 7 threads (T16), before its ECO and final stage. `make signoff` runs the sign-off command on both levels,
 and `make flat-report` the project's own checks across both levels.
 
 ## 4. Hand-off views

@@ -79,3 +79,15 @@ times; each retry freed the named net and started again from more
 violations (9,338, 9,979, 10,555, 11,108), and the stage stopped after
 its fourth run. Commit 6b3102f then frees every signal net's wires after
 the first stop, keeping the guides, and runs the router once more.
+
+The second ECO run (commit 6b3102f, same repair: 250 repair and 2,454
+hold buffers, 5,334 nets touched) stopped on the same first pin, then
+freed all 40,915 wired signal nets, kept their guides and routed again.
+That route went from 14,392 violations to 597 and stayed there for its
+last 50 passes: shorts (284), end-of-line keep-outs (151), metal spacing
+(80) and cut spacing (50), many of them at the south-edge port pins
+(``wr_data``, ``fill_data``) and between the write and fill buffers'
+registers, where the hold buffers crowd the rows. The stage saved the
+database with those 597 router violations (50,479 cells), and the final
+stage, its GDS and the sign-off run below are taken from it as they
+stand; the top's DRC cannot pass on it.

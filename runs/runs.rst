@@ -420,6 +420,17 @@ the stage did not produce the figure.
      - 0 (router)
      - 6,537 (5_3_route)
      - ``llc_slice_t16.rst``
+   * - F6
+     - flat
+     - T16 and B14 routed, all eight placements: timing in func and shift
+       at SS and FF, skew 70.3 ps at SS and 54.6 ps at FF
+     - -10.1 (func SS)
+     - -10.1
+     - -2.9 (func FF), -89.7 (shift SS)
+     - -
+     - -
+     - -
+     - ``flat_f6.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

@@ -91,3 +91,44 @@ registers, where the hold buffers crowd the rows. The stage saved the
 database with those 597 router violations (50,479 cells), and the final
 stage, its GDS and the sign-off run below are taken from it as they
 stand; the top's DRC cannot pass on it.
+
+4. Sign-off of the final database
+=================================
+
+``signoff run signoff/llc_slice.toml --only logic,layout,timing,lvs -j 8``
+(1,930 s) on T16's final database, with B14's final views as the bank
+(``-D bank`` left at ``build/llc_bank``):
+
+=================  ========  =============================================
+check              result    figure or first item
+=================  ========  =============================================
+slack              open      setup -10.1 ps at SS (1 endpoint, the core
+                             reset's second stage into
+                             ``u_scheduler/sweep_done``); hold -0.6 ps at
+                             TT and -2.2 ps at FF (3 endpoints,
+                             ``u_csr/write_error`` into the AXI port's scan
+                             input); shift hold -84.1 ps at SS
+                             (``scan_in[135]``), -66.8 ps at FF
+                             (``axi_awaddr[10]``); shift removal -12.2 to
+                             -35.7 ps on ``rst_axi_n``
+macros             fail      the bank's abstract differs on M4 from the
+                             one the layout was made with (early views)
+routing            fail      one M6 short between ``bank[0].u_bank`` and
+                             ``net28584`` on the bank's edge
+electrical         fail      only on its stale pending row: no slew or
+                             capacitance violation (T15: 32 slew pins)
+structure, equiv,  pass      the port-buffer defect of T15 is gone
+rtl, crossings,
+placement, power,
+lvs, grid, ir,
+clocks, corners,
+constrained,
+exceptions, sdc,
+parasitics
+=================  ========  =============================================
+
+The drc, the function checks and the levels check were not run. After
+this run, a target of the README's picture was made without
+``SLICE_BANK_VIEWS`` and began to rebuild the top on B14's final views; it
+was stopped at the tree stage, and T16's later databases, on which every
+figure above was taken, stayed as they were.

@@ -29,12 +29,15 @@ clean (`runs/llc_bank_b14.rst`). It took three changes over B12 (setup
 -147.5 ps by sign-off): clock gates split by place (B13), setup repaired
 again after the hold buffers at global route, and a trim round after the
 ECO that swaps delay cells and clock gate flavours on failing paths. The
-top T16 is routed with no violation on B14's early views (written from
-its detailed route, before the ECO) and reads setup -30.2 ps and hold
--24.9 ps at FF on its extracted wires (T15: -65.5 and -47.6 ps by
-sign-off); its ECO is being mended (`runs/llc_slice_t16.rst`). The top must
-be built again on B14's final views before both levels and the flat run
-can be judged together. The misses stand in `signoff/pending` and in
+top T16, built on B14's early views (written from its detailed route,
+before the ECO), is routed and through its ECO: by sign-off (without drc
+and the function checks) it misses setup by 10.1 ps on one path, hold by
+2.2 ps at FF, and hold and removal in shift mode, and its ECO's route left
+597 router violations (`runs/llc_slice_t16.rst`; T15: -65.5 and -47.6 ps).
+The flat run of T16 with B14 (F6) keeps the clock skew across both levels
+to 70.3 ps at SS, within the 100 ps limit for the first time
+(`runs/flat_f6.rst`). The top must be built again on B14's final views
+before both levels and the flat run can be signed off together. The misses stand in `signoff/pending` and in
 section 2.
 
 ## 1. Targets and measured results
@@ -52,8 +55,8 @@ the SRAMs' typical-only views and is an estimate in that respect.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank +2.4 ps at SS and +90.3 ps at TT by sign-off (SIGNOFF PASS); top -30.2 ps on T16's extracted wires before its ECO, and -65.5 ps by sign-off on T15 (no ECO, B12's views); flat -153.8 ps on T14 and B9 (F4), not run on B14. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B14 (07054b8), T16 (6b3102f), T15 (079b0f4), F4 (1dc4105); T9 (b0cfab9), F3 (fa16679) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top -14.2 ps at SS and -24.9 ps at FF on T16's extracted wires before its ECO; flat -127.2 ps at FF on F4. Routed, e1f0cac: flat -37.6 ps at FF | B14, T16, F4; F3 |
+| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank +2.4 ps at SS and +90.3 ps at TT by sign-off (SIGNOFF PASS); top -10.1 ps at SS by sign-off on T16 (one path, the core reset's second stage into the scheduler; T15 -65.5 ps); flat -10.1 ps on F6 (T16 with B14), against -153.8 ps on F4. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B14 (07054b8), T16 (6b3102f), F6 (6b3102f), F4 (1dc4105); T9 (b0cfab9), F3 (fa16679) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off (T16) -2.2 ps at FF and -0.6 ps at TT in func mode, -84.1 ps at SS in shift mode (scan inputs, which its ECO does not repair); flat (F6) -2.9 ps at FF in func mode, -89.7 ps at SS in shift. Routed, e1f0cac: flat -37.6 ps at FF | B14, T16, F6; F3 |
 | Slice port budgets: request 330, write 380, fill 420 ps in; read 470, victim 510 ps out; AXI4-Lite half its period | met by the top's SDC | the top's SDC passes the `sdc` check of sign-off, also in the early run of the staged RTL | T9 (0d1cb49), CI (69a901c) |
 | Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | measured on the staged RTL (F4): the top leaves the request and write inputs 543 to 783 ps after the bank registers' mean at SS (budgets 520 and 530 ps) and needs outputs up to 131 ps before it at FF (budget 0 ps), all carrying the top tree's offset; not revised from F4 for that reason (plan, section 12). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F4 (1dc4105) |
 | Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (4707a55) |
@@ -62,7 +65,7 @@ the SRAMs' typical-only views and is an estimate in that respect.
 | Channels between partitions | 10 um | 1.92 um, all six | F4 |
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7, grid on M8-M9; sign-off `routing` passes | B5 (00c711b), T9 (b0cfab9) |
 | SLVT share | 35% | 1.3% of the bank's cells (B14); 1.55% of 234,796 cells flat on F4 | B14, F4 |
-| Clock skew across both levels | 100 ps | flat 216.7 ps at SS on F4 (T14 with B9), not run since. The bank alone (B14): register range 392.1 to 448.7 ps at SS (56.6 ps), port skew 32.8 ps at SS (limit 47 ps) by sign-off. T16 at global route: bank pins within 1.6 ps, the top's registers 613.4 to 680.2 ps against the banks' registers at 649.2 ps | F4, B14, T16 |
+| Clock skew across both levels | 100 ps | flat 70.3 ps at SS and 54.6 ps at FF over 26,992 register and SRAM clock pins (F6: T16 with B14; F4 read 216.7 ps). Each bank copy spreads 56.6 ps at SS, the top's registers 65.8 ps; the bank alone: port skew 32.8 ps at SS (limit 47 ps) by sign-off | F6, B14 |
 | Static IR drop, bank and top shares | 1% and 2% | bank 0.64% on VDD and VSS by sign-off (B14); top 0.96% on VDD and 0.59% on VSS by sign-off, fed at the bumps (1,440 VDD and 1,260 VSS points) (T14) | B14, T14 |
 | Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check; the shift simulation has not run on the staged RTL | F4 |
 | DRC and LVS | clean | staged RTL: bank DRC (65 of 323 windows) and LVS clean by sign-off (B14); top LVS clean by sign-off on T14, top DRC not run. e1f0cac: top DRC clean on 586 of 2,926 windows (T8) | B14, T14; T8 (8ed5909) |
@@ -79,19 +82,23 @@ Closed: latency and read interval on the staged RTL, the bank's starting
 utilization, channels, routing layers, SLVT share, scan chain lengths and
 partition crossings (flat), SRAM count and outlines. The bank of the staged
 RTL (B14): every check of the sign-off command, SIGNOFF PASS, recorded. On
-the staged RTL's top (T14): IR drop, LVS, equivalence, crossings, clocks,
-constraints, exceptions and power by sign-off. On the RTL of e1f0cac: the
-shift simulation of all chains.
+the staged RTL's top (T16): structure, equivalence, RTL, crossings,
+placement, power, LVS, grid, IR drop, clocks, constraints, exceptions and
+slew by sign-off. Clock skew across both levels by the flat run F6 (70.3
+ps at SS), on a top not yet built on the final bank views. On the RTL of
+e1f0cac: the shift simulation of all chains.
 
 Open, each with its figure in `signoff/pending`:
 
 - The top has no signed-off run on the staged RTL. T16 (commit 6b3102f,
-  on B14's early views) routed with no violation and reads setup -30.2 ps
-  and hold -24.9 ps at FF with 38 slew violations on its extracted wires.
-  Its ECO put in 2,454 hold buffers and 250 repair buffers, and its
-  detailed route stopped four times on a pin without access point
-  (DRT-1231); commit 6b3102f reroutes every signal net on its guides after
-  the first stop (`runs/llc_slice_t16.rst`).
+  on B14's early views) by sign-off without drc and the function checks:
+  setup -10.1 ps at SS (one path), hold -2.2 ps at FF in func mode, hold
+  -84.1 ps at SS in shift mode and removal -35.7 ps at FF on `rst_axi_n`
+  in shift mode; the ECO repairs hold in func mode only. Its ECO put in
+  2,454 hold buffers, its route stopped on a pin without access point
+  (DRT-1231), and the reroute of every net on its guides left 597 router
+  violations at the south-edge pins and among the write and fill buffers,
+  so the top's DRC cannot pass on it (`runs/llc_slice_t16.rst`).
 - The top must be built again on B14's final views: the early views give
   the same register mean (394.2 against 394.4 ps at SS), but the abstracts
   differ near the port pins, where B14's ECO rerouted port nets.
@@ -99,9 +106,8 @@ Open, each with its figure in `signoff/pending`:
   ahead of the register tree and the divider zone one buffer cost 61 and
   72 ps, so T16's divider zone ended 29.6 ps and two rows 14 to 18 ps
   after their aims (runs/llc_slice_t16.rst, section 2).
-- The flat run on B14 and a routed top, the one revision of the bank's
-  port budgets from it, and the top's DRC have not run on the staged RTL.
-  F4's figures (skew 216.7 ps, setup -153.8 ps) describe T14 with B9.
+- The one revision of the bank's port budgets waits for the flat run of
+  the top built on B14's final views; F6 (T16 with B14) is not that run.
 
 Three functional-mode false paths are written in the top's SDC with their
 reasons: to `scan_out`, which the specification defines only in shift mode,

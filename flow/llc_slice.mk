@@ -40,7 +40,31 @@ SLICE_ENV = LLC_SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES
             BANK_LEF=$(SLICE_BANK_LEF) BANK_LIB=$(SLICE_BANK_LIB) \
             BANK_LIB_SS=$(SLICE_BANK_LIB_SS) BANK_LIB_TT=$(SLICE_BANK_LIB_TT) \
             BANK_LIB_FF=$(SLICE_BANK_LIB_FF) BANK_GDS=$(SLICE_BANK_GDS) \
-            SDC_FUNC=constraints/llc_slice_func.sdc SDC_SHIFT=constraints/llc_slice_shift.sdc
+            SDC_FUNC=constraints/llc_slice_func.sdc SDC_SHIFT=constraints/llc_slice_shift.sdc \
+            TIMING_LIB_DIR=$(TIMING_LIB)
+
+# A stage's list of sessions as a file for its stamp, rewritten only when
+# the list changes; expands to the file's name
+slice_steps = $(shell mkdir -p $(SLICE_STAMPS) && f=$(SLICE_STAMPS)/$(1).steps && \
+                echo "$(2)" | cmp -s - $$f || echo "$(2)" > $$f; echo $(SLICE_STAMPS)/$(1).steps)
+
+# Sequential libraries whose clock gates pass the clock in shift mode, for
+# the sessions that load corners with parasitics (flow/common/timing_liberty.sh)
+TIMING_LIB := $(BUILD)/platform/timing
+
+$(BUILD)/platform/timing_stamp: FORCE
+	@scripts/stamp.sh $@ flow/common/timing_liberty.sh
+
+$(TIMING_LIB)/done: $(BUILD)/platform/timing_stamp $(PLATFORM_COPY)/config.mk
+	flow/common/timing_liberty.sh $(PLATFORM_COPY) $(TIMING_LIB)
+
+# The script shown failing on a library whose clock gate has another
+# condition
+.PHONY: timing-liberty-bad
+timing-liberty-bad:
+	@if flow/common/timing_liberty.sh tests/cases/timing_liberty_bad $(BUILD)/timing_liberty_bad; then \
+	  echo "timing_liberty.sh passed a bad library"; exit 1; \
+	else echo "timing_liberty.sh failed on the bad library, as it should"; fi
 
 # One openroad session a stage, logged under the script's name
 define slice_openroad
@@ -178,19 +202,22 @@ $(SLICE_STAMPS)/5_1_grt: FORCE $(SLICE_DIR)/4_4_shift.odb
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_STAMPS)/5_1_grt
 	$(call slice_openroad,5_1_grt)
 
-# Hold on the global route, one mode and corner a session (5_2_hold.tcl):
-# func at FF, then shift at SS and FF, each routed incrementally. T16 left
-# FF hold to the ECO, whose 2,454 hold buffers did not route.
-# Each step is mode:corners:margin:delay-cells.
-SLICE_HOLD_STEPS := func:SS+FF:12:1 func:FF:8:0 shift:SS:20:0 shift:FF:20:0
+# On the global route, one mode and corner a session (5_2_hold.tcl), each
+# routed incrementally: a design repair for slew at SS (margin in percent,
+# since T18), then hold in func at SS and FF, func at FF, shift at SS and
+# shift at FF. T16 left FF hold to the ECO, whose 2,454 hold buffers did
+# not route. Each step is mode:corners:margin:delay-cells.
+SLICE_HOLD_STEPS := slew:SS:45:0 func:SS+FF:12:1 func:FF:8:0 shift:SS:20:0 shift:FF:20:0
 
 $(SLICE_STAMPS)/5_2_hold: FORCE $(SLICE_DIR)/5_1_grt.odb
 	@scripts/stamp.sh $@ $(SLICE_DIR)/5_1_grt.odb $(SLICE_COMMON) $(SLICE_SDC) \
 	  $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/5_2_hold.tcl flow/llc_slice/checks.tcl \
-	  flow/llc_slice/load_parasitics.tcl
+	  flow/llc_slice/load_parasitics.tcl flow/common/timing_liberty.sh \
+	  $(call slice_steps,5_2_hold,$(SLICE_HOLD_STEPS))
 
-$(SLICE_DIR)/5_2_hold.odb: $(SLICE_STAMPS)/5_2_hold
+$(SLICE_DIR)/5_2_hold.odb: $(SLICE_STAMPS)/5_2_hold $(TIMING_LIB)/done
 	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	rm -f $(SLICE_DIR)/5_2_func_critical_nets.txt
 	set -e; from=5_1_grt; \
 	for step in $(SLICE_HOLD_STEPS); do \
 	  IFS=: read mode corner margin cells <<< "$$step"; \
@@ -222,26 +249,31 @@ $(SLICE_DIR)/5_3_route.spef: $(SLICE_DIR)/5_3_route.odb flow/llc_slice/extract.t
 $(SLICE_STAMPS)/5_4_eco: FORCE $(SLICE_DIR)/5_3_route.spef
 	@scripts/stamp.sh $@ $(SLICE_DIR)/5_3_route.odb $(SLICE_DIR)/5_3_route.spef $(SLICE_COMMON) \
 	  $(SLICE_SDC) $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/5_4_eco.tcl \
-	  flow/llc_slice/checks.tcl flow/llc_slice/load_parasitics.tcl
+	  flow/llc_slice/checks.tcl flow/llc_slice/load_parasitics.tcl flow/common/timing_liberty.sh
 
-$(SLICE_DIR)/5_4_eco.odb: $(SLICE_STAMPS)/5_4_eco
+$(SLICE_DIR)/5_4_eco.odb: $(SLICE_STAMPS)/5_4_eco $(TIMING_LIB)/done
 	$(call slice_openroad,5_4_eco)
 
 # The flavour ECO (5_4_swap.tcl): cells on failing paths take a faster or
 # slower threshold flavour of the same footprint, so no wire changes and no
-# route runs. Three sessions on the routed stage's parasitics: shift at SS
-# and FF, then func at SS and FF, which sees setup after every hold swap,
-# and func at FF alone. It replaces the ECO with new cells (5_4_eco), whose
-# route did not converge on T16 and T17.
-SLICE_SWAP_STEPS := shift:SS+FF func:SS+FF func:FF
+# route runs. Three sessions on the routed stage's parasitics: func at SS
+# and FF, which sees setup after every hold swap and writes the nets of its
+# paths under 60 ps of setup slack, func at FF alone, then shift at SS and
+# FF, which repairs data inputs too but leaves those nets' drivers as they
+# are (since T18; T17 ran shift first and skipped data inputs). It replaces
+# the ECO with new cells (5_4_eco), whose route did not converge on T16 and
+# T17.
+SLICE_SWAP_STEPS := func:SS+FF func:FF shift:SS+FF
 
 $(SLICE_STAMPS)/5_4_swap: FORCE $(SLICE_DIR)/5_3_route.spef
 	@scripts/stamp.sh $@ $(SLICE_DIR)/5_3_route.odb $(SLICE_DIR)/5_3_route.spef $(SLICE_COMMON) \
 	  $(SLICE_SDC) $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/5_4_swap.tcl \
-	  flow/llc_slice/checks.tcl flow/llc_slice/load_parasitics.tcl
+	  flow/llc_slice/checks.tcl flow/llc_slice/load_parasitics.tcl flow/common/timing_liberty.sh \
+	  $(call slice_steps,5_4_swap,$(SLICE_SWAP_STEPS))
 
-$(SLICE_DIR)/5_4_swap.odb: $(SLICE_STAMPS)/5_4_swap
+$(SLICE_DIR)/5_4_swap.odb: $(SLICE_STAMPS)/5_4_swap $(TIMING_LIB)/done
 	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	rm -f $(SLICE_DIR)/5_4_func_critical_nets.txt
 	set -e; from=5_3_route; \
 	for step in $(SLICE_SWAP_STEPS); do \
 	  IFS=: read mode corners <<< "$$step"; \

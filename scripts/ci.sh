@@ -61,6 +61,7 @@ step scan_ports_bad make scan-ports-bad
 step xcheck         make xcheck
 step xcheck_bad     make xcheck-bad
 step flat_bad       make flat-timing-bad flat-levels-bad flat-budgets-bad
+step liberty_bad    make timing-liberty-bad
 
 # ----------------------------------------------------------------------------
 # Documents build without warnings

@@ -28,7 +28,22 @@
 #   chooses it on extracted wires (load_parasitics.tcl).
 #
 # The margin stands for the move from global route to extracted wires, on
-# which T16 has no FF figure; the ECO (5_4_eco) then has the remainder.
+# which T16 has no FF figure; the flavour ECO (5_4_swap) then has the
+# remainder.
+#
+# HOLD_MODE slew is a design repair at SS ahead of the hold sessions, with
+# HOLD_MARGIN as the slew margin in percent. On T17's extracted wires 14
+# pins missed sign-off's 320 ps at SS, 12 of them on the return chain's
+# row-to-row nets, which read 1.6 to 1.8 times their global-route estimate
+# (370.6 ps extracted against 206.4 ps estimated on the worst); the design
+# repair's 20% margin at 5_1 left them. 45% sets the estimate's target at
+# 176 ps, 320 ps over 1.8. Setup is repaired after it with 5_1's margin,
+# since a stronger driver loads the stage before it.
+#
+# Shift mode times paths that functional mode times too (a data input is
+# captured in a test cycle). The functional session at SS writes the nets
+# of its paths under 60 ps of setup slack; the shift sessions, which do not
+# see functional setup, leave those nets without hold buffers.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/load_parasitics.tcl
@@ -39,10 +54,12 @@ set corner $::env(HOLD_CORNER)
 set from   $::env(HOLD_FROM)
 set to     $::env(HOLD_TO)
 set margin $::env(HOLD_MARGIN)
-if {$mode ni {func shift}} { error "HOLD_MODE is func or shift, not $mode" }
+if {$mode ni {func shift slew}} { error "HOLD_MODE is func, shift or slew, not $mode" }
 
 set ::clock_tree_built 1
-set sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+set sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+if {$mode eq "slew" && $corner ne "SS"} { error "the slew session loads SS alone" }
+set critical_file $build/5_2_func_critical_nets.txt
 set corners [split $corner +]
 load_corners_with_parasitics $from $corners $sdc {
   if {![grt::have_routes]} {
@@ -70,12 +87,33 @@ if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)} {
   if {"SS" ni $corners} { error "delay cells only with SS loaded" }
   foreach cell [get_lib_cells */HB*xp67_ASAP7_75t_*] { unset_dont_use $cell }
 }
+# Standard-cell pins whose estimated slew is over the target of a slew
+# margin (percent) at SS. The limit is the libraries' max_transition at SS,
+# 320 ps, which sign-off reports for every standard-cell pin; the bank's
+# pins have none.
+proc slew_line {margin} {
+  set limit 320.0
+  set over 0
+  set worst 0.0
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "llc_bank"} continue
+    foreach pin [get_pins -of_objects $cell] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} continue
+      if {$slew > $limit * (1.0 - $margin / 100.0)} { incr over }
+      if {$slew > $worst} { set worst $slew }
+    }
+  }
+  return [list "pins_over_${margin}pct_margin" "$over, worst [format %.1f $worst] ps"]
+}
+
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 estimate_parasitics -global_routing
 
 set before [corner_lines $corners]
+if {$mode eq "slew"} { lappend before [slew_line $margin] }
 puts [join $before "\n"]
 
 # ----------------------------------------------------------------------------
@@ -90,7 +128,42 @@ global_route -start_incremental
 # setup slack: on T16's global route the first try (margin 12 ps, delay
 # cells freed) cost 5.7 ps of setup at SS without it
 set setup_margin [expr {"SS" in $corners && $mode eq "func" ? 20 : 0}]
-repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -repair_tns 100
+if {$mode eq "slew"} {
+  # The resizer leaves nets that a case constant drives: free scan_en and
+  # test_mode for the repair, as repair_design_all_modes does
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $margin -cap_margin 20
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal
+} elseif {$mode eq "shift"} {
+  if {![file exists $critical_file]} { error "no $critical_file: the functional session at SS runs first" }
+  set held {}
+  set block [ord::get_db_block]
+  set stream [open $critical_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "$critical_file: no net $name" }
+    if {![$net isDoNotTouch]} { lappend held $net }
+  }
+  close $stream
+  puts "functional nets held from hold buffers: [llength $held]"
+  # The AXI4-Lite inputs are repaired with 20 ps more margin: T18's global
+  # route read them at -55.0 ps at SS before repair, T17's extracted wires
+  # at -77.1 ps in the flavour ECO's shift session (about 22 ps more), and
+  # functional mode leaves them 580 ps of setup. Their minimum input delay
+  # is lowered by 20 ps for this session only; the database keeps no
+  # constraint.
+  set axi_inputs [get_ports -filter "direction == input" axi_*]
+  set_input_delay {*}[at_mean_arrival clk] -min -20 $axi_inputs
+  puts "AXI4-Lite inputs with 20 ps more hold margin: [llength $axi_inputs]"
+  foreach net $held { $net setDoNotTouch 1 }
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -repair_tns 100
+  foreach net $held { $net setDoNotTouch 0 }
+} else {
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -repair_tns 100
+}
 pull_into_rows
 detailed_placement
 optimize_mirroring
@@ -102,8 +175,37 @@ check_supplies 1
 estimate_parasitics -global_routing
 save_stage $to
 
+# The nets of functional paths under 60 ps of setup slack at SS, for the
+# shift sessions
+if {$mode eq "func" && "SS" in $corners} {
+  set names {}
+  set ends [find_timing_paths -path_delay max -corner SS -slack_max 60 \
+              -group_path_count 100000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || $db_pin eq ""} {
+        # A port: its terminal by name
+        set db_pin [[ord::get_db_block] findBTerm [get_full_name $pin]]
+      }
+      if {$db_pin eq "NULL" || $db_pin eq ""} { error "no database pin for [get_full_name $pin]" }
+      set net [$db_pin getNet]
+      if {$net eq "NULL"} continue
+      dict set names [$net getName] 1
+    }
+  }
+  set stream [open $critical_file w]
+  puts $stream [join [lsort [dict keys $names]] "\n"]
+  close $stream
+  puts "functional nets under 60 ps of setup slack: [dict size $names]"
+}
+
 set after [corner_lines $corners]
-set lines [list [format "%-24s %s %s, margin %s ps" session $mode $corner $margin]]
+if {$mode eq "slew"} { lappend after [slew_line $margin] }
+set lines [list [format "%-24s %s %s, margin %s %s" session $mode $corner $margin \
+                   [expr {$mode eq "slew" ? "%" : "ps"}]]]
 foreach line_before $before line_after $after {
   lappend lines [format "%-40s %s" [lindex $line_before 0] "[lindex $line_before 1] -> [lindex $line_after 1]"]
 }

@@ -2,7 +2,8 @@
 # 5_4_swap.tcl  Threshold-flavour ECO on the routed top, no wire changed
 # ----------------------------------------------------------------------------
 # SWAP_MODE (func or shift), SWAP_CORNERS (SS+FF or FF), SWAP_FROM and
-# SWAP_TO (stage names). The parasitics are always the routed stage's
+# SWAP_TO (stage names). The functional session at SS runs before the shift
+# session, which reads the nets it writes. The parasitics are always the routed stage's
 # (5_3_route.spef): a cell that changes flavour keeps its footprint and pin
 # shapes, so every wire stays as routed and no route runs.
 #
@@ -45,6 +46,34 @@ if {$mode eq "func" && [llength $corners] > 1} {
 set before [corner_lines $corners]
 puts [join $before "\n"]
 set lines [list [format "%-24s %s %s" session $mode [join $corners +]]]
+
+# Shift mode times data inputs too (a test cycle captures them), against the
+# clock's mean register in that mode: on T17 the AXI4-Lite inputs missed
+# shift hold by 74.1 ps by sign-off while functional mode gives them 580 ps
+# of setup. The shift session runs last and may slow any cell but those on
+# functional paths under 60 ps of setup slack at SS, whose nets the
+# functional session at SS writes here.
+set critical_file $build/5_4_func_critical_nets.txt
+set held_nets {}
+if {$mode eq "shift"} {
+  if {![file exists $critical_file]} { error "no $critical_file: the functional session at SS runs first" }
+  set stream [open $critical_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name ne ""} { dict set held_nets $name 1 }
+  }
+  close $stream
+  lappend lines [format "%-24s %d" functional_nets_held [dict size $held_nets]]
+}
+
+# Whether a cell drives a net of the functional paths held above
+proc held_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $::held_nets [$net getName]]} { return 1 }
+  }
+  return 0
+}
 
 # Targets and floors, in ps
 set setup_target 2.0
@@ -167,6 +196,13 @@ foreach corner $corners {
       set end_inst [sta::sta_to_db_inst [$end_pin instance]]
       set end_name [get_property $end_pin lib_pin_name]
       set own [expr {($mode eq "func" && "SS" in $corners) || ($mode eq "shift" && $end_name ne "D")}]
+      if {$mode eq "shift"} {
+        set kept {}
+        foreach cell $cells {
+          if {![held_cell [lindex $cell 0]]} { lappend kept $cell }
+        }
+        set cells $kept
+      }
       if {$own && $end_inst ne "NULL" && [flavour_of $end_inst] ne ""} {
         foreach output [get_pins -of_objects [$end_pin instance] -filter "direction == output"] {
           lappend cells [list $end_inst $output]
@@ -177,11 +213,6 @@ foreach corner $corners {
     }
     foreach item $work {
       lassign $item end_pin cells
-      # In shift mode only the scan data and the synchronizers' set and
-      # reset pins: a data input's path is timed in functional mode too,
-      # whose setup this session does not see, and the functional sessions
-      # have repaired its hold
-      if {$mode eq "shift" && [get_property $end_pin lib_pin_name] eq "D"} continue
       set slack [endpoint_slack $end_pin min $corner]
       if {$slack >= $hold_target} continue
       foreach cell $cells {
@@ -211,6 +242,33 @@ foreach corner $corners {
       $round $corner [llength $ends] $hold_target $changed]
     if {!$changed} break
   }
+}
+
+# ----------------------------------------------------------------------------
+# Functional paths for the shift session
+# ----------------------------------------------------------------------------
+if {$mode eq "func" && "SS" in $corners} {
+  set names {}
+  set ends [find_timing_paths -path_delay max -corner SS -slack_max 60 \
+              -group_path_count 100000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || $db_pin eq ""} {
+        # A port: its terminal by name
+        set db_pin [[ord::get_db_block] findBTerm [get_full_name $pin]]
+      }
+      if {$db_pin eq "NULL" || $db_pin eq ""} { error "no database pin for [get_full_name $pin]" }
+      set net [$db_pin getNet]
+      if {$net ne "NULL"} { dict set names [$net getName] 1 }
+    }
+  }
+  set stream [open $critical_file w]
+  puts $stream [join [lsort [dict keys $names]] "\n"]
+  close $stream
+  lappend lines [format "%-24s %d" functional_nets_written [dict size $names]]
 }
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,18 @@
 # same scan input. Here the parasitics come first: the script 'parasitics'
 # runs in the caller's scope after the database and the wire figures are
 # loaded, and the SDC after it.
+#
+# The sequential libraries come from flow/common/timing_liberty.sh (in
+# TIMING_LIB_DIR), whose clock gates pass the clock in scan shift mode as
+# sign-off's timing does; the others from the platform copy.
+proc timing_liberty {lib} {
+  set name [file tail $lib]
+  if {![regexp {^asap7sc7p5t_SEQ_} $name]} { return $lib }
+  set derived $::env(TIMING_LIB_DIR)/$name
+  if {![file exists $derived]} { error "no timing library $derived" }
+  return $derived
+}
+
 proc load_corners_with_parasitics {name corners sdc parasitics} {
   global build platform_dir
   source $platform_dir/liberty_suppressions.tcl
@@ -22,7 +34,7 @@ proc load_corners_with_parasitics {name corners sdc parasitics} {
   foreach corner $corners {
     foreach vt {L R SL} {
       foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*]] {
-        read_liberty -corner $corner $lib
+        read_liberty -corner $corner [timing_liberty $lib]
       }
     }
     read_liberty -corner $corner $::env(BANK_LIB_$corner)

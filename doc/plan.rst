@@ -1766,6 +1766,23 @@ which changes only threshold flavours, so no wire moves
 (``runs/llc_slice_t17.rst``); the ECO with new cells could not be routed on
 T16 or T17.
 
+Since T18 the flow's timing sessions on routed estimates and extracted
+wires (5_2_hold, 5_4_swap) read the sequential libraries through
+``flow/common/timing_liberty.sh``, which drops the condition on the clock
+gates' clock arc. With it the platform's libraries left every register
+behind a clock gate unclocked in scan shift mode, where the gate's test
+enable is a case constant and its enable is not: the AXI port's registers
+on the divided clock, the write and fill buffers' slots and the merge
+crossbar. Sign-off times them clocked, and so T17's shift-mode hold misses
+on the AXI4-Lite inputs (-74.1 ps by sign-off) read as met in the flow.
+Shift mode times the data inputs too, since a test cycle captures them, and
+the AXI registers sit behind the divider's gate about 130 ps after the
+register the shift-mode ports are timed from. T18 also repairs slew at SS
+on the global route with a 45% margin before the hold sessions: the return
+chain's row-to-row nets read 1.6 to 1.8 times their global-route estimate
+once extracted, which the 20% margin of the design repair at 5_1 left over
+the 320 ps limit on 14 pins (``runs/llc_slice_t18.rst``).
+
 Skew is held to 100 ps across both levels and measured flat by the
 project's own script. About 60 ps of it is left to the spread of a bank's
 registers and SRAMs at SS, and the rest to the top's registers against the

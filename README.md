@@ -45,6 +45,18 @@ sign-off T17 meets setup (+7.0 ps) and functional hold (+1.0 ps at FF)
 and misses shift-mode hold (-74.1 ps) and slew on 14 pins (section 2);
 the misses stand in `signoff/pending`.
 
+The cause of the shift-mode miss is found (`runs/llc_slice_t18.rst`,
+section 2): the kit's clock gates carry their clock arc under a condition
+that leaves every register behind a gate unclocked in the flow's own
+shift-mode timing, so the flow never saw the AXI4-Lite inputs' hold
+check that sign-off times. The flow's timing sessions now read the
+sequential libraries with that condition dropped and reproduce sign-off's
+-74.15 ps on T17. T18 rebuilt the top from T17's global route with that
+fix, a slew repair at global route and hold buffers on the AXI4-Lite
+inputs; its global route meets shift hold (+20.1 ps at SS, the AXI4-Lite
+inputs with 20 ps more) but its detailed route had not converged when this
+state was committed (section 2).
+
 ## 1. Targets and measured results
 
 Each figure names its run (`runs/runs.rst`) and the commit that recorded
@@ -98,6 +110,17 @@ shift simulation of all chains.
 
 Open, each with its figure in `signoff/pending`:
 
+- T18 (commit 5763708, from T17's global route): the slew session at SS
+  took the pins over its 176 ps target from 1,880 to 76 with 907
+  buffers and 44 resized cells, setup +29.9 -> +26.5 ps; the hold
+  sessions then met functional hold (FF +8.8 ps) and shift hold (SS
+  -55.0 -> +20.1 ps with 212 buffers, FF -12.0 -> +12.3 ps), 55,530 cells
+  against T17's 52,614. Its detailed route went from 33,394 violations to
+  1,532 in ten iterations, 1,466 of the 1,964 at the eighth in one 20 um
+  square of the south band (x 280 to 300 um), where 705 hold buffers sit
+  among the fill and victim port pins (T17: 593); it had not finished when
+  this state was committed, so T18 has no extracted or sign-off figure
+  (`runs/llc_slice_t18.rst`).
 - The top has no signed-off run on the staged RTL. T17 (commit fb1b2dc, on
   B14's final views) routes with 0 router violations. By sign-off (every
   check, section 5 of `runs/llc_slice_t17.rst`) it meets setup (+7.0 ps
@@ -105,8 +128,10 @@ Open, each with its figure in `signoff/pending`:
   the bank abstract, LVS, IR, clocks and the function checks, and misses
   shift-mode hold by 74.1 ps at SS on the AXI4-Lite inputs into the AXI
   port's registers (72 endpoints), which the flow's shift sessions read as
-  met, and the 320 ps slew limit at SS on 14 repeater inputs of the row-0
-  return chain, which only the unroutable ECO with new cells repaired.
+  met until the clock gates' condition was found (T18), and the 320 ps
+  slew limit at SS on 14 repeater inputs of the row-0 return chain, whose
+  row-to-row nets read 1.8 times their global-route estimate once
+  extracted.
   Its drc (586 of 2,926 windows), routing and levels checks pass: the
   first staged top with a clean DRC. The verdict is SIGNOFF FAIL on
   `slack` (shift hold) and `electrical` (slew) alone.
@@ -179,6 +204,14 @@ views are read by the slice's own flow and by the flat checks.
 | Bank abstract, timing models, netlist, constraints | `build/llc_bank/views/llc_bank.lef`, `llc_bank_{SS,TT,FF}.lib`, `llc_bank.v`, `llc_bank_func.sdc`, `llc_bank_shift.sdc` | `llc_bank-views` | - |
 | Bank database and parasitics | `build/llc_bank/6_final.odb`, `6_final.spef` | `llc_bank-final`, `build/llc_bank/6_final.spef` | - |
 | Flat timing reports | `build/flat/report.rst`, `build/flat/timing/` | `flat-report` | reads |
-| Bank port budgets and flat slack, generated | `doc/port_budgets.rst`, not yet made | `flat-budget-table` | reads |
+| Bank port budgets and flat slack, generated | `doc/port_budgets.rst`, from F7 (T17 with B14); no revision made yet, so both budget columns are the same | `flat-budget-table` | reads |
 | Integration notes | `doc/integration.rst` | - | reads |
 | Ports and registers | `doc/interface.rst` | - | reads |
+
+## 5. Release 1.0
+
+Not made. Release 1.0 is to be the commit from whose clean checkout
+`make signoff` rebuilds both levels to GDS and reads SIGNOFF PASS on each,
+with the flat checks passing. The top has not passed yet (section 2), so
+no release run has been started; the README's figures come from the runs
+each names.

@@ -154,3 +154,39 @@ Worst endpoints (excerpt of ``build/flat/timing.rst``, slack in ps):
   flavour ECO, which leaves data inputs to the functional sessions) did not
   see these paths miss; their reference register and this run's differ.
   This is the next thing to read.
+
+  The cause was found in the next stop: the clock gates' condition in the
+  kit's Liberty left every gated register unclocked in the flow's shift
+  timing (``llc_slice_t18.rst``, section 2).
+
+4. Full flat report
+===================
+
+``make flat-report FLAT_THREADS=4
+FLAT_SLICE_RUN=/var/cache/irvine/t17_signoff/report.json`` on the same
+databases (T17's final top, B14), with the sign-off command's bench run
+into ``build/flat/bench``, at commit afb3565. It wrote
+``build/flat/report.rst`` and exited 1 on 11 misses: the four timing
+sessions and seven port figures above (the err_* hold at FF counts once in
+each mode). The figures beyond timing, excerpted:
+
+=============================  ==============================  =======
+Figure                         Measured                        Verdict
+=============================  ==============================  =======
+SLVT share, flat               2,520 of 229,872 cells, 1.10%   pass
+                               (limit 35%)
+Utilization                    bank 57.69% (cells, taps and    -
+                               SRAMs over its core); top
+                               87.56% with the copies as
+                               macros, 19.13% over its rows
+Channels between copies        1.920 um, all six (limit 10)    pass
+Scan chains                    156: 16 a copy of 158 to 159    pass
+                               flops, 28 at the top of 235 to
+                               236 (limit 250), none across a
+                               partition
+IR drop split                  bank 0.64% (B14), top 0.99%     pass
+                               (T17's sign-off run), 1.62% in
+                               all (limits 1%, 2%, 3%)
+Read hit latency, interval     12 cycles, 2.0 cycles           pass
+Clock skew, both levels        88.9 ps at SS, 66.0 ps at FF    pass
+=============================  ==============================  =======

@@ -110,8 +110,10 @@ without repair, so part of its 4,614 cells serve the 20 ps margin only.
 
 The detailed route (8 threads) read 33,394 violations after its first
 pass (T17: 24,641), then 11,553, 9,535, 3,794, 3,067, 2,736, 2,419,
-2,257, 1,964 and 1,532 (T17 was at 172 after its sixth pass and at 0
-after its thirteenth). Of the 1,964 at the eighth pass (report
+2,257, 1,964, 1,532, 1,389, 1,354, 1,234, 1,104 and 1,018 (T17 was at 172
+after its sixth pass and at 0 after its thirteenth). It was stopped in its
+seventeenth pass, after about 3 hours, losing about 9% a pass; it left no
+database. Of the 1,964 at the eighth pass (report
 ``5_3_route_drc.rpt-8.rpt``), 1,466 lie in one 20 um square of the south
 band at x 280 to 300 um, y 0 to 20 um, 251 at x 260 to 280 um and 148 at
 x 320 to 340 um (the AXI4-Lite port), mostly end-of-line keep-out and
@@ -121,20 +123,32 @@ among the fill, victim and read port pins and their port buffers. The
 slew session's buffers went into the spine (785 of its new cells), not
 into that box.
 
-The route had not finished when this state was committed; section 5
-gives what follows from it.
+Section 5 gives what follows from it.
 
 5. What is open
 ===============
 
-- T18's detailed route: converged or not, and with it every extracted and
-  sign-off figure of T18.
+- T18 has no routed database, so no extracted or sign-off figure: its
+  route was stopped at 1,018 violations.
 - The density of the south band at x 260 to 340 um, where the hold
   buffers of the fill and victim inputs at FF and of the AXI4-Lite inputs
-  in shift mode sit beside the port buffers. Fewer hold cells there (the
-  HB delay cells, which the functional SS+FF session frees and the shift
-  sessions do not, or hold met by the input registers' clock) is the next
-  change to judge, at global route, before another detailed route.
+  in shift mode sit beside the port buffers. One idea was judged at
+  global route on a copy of the same global route, outside the chain: the
+  HB delay cells freed in the shift sessions too. Shift SS took 96 cells
+  instead of 212 (-55.0 -> +19.4 ps) and shift FF ended at +15.2 ps, 55,180
+  cells in all (T18: 55,530), but with 7,299.7 um2 of cell area against
+  7,195.5, and the box x 278 to 300 um, y 0 to 12 um held 196.2 um2
+  (T18: 191.4). It does not relieve the hotspot and was not kept.
+- What the hold buffers in that box serve, traced through each chain of
+  hold buffers to its sink on T18's 5_2_hold database: 368 scan inputs
+  (SI), 176 of them the write buffer's slot registers and 52 the fill
+  buffer's, which shift mode times only since T18 and which met shift
+  hold by sign-off on T17 without any repair; 278 port buffer inputs of
+  ``wr_data`` and ``fill_data`` (functional hold at FF); 71 data inputs.
+  The shift FF session's 20 ps margin thus spends cells on scan paths
+  that met unrepaired. A smaller shift FF margin for them, or hold met by
+  the band registers' clock, is the change left to judge at global
+  route.
 - A slew session that sizes drivers up before it buffers was tried on a
   copy of the same global route, outside the chain: 477 of the 492 drivers
   over the target took a stronger size, but the design repair after it

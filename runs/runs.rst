@@ -459,13 +459,13 @@ the stage did not produce the figure.
      - llc_slice
      - T17's global route; clock gates clocked in the flow's shift
        sessions, slew at SS with a 45% margin, shift hold buffers on the
-       AXI4-Lite inputs; detailed route not finished at the commit (1,532
-       violations after ten iterations, a hotspot in the south band)
+       AXI4-Lite inputs; detailed route stopped at 1,018 violations after
+       sixteen passes, a hotspot in the south band
      - +26.3 (5_2_hold, global route)
      - 0
      - +8.8 (FF); shift +20.1 (SS), +12.3 (FF), global route
      - 0
-     - 1,532 (router, iteration 10)
+     - 1,018 (router, stopped)
      - 7,195 (5_2_hold)
      - ``llc_slice_t18.rst``
 

@@ -54,8 +54,9 @@ sequential libraries with that condition dropped and reproduce sign-off's
 -74.15 ps on T17. T18 rebuilt the top from T17's global route with that
 fix, a slew repair at global route and hold buffers on the AXI4-Lite
 inputs; its global route meets shift hold (+20.1 ps at SS, the AXI4-Lite
-inputs with 20 ps more) but its detailed route had not converged when this
-state was committed (section 2).
+inputs with 20 ps more) but its detailed route did not converge and was
+stopped at 1,018 violations, most in one hotspot of the south band
+(section 2).
 
 ## 1. Targets and measured results
 
@@ -83,10 +84,10 @@ the SRAMs' typical-only views and is an estimate in that respect.
 | Bank starting utilization | 54% | 53.9% (54.5% with scan flops) | B1 (4972b59), B2 (6581d39) |
 | Channels between partitions | 10 um | 1.92 um, all six | F4 |
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7, grid on M8-M9; sign-off `routing` passes | B5 (00c711b), T9 (b0cfab9) |
-| SLVT share | 35% | 1.3% of the bank's cells (B14); 1.55% of 234,796 cells flat on F4 | B14, F4 |
+| SLVT share | 35% | 1.33% of the bank's cells (B14); 1.10% of 229,872 cells flat (F7 full report: T17 with B14) | B14, F7 (afb3565) |
 | Clock skew across both levels | 100 ps | flat 88.9 ps at SS and 66.0 ps at FF over 26,992 register and SRAM clock pins (F7: T17 with B14), the top's registers spreading 88.9 ps; F6 (T16 with B14) read 70.3 ps, F4 216.7 ps. Each bank copy spreads 56.6 ps at SS, the top's registers 65.8 ps; the bank alone: port skew 32.8 ps at SS (limit 47 ps) by sign-off | F7, F6, B14 |
-| Static IR drop, bank and top shares | 1% and 2% | bank 0.64% on VDD and VSS by sign-off (B14); top 0.96% on VDD and 0.59% on VSS by sign-off, fed at the bumps (1,440 VDD and 1,260 VSS points) (T14) | B14, T14 |
-| Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check; the shift simulation has not run on the staged RTL | F4 |
+| Static IR drop, bank and top shares | 1% and 2% | bank 0.64% on VDD and VSS by sign-off (B14); top 0.99% on the worse rail by sign-off on T17, fed at the bumps (T14: 0.96% on VDD, 0.59% on VSS); 1.62% in all by the flat report (F7) | B14, T17, F7 |
+| Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check (F4, again on F7's full report); the shift simulation has not run on the staged RTL | F4, F7 |
 | DRC and LVS | clean | staged RTL: bank DRC (65 of 323 windows) and LVS clean by sign-off (B14); top DRC clean on 586 of 2,926 windows, routing and LVS clean by sign-off (T17). e1f0cac: top DRC clean on 586 of 2,926 windows (T8) | B14, T17; T8 (8ed5909) |
 | Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); B14's final bank 23,126 cells with taps (x 8 = 185,008) and T17's routed top 52,614 without fillers (237,622 in all; T16 47,775 before its ECO) | B14, T17 |
 | SRAMs | 88 | 88 | B8, T11 |
@@ -116,11 +117,12 @@ Open, each with its figure in `signoff/pending`:
   sessions then met functional hold (FF +8.8 ps) and shift hold (SS
   -55.0 -> +20.1 ps with 212 buffers, FF -12.0 -> +12.3 ps), 55,530 cells
   against T17's 52,614. Its detailed route went from 33,394 violations to
-  1,532 in ten iterations, 1,466 of the 1,964 at the eighth in one 20 um
+  1,018 in sixteen passes and was stopped; 1,466 of the 1,964 at the eighth in one 20 um
   square of the south band (x 280 to 300 um), where 705 hold buffers sit
-  among the fill and victim port pins (T17: 593); it had not finished when
-  this state was committed, so T18 has no extracted or sign-off figure
-  (`runs/llc_slice_t18.rst`).
+  among the fill and victim port pins (T17: 593), 368 of them serving
+  scan inputs of the write and fill buffers' gated slot registers, which
+  met shift hold unrepaired on T17. T18 has no routed database, so no
+  extracted or sign-off figure (`runs/llc_slice_t18.rst`).
 - The top has no signed-off run on the staged RTL. T17 (commit fb1b2dc, on
   B14's final views) routes with 0 router violations. By sign-off (every
   check, section 5 of `runs/llc_slice_t17.rst`) it meets setup (+7.0 ps

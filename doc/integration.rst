@@ -436,10 +436,14 @@ its row taps to it. The delivered bank gives the figures below.
 ======  ================  ====
 Corner  Insertion delay   Run
 ======  ================  ====
-SS      345.8 ps          B5
-TT      263.1 ps          B5
-FF      216.0 ps          B5
+SS      394.0 ps          B14
+TT      296.6 ps          B14
+FF      241.4 ps          B14
 ======  ================  ====
+
+These are the clock tree paths of B14's Liberty views
+(``build/llc_bank/views/llc_bank_{SS,TT,FF}.lib``, written from its final
+database, one corner a session).
 
 3. Power
 ========
@@ -463,8 +467,8 @@ and the top's run counts each bank at the 57.0 mW of its own run.
 Level  Share        Measured                                         Run
 =====  ===========  ===============================================  ======
 bank   1% (7 mV)    0.64% on VDD and VSS by sign-off                 B14
-top    2% (14 mV)   0.96% on VDD, 0.59% on VSS by sign-off           T14
-both   3% (21 mV)   1.60% on VDD, 1.23% on VSS, the sum of the two   B14, T14
+top    2% (14 mV)   0.99% on VDD, 0.98% on VSS by sign-off           T17
+both   3% (21 mV)   1.63% on VDD, 1.62% on VSS, the sum of the two   B14, T17
 =====  ===========  ===============================================  ======
 
 4. Clock
@@ -477,19 +481,21 @@ The clock enters at the ``clk`` pin at the centre of the south edge, at the
 base of the spine (row 19 of the table of section 1). A trunk of buffers
 climbs the spine with a tap at each bank row, and each tap drives the clock
 pins of its row's two banks. The band's tree and the divider's clock gate
-hang from the base of the trunk. The insertion delay from the ``clk`` pin on
-the second routed top, at SS with extracted parasitics, is listed below.
+hang from the base of the trunk. The insertion delay from the ``clk`` pin,
+timed flat on T17 with B14 in all eight placements (F7) at SS with
+extracted parasitics of both levels, is listed below; each pin's figure is
+midway between its early and late latency.
 
 ======================================  ========================  ====
 Pins                                    Latency from ``clk``      Run
 ======================================  ========================  ====
-bank clock pins                         447.6 to 488.7 ps         T9
-bank registers, mean                    815.7 ps                  T9
-top registers (``clk``)                 784.1 to 887.5 ps         T9
+bank registers, all eight copies        711.6 to 780.9 ps         F7
+SRAM clock pins, all eight copies       729.0 to 756.7 ps         F7
+top registers (``clk``)                 704.9 to 793.8 ps         F7
 ======================================  ========================  ====
 
 The spread over every register and SRAM clock pin of the slice, timed flat,
-was 169.9 ps at SS and 141.3 ps at FF (F3), against the specification's
+is 88.9 ps at SS and 66.0 ps at FF (F7), within the specification's
 100 ps. The chip's tree sees the slice's clock pin as a single load and must
 take the slice's insertion delay into account.
 
@@ -600,7 +606,12 @@ four channels and no side holds credits after a reset.
 
 Every flop but the four reset synchronizer flops is a scan flop. In
 ``shift``, ``scan_en`` and ``test_mode`` are 1, the clock is 100 MHz and
-every clock gate is open through its test enable. Each chain holds at most
+every clock gate is open through its test enable, the divider's too, so
+the AXI4-Lite registers run on ``clk``. The constraints of ``shift`` time
+every input, the ``axi_`` inputs among them, against ``clk`` with a quarter
+of the period outside at most and 0 ps at least, from the register at the
+clock's mean arrival; a capture cycle takes the data inputs, so their hold
+is checked in ``shift`` as well as in ``func``. Each chain holds at most
 250 flops and none crosses a partition boundary. Each bank brings its 16
 chains to its own ``scan_`` ports, and the top wires each of them straight to
 a slice port, so bank b owns chains 16b to 16b + 15. The top's own flops
@@ -609,14 +620,15 @@ form the remaining chains. The chains are counted below.
 =========  ======  ================  ====
 Level      Chains  Flops each        Run
 =========  ======  ================  ====
-each bank  16      153 to 154        F2
-top        24      219 to 220        F2
-slice      152     at most 220       F2
+each bank  16      158 to 159        F7
+top        28      235 to 236        F7
+slice      156     at most 236       F7
 =========  ======  ================  ====
 
-The spine stage registers add about 1,300 flops to the top, which takes more
-chains, and the bank's longer writer pipeline adds flops to each bank. The
-chain counts and lengths of the staged design are to be measured. The
+The counts are those of the staged design, read from the netlists of T17
+and B14 by the flat report (F7): the spine stage registers took the top
+from 24 chains to 28, and the bank's longer writer pipeline took each bank
+chain from 154 flops to 159. The
 scan pins take both ends of the south edge (section 1). ``scan_out`` is
 defined only in ``shift``, where the tester samples it at 10 ns, and a load
 of 250 flops takes 2.5 us.

@@ -114,9 +114,11 @@ $(SLICE_STAMPS)/2_2_macro: FORCE $(SLICE_DIR)/2_1_floorplan.odb
 $(SLICE_DIR)/2_2_macro.odb: $(SLICE_STAMPS)/2_2_macro
 	$(call slice_openroad,2_2_macro)
 
+# Only the slice's pin order counts, not the rest of the integration notes
 $(SLICE_STAMPS)/2_3_pins: FORCE $(SLICE_DIR)/2_2_macro.odb
+	@python3 flow/common/pin_table.py doc/integration.rst "1. Slice south edge" > $(SLICE_DIR)/pin_order.txt
 	@scripts/stamp.sh $@ $(SLICE_DIR)/2_2_macro.odb $(SLICE_COMMON) flow/llc_slice/2_3_pins.tcl \
-	  doc/integration.rst flow/common/pin_table.py
+	  flow/common/pin_table.py $(SLICE_DIR)/pin_order.txt
 
 $(SLICE_DIR)/2_3_pins.odb: $(SLICE_STAMPS)/2_3_pins
 	$(call slice_openroad,2_3_pins)
@@ -206,8 +208,10 @@ $(SLICE_DIR)/5_1_grt.odb: $(SLICE_STAMPS)/5_1_grt
 # routed incrementally: a design repair for slew at SS (margin in percent,
 # since T18), then hold in func at SS and FF, func at FF, shift at SS and
 # shift at FF. T16 left FF hold to the ECO, whose 2,454 hold buffers did
-# not route. Each step is mode:corners:margin:delay-cells.
-SLICE_HOLD_STEPS := slew:SS:45:0 func:SS+FF:12:1 func:FF:8:0 shift:SS:20:0 shift:FF:20:0
+# not route. T19 repairs shift mode at FF with 12 ps (T18: 20 ps, whose
+# buffers on the gated slots' scan inputs crowded the south band; see
+# 5_2_hold.tcl). Each step is mode:corners:margin:delay-cells.
+SLICE_HOLD_STEPS := slew:SS:45:0 func:SS+FF:12:1 func:FF:8:0 shift:SS:20:0 shift:FF:12:0
 
 $(SLICE_STAMPS)/5_2_hold: FORCE $(SLICE_DIR)/5_1_grt.odb
 	@scripts/stamp.sh $@ $(SLICE_DIR)/5_1_grt.odb $(SLICE_COMMON) $(SLICE_SDC) \

@@ -27,9 +27,15 @@
 #   reference register is chosen on the routed estimate, as sign-off
 #   chooses it on extracted wires (load_parasitics.tcl).
 #
-# The margin stands for the move from global route to extracted wires, on
-# which T16 has no FF figure; the flavour ECO (5_4_swap) then has the
-# remainder.
+# The margin stands for the move from global route to extracted wires; the
+# flavour ECO (5_4_swap) then has the remainder. In shift mode at FF, T17's
+# endpoints moved by -1 to -2 ps on average between registers, and 183 of
+# 7,253 endpoints under 40 ps moved by more than 10 ps, most of them on
+# paths from the inputs, which get 20 ps more below. T18 repaired shift
+# mode at FF with 20 ps and put 4,584 cells in (T17: 2,719), most of them
+# on the scan inputs of the write and fill buffers' gated slots, which T17
+# met unrepaired by sign-off, and its detailed route did not converge in
+# the south band where they sit; T19 repairs shift mode at FF with 12 ps.
 #
 # HOLD_MODE slew is a design repair at SS ahead of the hold sessions, with
 # HOLD_MARGIN as the slew margin in percent. On T17's extracted wires 14
@@ -149,15 +155,23 @@ if {$mode eq "slew"} {
   }
   close $stream
   puts "functional nets held from hold buffers: [llength $held]"
-  # The AXI4-Lite inputs are repaired with 20 ps more margin: T18's global
-  # route read them at -55.0 ps at SS before repair, T17's extracted wires
-  # at -77.1 ps in the flavour ECO's shift session (about 22 ps more), and
-  # functional mode leaves them 580 ps of setup. Their minimum input delay
-  # is lowered by 20 ps for this session only; the database keeps no
+  # Every input is repaired with 20 ps more margin than the registers. On
+  # T17 the shift-mode hold slack of each endpoint moved from the global
+  # route (5_2_hold) to sign-off's extracted wires by -1 to -2 ps on
+  # average for paths between registers, but by -21 to -26 ps on paths
+  # from the inputs (the AXI4-Lite inputs, fill_data and wr_data into the
+  # input registers, the error events, the request head): the clock of
+  # the register that the inputs are timed from (at_mean_arrival) moved
+  # against the capturing registers' clocks on the extracted wires. T18's
+  # global route read the AXI4-Lite inputs at -55.0 ps at SS before repair,
+  # against -77.1 ps extracted on T17. Functional
+  # mode leaves the AXI4-Lite inputs 580 ps of setup, and the functional
+  # paths under 60 ps of setup slack are held above. The minimum input
+  # delay is lowered by 20 ps for this session only; the database keeps no
   # constraint.
-  set axi_inputs [get_ports -filter "direction == input" axi_*]
-  set_input_delay {*}[at_mean_arrival clk] -min -20 $axi_inputs
-  puts "AXI4-Lite inputs with 20 ps more hold margin: [llength $axi_inputs]"
+  set inputs [all_inputs -no_clocks]
+  set_input_delay {*}[at_mean_arrival clk] -min -20 $inputs
+  puts "inputs with 20 ps more hold margin: [llength $inputs]"
   foreach net $held { $net setDoNotTouch 1 }
   repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -repair_tns 100
   foreach net $held { $net setDoNotTouch 0 }

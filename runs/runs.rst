@@ -468,6 +468,30 @@ the stage did not produce the figure.
      - 1,018 (router, stopped)
      - 7,195 (5_2_hold)
      - ``llc_slice_t18.rst``
+   * - T19
+     - llc_slice
+     - T17's global route; shift mode repaired at FF with 12 ps and every
+       input with 20 ps more; routed in 7 passes (0 violations); flavour
+       ECO; SIGNOFF PASS
+     - +13.5 (sign-off)
+     - 0
+     - +3.6 (FF, func and shift, sign-off); shift +19.4 (SS)
+     - 0
+     - 0 (router); drc clean (sign-off)
+     - 6,659 (sign-off)
+     - ``llc_slice_t19.rst``
+   * - T19b
+     - llc_slice
+     - as T19 with shift mode at FF repaired with 16 ps, beside it; routed
+       in 13 passes; not taken further (setup -60.5 ps before its flavour
+       swaps)
+     - +4.1 (5_4_swap, extracted)
+     - 0
+     - +3.2 (FF, 5_4_swap)
+     - 0
+     - 0 (router)
+     - 7,053 (5_2_hold)
+     - ``llc_slice_t19.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

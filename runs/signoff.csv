@@ -16,3 +16,21 @@ llc_bank,setup_slack_ns,0.002439
 llc_bank,synth_cells,15727
 llc_bank,timed_endpoints,14044
 llc_bank,wire_length_um,370993
+llc_slice,bench_activity_end_ns,3841.8
+llc_slice,bench_activity_start_ns,955
+llc_slice,bench_cycles,4129
+llc_slice,bench_read_hit_latency_cycles,12
+llc_slice,bench_read_line_interval_cycles,2
+llc_slice,cell_area_um2,6659.2
+llc_slice,core_area_um2,285814
+llc_slice,die_area_um2,285814
+llc_slice,excepted_endpoints,452
+llc_slice,exceptions,9
+llc_slice,hold_slack_ns,0.003573
+llc_slice,max_delays_ns,0.94
+llc_slice,period_ns,0.94
+llc_slice,power_mw,491.462
+llc_slice,setup_slack_ns,0.013486
+llc_slice,synth_cells,20316
+llc_slice,timed_endpoints,33198
+llc_slice,wire_length_um,1.10736e+06

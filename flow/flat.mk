@@ -114,7 +114,7 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 
 $(FLAT_STAMPS)/timing_%: FORCE $(FLAT_MADE) $(FLAT_LEVEL_TARGETS)
 	@scripts/stamp.sh $@ $(FLAT_TOP_V) $(FLAT_TOP_SPEF) $(FLAT_BANK_V) $(FLAT_BANK_SPEF) \
-	  constraints/llc_slice_$(call flat_mode,$*).sdc flow/flat/timing.tcl flow/common/asap7.tcl
+	  constraints/llc_slice_$(call flat_mode,$*).sdc flow/flat/timing.tcl flow/flat/load.tcl flow/common/asap7.tcl
 
 $(FLAT_TIMING)/%/figures.txt: $(FLAT_STAMPS)/timing_% $(PLATFORM_COPY)/config.mk
 	rm -rf $(@D)

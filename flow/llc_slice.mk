@@ -75,7 +75,7 @@ endef
 
 .PHONY: llc_slice-synth llc_slice-floorplan llc_slice-gpl llc_slice-place \
         llc_slice-cts llc_slice-grt llc_slice-hold llc_slice-route llc_slice-eco llc_slice-swap llc_slice-final llc_slice-views \
-        llc_slice-image llc_slice-picture-routed llc_slice-picture-readme llc_slice-bumps check-floorplan-top check-floorplan-top-bad
+        llc_slice-flat-eco llc_slice-image llc_slice-picture-routed llc_slice-picture-readme llc_slice-bumps check-floorplan-top check-floorplan-top-bad
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -291,9 +291,50 @@ $(SLICE_DIR)/5_4_swap.odb: $(SLICE_STAMPS)/5_4_swap $(TIMING_LIB)/done
 
 llc_slice-swap: $(SLICE_DIR)/5_4_swap.odb
 
-# The final database comes from the flavour ECO since T17
-$(SLICE_STAMPS)/6_final: FORCE $(SLICE_DIR)/5_4_swap.odb
-	@scripts/stamp.sh $@ $(SLICE_DIR)/5_4_swap.odb $(SLICE_COMMON) flow/llc_slice/6_final.tcl \
+# The flat ECO (flow/flat/eco.tcl): the flavour ECO's netlist timed flat
+# with every bank copy's own netlist and SPEF, and the top's cells swapped
+# where the flat paths across the banks' ports miss, which the top's own
+# timing against the banks' Liberty views does not see (T19 with B14: F8
+# read -3.1 ps of setup and -4.3 ps of hold at FF there). Three sessions:
+# the hold paths at FF are listed, setup is repaired at SS, hold at FF.
+SLICE_FLAT_ECO := $(SLICE_DIR)/5_5_flat
+FLAT_ECO_ENV = FLAT_MODE=func FLAT_OUT=$(SLICE_FLAT_ECO) FLAT_ECO_DIR=$(SLICE_FLAT_ECO) \
+               PLATFORM_DIR=$(PLATFORM_COPY) FLAT_TOP_MODULE=llc_slice FLAT_BLOCK_MODULE=llc_bank \
+               FLAT_TOP_V=$(SLICE_FLAT_ECO)/llc_slice.v FLAT_TOP_SPEF=$(SLICE_DIR)/5_3_route.spef \
+               FLAT_BLOCK_V=$(BUILD)/llc_bank/views/llc_bank.v FLAT_BLOCK_SPEF=$(BUILD)/llc_bank/6_final.spef \
+               FLAT_SDC=constraints/llc_slice_func.sdc
+
+$(SLICE_STAMPS)/5_5_flat: FORCE $(SLICE_DIR)/5_4_swap.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_4_swap.odb $(SLICE_DIR)/5_3_route.spef $(SLICE_COMMON) \
+	  $(BUILD)/llc_bank/views/llc_bank.v $(BUILD)/llc_bank/6_final.spef constraints/llc_slice_func.sdc \
+	  flow/llc_slice/5_5_flat.tcl flow/flat/eco.tcl flow/flat/load.tcl flow/common/asap7.tcl
+
+$(SLICE_DIR)/5_5_flat.odb: $(SLICE_STAMPS)/5_5_flat
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	rm -rf $(SLICE_FLAT_ECO); mkdir -p $(SLICE_FLAT_ECO)
+	$(SLICE_ENV) FLAT_ECO_PHASE=netlist FLAT_ECO_DIR=$(SLICE_FLAT_ECO) openroad -exit -no_init \
+	  flow/llc_slice/5_5_flat.tcl > $(SLICE_LOGS)/5_5_flat_netlist.log 2>&1 \
+	  || { tail -20 $(SLICE_LOGS)/5_5_flat_netlist.log; exit 1; }
+	set -e; for step in hold_list:FF setup:SS hold:FF; do \
+	  $(FLAT_ECO_ENV) FLAT_ECO_STEP=$${step%%:*} FLAT_CORNER=$${step##*:} \
+	    sta -no_init -no_splash -threads $(SLICE_THREADS) -exit flow/flat/eco.tcl \
+	    > $(SLICE_LOGS)/5_5_flat_$${step%%:*}.log 2>&1 \
+	    || { grep -v '^Warning 1212' $(SLICE_LOGS)/5_5_flat_$${step%%:*}.log | tail -20; exit 1; }; \
+	  test -s $(SLICE_FLAT_ECO)/$${step%%:*}.txt; \
+	done
+	cat $(SLICE_FLAT_ECO)/hold_list.txt $(SLICE_FLAT_ECO)/setup.txt $(SLICE_FLAT_ECO)/hold.txt \
+	  > $(SLICE_REPORTS)/5_5_flat_eco.txt
+	$(SLICE_ENV) FLAT_ECO_PHASE=apply FLAT_ECO_DIR=$(SLICE_FLAT_ECO) openroad -exit -no_init \
+	  flow/llc_slice/5_5_flat.tcl > $(SLICE_LOGS)/5_5_flat_apply.log 2>&1 \
+	  || { tail -20 $(SLICE_LOGS)/5_5_flat_apply.log; exit 1; }
+	test -s $@
+
+llc_slice-flat-eco: $(SLICE_DIR)/5_5_flat.odb
+
+# The final database comes from the flat ECO since T19 (from the flavour
+# ECO since T17)
+$(SLICE_STAMPS)/6_final: FORCE $(SLICE_DIR)/5_5_flat.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_5_flat.odb $(SLICE_COMMON) flow/llc_slice/6_final.tcl \
 	  flow/llc_slice/checks.tcl
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_STAMPS)/6_final

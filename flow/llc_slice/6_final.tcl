@@ -5,9 +5,9 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 
 read_views
-# The flavour ECO's database (5_4_swap): the routed stage with some cells
-# in another threshold flavour
-read_db $build/5_4_swap.odb
+# The flat ECO's database (5_5_flat): the routed stage with some cells in
+# another threshold flavour, by the flavour ECO and the flat ECO
+read_db $build/5_5_flat.odb
 
 # ----------------------------------------------------------------------------
 # Fill

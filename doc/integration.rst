@@ -392,6 +392,20 @@ revision, the worst flat setup slack at a bank port was -189.8 ps
 (``wr_data`` into row 3) and the worst hold slack -24.9 ps (``rd_tag``), both
 in F3.
 
+The bank's Liberty views time every port from the clock arrival of the
+bank's mean register, while a copy's registers spread over about 57 ps at
+SS and 47 ps at FF. A path across a port can thus read up to about half
+that spread better in a view than flat: on T19, F8 read -3.1 ps of setup
+into bank 3's ``wr_data[180]`` and -4.3 ps of hold on bank 0's error events
+at FF where the top's own timing read +49.7 and +6.7 ps (the setup figure
+also carries the bank's input hold buffers). The slice's flow therefore
+ends with a flat ECO on the top's side, and the delivered slice is judged
+by flat timing too (F10: no violation, worst hold across a port +0.9 ps at
+FF). In functional mode the slice's ports meet the banks only through the
+top's registers (the port registers and the spine stages), so the slice's
+own views carry no such path there; the bank chains' scan ports, timed in
+shift mode at 10 ns, are wired straight through.
+
 2.3 Placement in the slice
 --------------------------
 

@@ -1390,7 +1390,7 @@ The pictures in ``doc/images`` are drawn from the databases by
 ``llc_slice-picture-routed`` and ``llc_slice-picture-readme``):
 
 - ``llc_slice.png``, at the head of the README: the routed slice with its
-  eight banks (T17, staged RTL, 6_final) and the routed bank beside it
+  eight banks (T19, staged RTL, 6_final) and the routed bank beside it
   (B14, 6_final);
 - ``llc_slice_placed.png``: the placed slice with the bank slots, the spine,
   the south band, the stage registers and the pins by channel (T11);
@@ -1399,7 +1399,7 @@ The pictures in ``doc/images`` are drawn from the databases by
 - ``llc_bank_routed.png``: the signed-off bank of the staged RTL (B14,
   6_final);
 - ``llc_slice_routed.png``: the routed top of the staged RTL on B14's final
-  views (T17, 6_final), with the stage boxes and cell density.
+  views (T19, 6_final), with the stage boxes and cell density.
 
 9. Power
 ========
@@ -1782,6 +1782,32 @@ on the global route with a 45% margin before the hold sessions: the return
 chain's row-to-row nets read 1.6 to 1.8 times their global-route estimate
 once extracted, which the 20% margin of the design repair at 5_1 left over
 the 320 ps limit on 14 pins (``runs/llc_slice_t18.rst``).
+
+Since T19 the shift session at FF repairs with 12 ps instead of 20, and
+every input, not only the AXI4-Lite inputs, gets 20 ps more in both shift
+sessions. On T17 the shift-mode hold slack at FF moved from the global
+route to sign-off's wires by -1 to -2 ps on average between registers and
+by -21 to -26 ps from the inputs, whose reference register's clock moved
+against the capturing registers'; T18's 20 ps put some 4,600 cells on
+scan inputs that T17 had met unrepaired, and its detailed route did not
+converge where they sat. T19 routes in 7 passes and signs off
+(``runs/llc_slice_t19.rst``).
+
+Since T19 a flat ECO (5_5_flat) follows the flavour ECO. The top is timed
+against the bank's Liberty views, which put every port at the clock
+arrival of the bank's mean register, while a copy's registers spread over
+about 57 ps at SS and 47 ps at FF; flat timing of T19 with B14 (F8) missed
+by 3.1 ps of setup and 4.3 ps of hold on paths the top's own timing read
+at +49.7 and +6.7 ps. The ECO times the flavour ECO's netlist flat with
+every copy's own netlist and SPEF and gives the top's cells another
+threshold flavour where a path across a bank port misses: faster cells on
+a failing setup path, slower cells, another flavour of the capturing
+register or a faster flavour of the clock buffer that drives it on a
+failing hold path, each kept only where the failing slack improves and the
+other check keeps its floor; a last step at SS gives any cell the hold
+step made slower that drives more than 300 ps the fastest flavour, since
+the hold step loads FF alone (``flow/flat/eco.tcl``, ``runs/flat_f8.rst``).
+With it T19 signs off again and F10 passes in every mode and corner.
 
 Skew is held to 100 ps across both levels and measured flat by the
 project's own script. About 60 ps of it is left to the spread of a bank's

@@ -295,8 +295,9 @@ llc_slice-swap: $(SLICE_DIR)/5_4_swap.odb
 # with every bank copy's own netlist and SPEF, and the top's cells swapped
 # where the flat paths across the banks' ports miss, which the top's own
 # timing against the banks' Liberty views does not see (T19 with B14: F8
-# read -3.1 ps of setup and -4.3 ps of hold at FF there). Three sessions:
-# the hold paths at FF are listed, setup is repaired at SS, hold at FF.
+# read -3.1 ps of setup and -4.3 ps of hold at FF there). Four sessions:
+# the hold paths at FF are listed, setup is repaired at SS, hold at FF,
+# and slew is checked at SS.
 SLICE_FLAT_ECO := $(SLICE_DIR)/5_5_flat
 FLAT_ECO_ENV = FLAT_MODE=func FLAT_OUT=$(SLICE_FLAT_ECO) FLAT_ECO_DIR=$(SLICE_FLAT_ECO) \
                PLATFORM_DIR=$(PLATFORM_COPY) FLAT_TOP_MODULE=llc_slice FLAT_BLOCK_MODULE=llc_bank \
@@ -315,14 +316,14 @@ $(SLICE_DIR)/5_5_flat.odb: $(SLICE_STAMPS)/5_5_flat
 	$(SLICE_ENV) FLAT_ECO_PHASE=netlist FLAT_ECO_DIR=$(SLICE_FLAT_ECO) openroad -exit -no_init \
 	  flow/llc_slice/5_5_flat.tcl > $(SLICE_LOGS)/5_5_flat_netlist.log 2>&1 \
 	  || { tail -20 $(SLICE_LOGS)/5_5_flat_netlist.log; exit 1; }
-	set -e; for step in hold_list:FF setup:SS hold:FF; do \
+	set -e; for step in hold_list:FF setup:SS hold:FF slew:SS; do \
 	  $(FLAT_ECO_ENV) FLAT_ECO_STEP=$${step%%:*} FLAT_CORNER=$${step##*:} \
 	    sta -no_init -no_splash -threads $(SLICE_THREADS) -exit flow/flat/eco.tcl \
 	    > $(SLICE_LOGS)/5_5_flat_$${step%%:*}.log 2>&1 \
 	    || { grep -v '^Warning 1212' $(SLICE_LOGS)/5_5_flat_$${step%%:*}.log | tail -20; exit 1; }; \
 	  test -s $(SLICE_FLAT_ECO)/$${step%%:*}.txt; \
 	done
-	cat $(SLICE_FLAT_ECO)/hold_list.txt $(SLICE_FLAT_ECO)/setup.txt $(SLICE_FLAT_ECO)/hold.txt \
+	cat $(SLICE_FLAT_ECO)/hold_list.txt $(SLICE_FLAT_ECO)/setup.txt $(SLICE_FLAT_ECO)/hold.txt $(SLICE_FLAT_ECO)/slew.txt \
 	  > $(SLICE_REPORTS)/5_5_flat_eco.txt
 	$(SLICE_ENV) FLAT_ECO_PHASE=apply FLAT_ECO_DIR=$(SLICE_FLAT_ECO) openroad -exit -no_init \
 	  flow/llc_slice/5_5_flat.tcl > $(SLICE_LOGS)/5_5_flat_apply.log 2>&1 \

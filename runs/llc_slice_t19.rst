@@ -176,3 +176,34 @@ lvs, routing          pass
 ====================  ===================================================
 
 ``runs/signoff.csv`` holds its figures (18 for the slice).
+
+7. Flat ECO and the final sign-off
+==================================
+
+The flat run of the signed-off T19 with B14 (F8) missed by 3.1 ps of setup
+and 4.3 ps of hold at FF on paths across bank ports (``runs/flat_f8.rst``,
+section 1). The flat ECO stage (5_5_flat, commit 18a15cf and its slew step
+after it) swapped 21 of the top's cells: one spine register to SLVT for
+setup, twenty error-register flops and two clock buffers for hold, one of
+them taken back from RVT to SLVT by the slew step (section 2 of that
+record). ``make llc_slice-final`` then rebuilt the final database (279 s),
+and ``signoff run signoff/llc_slice.toml -j 10 --record`` read **SIGNOFF
+PASS llc_slice** again (29 checks passed):
+
+====================  ===================================================
+item                  figure
+====================  ===================================================
+setup, func           +11.9 ps at SS (``fill_data[139]``), +171.0 at TT,
+                      +255.5 at FF
+hold, func and shift  +19.9 ps at SS, +10.4 at TT, +3.6 at FF
+removal, shift        +11.4 ps at FF
+slew                  0 pins over 320 ps; worst 289.7 ps at SS
+IR drop               1.14% on VDD, 0.98% on VSS
+drc, lvs, routing     pass
+====================  ===================================================
+
+The first sign-off run of the flat ECO's database (its first version)
+was stopped after it failed ``electrical`` (3 pins over 320 ps at SS);
+the slew step was added for that. ``runs/signoff.csv`` holds the second
+run's figures. Flat timing of this database (F10) passes in every mode
+and corner.

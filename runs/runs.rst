@@ -472,10 +472,11 @@ the stage did not produce the figure.
      - llc_slice
      - T17's global route; shift mode repaired at FF with 12 ps and every
        input with 20 ps more; routed in 7 passes (0 violations); flavour
-       ECO; SIGNOFF PASS
-     - +13.5 (sign-off)
+       ECO; SIGNOFF PASS (+13.5 ps); flat ECO (21 swaps), SIGNOFF PASS
+       again
+     - +11.9 (sign-off, after the flat ECO)
      - 0
-     - +3.6 (FF, func and shift, sign-off); shift +19.4 (SS)
+     - +3.6 (FF, func and shift, sign-off); shift +19.9 (SS)
      - 0
      - 0 (router); drc clean (sign-off)
      - 6,659 (sign-off)
@@ -492,6 +493,29 @@ the stage did not produce the figure.
      - 0 (router)
      - 7,053 (5_2_hold)
      - ``llc_slice_t19.rst``
+
+   * - F8
+     - flat
+     - T19 (before the flat ECO) and B14, all eight placements; skew 82.6
+       ps at SS
+     - -3.1 (func SS)
+     - -3.4
+     - -4.3 (func and shift FF)
+     - -
+     - -
+     - -
+     - ``flat_f8.rst``
+   * - F10
+     - flat
+     - T19 after the flat ECO and B14: every session passes; full flat
+       report passes (SLVT 1.23%, IR 1.78%, 156 chains, latency 12)
+     - +6.3 (func SS)
+     - 0
+     - +0.9 (func and shift FF)
+     - -
+     - -
+     - -
+     - ``flat_f8.rst``
 
 Area is the standard-cell area with the tap cells, without the SRAMs and,
 at the top, without the banks.

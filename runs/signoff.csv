@@ -29,8 +29,8 @@ llc_slice,exceptions,9
 llc_slice,hold_slack_ns,0.003573
 llc_slice,max_delays_ns,0.94
 llc_slice,period_ns,0.94
-llc_slice,power_mw,491.462
-llc_slice,setup_slack_ns,0.013486
+llc_slice,power_mw,491.47
+llc_slice,setup_slack_ns,0.011879
 llc_slice,synth_cells,20316
 llc_slice,timed_endpoints,33198
 llc_slice,wire_length_um,1.10736e+06

@@ -10,9 +10,12 @@
 #              the top's cells on each path, none from the hold list, and
 #              lists the top's cells on setup paths under 30 ps;
 #   hold       (func FF) repairs hold under 2 ps, none from the setup list:
-#              slower flavours of the top's data cells on the path, another
-#              flavour of the capturing register, and a faster flavour of
-#              the buffer that drives the capturing register's clock pin.
+#              slower flavours of the top's data cells on the path,
+#              another flavour of the capturing register, and a faster
+#              flavour of the buffer that drives its clock pin;
+#   slew       (func SS) gives every cell that the hold step made slower
+#              and that now drives a slew over 300 ps at SS the fastest
+#              flavour instead.
 # Each step applies the swaps of the steps before it (FLAT_ECO_DIR/
 # swaps.tsv, instance and cell a line) and writes them back with its own.
 # Cells inside a bank copy never change: the bank is signed off alone.
@@ -28,8 +31,8 @@ source flow/flat/load.tcl
 
 set step $::env(FLAT_ECO_STEP)
 set dir  $::env(FLAT_ECO_DIR)
-if {$step ni {hold_list setup hold}} { error "FLAT_ECO_STEP is hold_list, setup or hold, not $step" }
-set expected [dict get {hold_list FF setup SS hold FF} $step]
+if {$step ni {hold_list setup hold slew}} { error "FLAT_ECO_STEP is hold_list, setup, hold or slew, not $step" }
+set expected [dict get {hold_list FF setup SS hold FF slew SS} $step]
 if {$corner ne $expected || $mode ne "func"} {
   error "step $step runs in func mode at $expected, not $mode at $corner"
 }
@@ -89,6 +92,31 @@ proc slack_through {pin side} {
   return [get_property [lindex $ends 0] slack]
 }
 
+# The largest slew at a cell's outputs and at every pin they drive, in ps.
+# A slower flavour drives less: on T19 two error registers taken to the
+# regular flavour for hold at FF drove 331 ps at SS, over the 320 ps limit.
+# The hold step loads FF alone and keeps a slower flavour only while its
+# slew there stays under 180 ps (or under what it was before the swap).
+# Those two registers passed that guard, so their slews at SS ran more than
+# 1.84 times those at FF: the slew step at SS then takes any cell that the
+# hold step made slower and that drives more than 300 ps at SS to the
+# fastest flavour. Sign-off judges slew at SS.
+set slew_guard 180.0
+set slew_limit_ss 300.0
+proc load_slew {cell} {
+  set worst 0.0
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    set pins [list $output]
+    if {[llength $net]} { set pins [concat $pins [get_pins -quiet -of_objects $net]] }
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
 # The top's cells with a flavour on a path, as {cell output_pin} pairs
 proc path_cells {path_end} {
   set cells {}
@@ -137,6 +165,7 @@ proc cells_under {side slack} {
 # Swaps of the steps before
 # ----------------------------------------------------------------------------
 set swaps {}
+set netlist_flavour {}
 set swaps_file $dir/swaps.tsv
 if {$step ne "hold_list"} {
   if {![file exists $swaps_file]} { error "no $swaps_file: the step before has not run" }
@@ -145,7 +174,9 @@ if {$step ne "hold_list"} {
     if {$line eq ""} continue
     if {[llength $line] != 2} { error "$swaps_file: unparsed line: $line" }
     lassign $line name master
-    replace_cell [one_cell $name] [one_lib_cell $master]
+    set cell [one_cell $name]
+    dict set netlist_flavour $name [flavour_of $cell]
+    replace_cell $cell [one_lib_cell $master]
     dict set swaps $name $master
   }
   close $stream
@@ -207,6 +238,19 @@ if {$step eq "hold_list"} {
   set critical [cells_under max 30]
   write_names $dir/setup_cells.txt $critical
   lappend report "top instances on setup paths under 30 ps: [dict size $critical]"
+} elseif {$step eq "slew"} {
+  dict for {name master} $swaps {
+    set cell [one_cell $name]
+    set now [lsearch $speed_order [flavour_of $cell]]
+    set before [lsearch $speed_order [dict get $netlist_flavour $name]]
+    if {$now <= $before} continue
+    set slew [load_slew $cell]
+    if {$slew <= $slew_limit_ss} continue
+    swap_to $cell [lindex $speed_order 0]
+    incr made
+    lappend report [format "%s: %s drove %.1f ps at SS, now %s (%.1f ps)" $name $master $slew \
+                      [get_property $cell ref_name] [load_slew $cell]]
+  }
 } else {
   set critical [read_names $dir/setup_cells.txt]
   for {set round 1} {$round <= 4} {incr round} {
@@ -243,9 +287,10 @@ if {$step eq "hold_list"} {
         for {set i [expr {$index + 1}]} {$i < [llength $speed_order]} {incr i} {
           set original [get_property $cell ref_name]
           set before_swaps $swaps
+          set slew_before [load_slew $cell]
           if {![swap_to $cell [lindex $speed_order $i]]} continue
           set new_slack [slack_to $end_pin min]
-          if {$new_slack > $slack + 0.05} {
+          if {$new_slack > $slack + 0.05 && [load_slew $cell] <= max($slew_guard, $slew_before)} {
             set slack $new_slack
             incr changed
           } else {
@@ -263,6 +308,7 @@ if {$step eq "hold_list"} {
         set original [get_property $end_cell ref_name]
         set best_slack $slack
         set best $original
+        set slew_before [load_slew $end_cell]
         foreach flavour $speed_order {
           if {$flavour eq [flavour_of $end_cell]} continue
           set before_swaps $swaps
@@ -272,7 +318,7 @@ if {$step eq "hold_list"} {
           foreach output $outputs {
             if {[slack_through $output min] < $hold_floor} { set floor_ok 0 }
           }
-          if {$new_slack > $best_slack + 0.05 && $floor_ok} {
+          if {$new_slack > $best_slack + 0.05 && $floor_ok && [load_slew $end_cell] <= max($slew_guard, $slew_before)} {
             set best_slack $new_slack
             set best [get_property $end_cell ref_name]
           }

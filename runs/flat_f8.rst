@@ -1,6 +1,6 @@
-=====================================================================
-Flat F8 and F9: T19 with the signed-off B14, before and after the flat ECO
-=====================================================================
+===========================================================================
+Flat F8 and F10: T19 with the signed-off B14, before and after the flat ECO
+===========================================================================
 
 1. F8: T19 before the flat ECO
 ==============================

@@ -32,11 +32,25 @@ all: llc_bank-gds llc_bank-views llc_slice-final llc_slice-views
 bench:
 	signoff run signoff/llc_slice.toml --only lock,design,bench
 
-# Whole sign-off runs, the bank first; reports in build/signoff/NAME
-signoff: all
-	$(MAKE) scan-ports SCAN_BANK_STAGE=6_final SCAN_SLICE_STAGE=6_final
-	signoff run signoff/llc_bank.toml
-	signoff run signoff/llc_slice.toml
+# Whole sign-off runs, reports in build/signoff/NAME, and the project's
+# flat checks across both levels (build/flat/report.rst). The bank's run
+# needs only the bank, so under make -j it runs beside the top's flow; the
+# top's run reads the bank's verdict (its levels check), so it comes after.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-llc_bank signoff-llc_slice
+
+signoff: signoff-llc_bank signoff-llc_slice flat-report
+
+signoff-llc_bank: llc_bank-gds llc_bank-views
+	$(MAKE) llc_bank-scan-ports SCAN_BANK_STAGE=6_final
+	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-llc_slice: all signoff-llc_bank
+	$(MAKE) llc_slice-scan-ports SCAN_SLICE_STAGE=6_final
+	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

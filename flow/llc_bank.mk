@@ -10,8 +10,14 @@ BANK_REPORTS  := $(BANK_DIR)/reports
 BANK_LOGS     := $(BANK_DIR)/logs
 BANK_ORFS     := $(BANK_DIR)/orfs
 BANK_RESULTS  := $(BANK_ORFS)/results/asap7/llc_bank/base
-# Runs repeat exactly only at a fixed thread count: B8 and B9 ran on 8
-BANK_THREADS  ?= 8
+# Runs repeat exactly only at a fixed thread count. B14, the bank that signs
+# off, ran its tree, global route and detailed route on 12 threads and every
+# other stage on 8; each stage below is pinned to its count so that a
+# rebuild from an empty build folder repeats B14. BANK_THREADS on the
+# command line sets every stage at once.
+BANK_THREADS       ?= 8
+BANK_BASE_THREADS  ?= 8
+BANK_ROUTE_THREADS ?= 12
 PLATFORM_COPY := $(BUILD)/platform/asap7
 
 BANK_RTL      := $(sort $(wildcard rtl/llc_bank*.v) $(wildcard rtl/llc_sram_*.v)) \
@@ -39,6 +45,13 @@ define bank_openroad
 	  2>&1 | tee $(BANK_LOGS)/$(1).log; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BANK_LOGS)/$(1).log
 endef
+
+# Each stage names its own count, since a prerequisite built for a later
+# stage would otherwise take that stage's count.
+$(addprefix $(BANK_DIR)/,1_synth.v 2_1_floorplan.odb 2_2_macros.odb 2_3_pins.odb 2_4_pdn.odb \
+  3_1_global_place.odb 3_place.odb 5_3_clock.odb 5_3_eco.odb 5_4_trim.odb 6_final.odb \
+  6_final.gds views/READY): BANK_THREADS = $(BANK_BASE_THREADS)
+$(addprefix $(BANK_DIR)/,4_cts.odb 5_1_global_route.odb 5_2_route.odb): BANK_THREADS = $(BANK_ROUTE_THREADS)
 
 FORCE:
 

@@ -11,7 +11,15 @@ SLICE_REPORTS  := $(SLICE_DIR)/reports
 SLICE_LOGS     := $(SLICE_DIR)/logs
 SLICE_ORFS     := $(SLICE_DIR)/orfs
 SLICE_RESULTS  := $(SLICE_ORFS)/results/asap7/llc_slice/base
-SLICE_THREADS  ?= 6
+# Runs repeat exactly only at a fixed thread count. T19, the top that signs
+# off, ran synthesis and the stages from the floorplan to the hold repair at
+# placement on 6 threads, and the pins and everything from the shift-mode
+# tree on 8; each stage is pinned to its count below, so that a rebuild
+# from an empty build folder repeats T19.
+# SLICE_THREADS on the command line sets every stage at once.
+SLICE_THREADS        ?= 6
+SLICE_PLACE_THREADS  ?= 6
+SLICE_ROUTE_THREADS  ?= 8
 
 SLICE_RTL      := $(sort $(wildcard rtl/*.v))
 SLICE_SDC      := constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc
@@ -65,6 +73,13 @@ timing-liberty-bad:
 	@if flow/common/timing_liberty.sh tests/cases/timing_liberty_bad $(BUILD)/timing_liberty_bad; then \
 	  echo "timing_liberty.sh passed a bad library"; exit 1; \
 	else echo "timing_liberty.sh failed on the bad library, as it should"; fi
+
+# Each stage names its own count, since a prerequisite built for a later
+# stage would otherwise take that stage's count.
+$(addprefix $(SLICE_DIR)/,1_synth.v 2_1_floorplan.odb 2_2_macro.odb 2_4_pdn.odb 3_1_gpl.odb \
+  3_2_place.odb 4_1_cts.odb 4_2_repair.odb 4_3_hold.odb): SLICE_THREADS = $(SLICE_PLACE_THREADS)
+$(addprefix $(SLICE_DIR)/,2_3_pins.odb 4_4_shift.odb 5_1_grt.odb 5_2_hold.odb 5_3_route.odb \
+  5_3_route.spef 5_4_eco.odb 5_4_swap.odb 5_5_flat.odb 6_final.odb 6_final.gds): SLICE_THREADS = $(SLICE_ROUTE_THREADS)
 
 # One openroad session a stage, logged under the script's name
 define slice_openroad

@@ -36,13 +36,20 @@ bench:
 # flat checks across both levels (build/flat/report.rst). The bank's run
 # needs only the bank, so under make -j it runs beside the top's flow; the
 # top's run reads the bank's verdict (its levels check), so it comes after.
+# The flat sessions run beside the top's sign-off once both levels are
+# built; the flat report reads both verdicts, so it comes last.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-llc_bank signoff-llc_slice
+.PHONY: signoff-llc_bank signoff-llc_slice signoff-flat
 
-signoff: signoff-llc_bank signoff-llc_slice flat-report
+signoff: signoff-llc_bank signoff-llc_slice signoff-flat
+	$(MAKE) flat-report
+
+signoff-flat: all
+	$(MAKE) $(FLAT_FIGURES) $(FLAT_DIR)/budgets.sdc $(FLAT_DIR)/budgets_shift.sdc \
+	  $(FLAT_DIR)/physical/figures.txt $(FLAT_DIR)/bench/report.json
 
 signoff-llc_bank: llc_bank-gds llc_bank-views
 	$(MAKE) llc_bank-scan-ports SCAN_BANK_STAGE=6_final

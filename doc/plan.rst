@@ -1976,6 +1976,101 @@ carries that offset. The budgets are therefore revised from the next flat
 run, after the top's tree is balanced on routed wires, so that the offset
 is not passed to the bank.
 
+The revision run is F7, the first flat run of the staged top on the signed-off
+bank (T17 with B14, all eight placements, extracted parasitics of both
+levels), timed again for the revision with the same figures as its record
+(setup -0.8 ps at SS, hold -5.0 ps at FF in func). ``make flat-budgets-revise``
+sets the bank's own worst slack at each port (``flow/flat/bank_ports.tcl``,
+B14's final database and SPEF, each mode and corner in a session of its own)
+against the flat slack at that port in every placement. A budget B that the
+bank meets with slack S_bank and flat timing with slack S_flat stands for an
+outside delay of B + S_bank - S_flat for setup and B - S_bank + S_flat for
+hold, in the partition's own SDC terms (its driving cell, its 4 fF load and
+its reference register), since the paths inside the bank are the same in
+both timings. The revised budget is the latest (or earliest) of these over
+every bit of the group and every placement, with 10 ps of margin, rounded
+outward to 10 ps. The generated tables are
+``constraints/llc_bank_budgets_revised_func.tsv`` and ``_shift.tsv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 12 44
+
+   * - Group
+     - Before (-max / -min, ps)
+     - F7 latest / earliest (ps)
+     - After (ps)
+     - Reason
+   * - ``req_`` inputs
+     - 520 / 0
+     - 468.2 / 61.0
+     - 480 / 50
+     - The spine stages shortened every flight (section 6.6): the bank
+       gains 40 ps, and the earliest arrival is 61 ps after the registers'
+       mean at FF.
+   * - ``rst_n``
+     - 520 / 0
+     - 404.3 / 80.5
+     - 420 / 70
+     - As the ``req_`` inputs; the reset leaves the spine base register.
+   * - ``wr_data``
+     - 530 / 0
+     - 649.1 / 25.5
+     - 530 / 0, kept
+     - The bits spread in opposite ways: bit 190 arrives late in bank 7
+       (649.1 ps in these terms) but has 164.5 ps inside the bank, while the
+       bank's slowest bit has 2.4 ps. One group budget that covers bit 190
+       leaves the bank at -127.6 ps; flat timing meets the group with +14.0
+       ps (F10). Left to budgets by bit.
+   * - ``wr_valid``, ``wr_last``, ``wr_poison``
+     - 530 / 0
+     - 410.7 / 56.1
+     - 430 / 40
+     - The write controls leave the merge register near the spine; the bank
+       gains 100 ps.
+   * - ``cfg_`` inputs
+     - 530 / 0
+     - 491.8 / 75.6
+     - 510 / 60
+     - Set from the latest placement (bank 6); 20 ps gained.
+   * - ``rd_`` outputs
+     - 500 / 0
+     - 614.0 / -49.2
+     - 630 / -60
+     - The top's return registers are clocked after the banks' mean: the
+       earliest output of bank 0 must hold 49 ps past it (the flat hold
+       of ``rd_data[13]`` was +2.0 ps on F10). B14 reads -25.2 ps of hold
+       and +47.6 ps of setup on the revised budgets.
+   * - ``err_`` outputs
+     - 510 / 0
+     - 432.1 / -104.5
+     - 450 / -120
+     - The error register is the top's latest-clocked register; the earliest
+       event output (bank 2, SS) must hold 104.5 ps past the mean (flat
+       hold +0.9 ps on F10). B14 reads -74.1 ps of hold and keeps 304.8 ps
+       of setup, so the hold delay costs no setup. One figure serves every
+       corner, and SS sets it; FF alone would ask for -62 ps.
+   * - ``req_ready``
+     - 510 / 0
+     - 540.3 / -68.0
+     - 560 / -80
+     - As the ``err_`` outputs; B14 reads -9.7 ps of hold.
+
+In shift mode the -max budgets stay at 25% of the period and only the -min
+budgets are revised, to the same figures as in func for ``rd_`` (-60 ps),
+``err_`` (-110 ps) and ``req_ready`` (-80 ps) and to 40 to 60 ps for the
+inputs (``_shift.tsv``).
+
+The revised budgets are not yet in the partition's SDC. On them B14 misses
+only hold on three output groups (``err_`` by 74.1 ps, ``rd_`` by 25.2 ps,
+``req_ready`` by 9.7 ps), which the bank's repair round closes with delay on
+those outputs, whose setup slack is at least 47.6 ps. Closing both levels
+again on the revised budgets (a bank rebuild from its SDC, the top on the
+new bank's views, and the flat run after them as the "after" column) is
+the next step; until then the delivered databases rest on the budgets
+before the revision, and the top's flat ECO (section 10) covers the gap
+on the top's side.
+
 Synthesis maps to LVT and RVT cells only, and SLVT cells enter through timing
 repair alone, because a bank synthesized with SLVT on offer came out with
 40.6% SLVT cells against the limit of 35%. The SLVT share is 0.6% in the bank

@@ -53,7 +53,7 @@ FLAT_REPORT = python3 flow/flat/report.py $(FLAT_FLAGS) --timing $(FLAT_TIMING) 
                 --bench-run $(FLAT_DIR)/bench/report.json
 
 .PHONY: flat-report flat-timing flat-ports flat-skew flat-physical flat-levels flat-bench \
-        flat-budget-table flat-budgets-before \
+        flat-budget-table flat-budgets-before flat-budgets-revise \
         flat-report-bad flat-timing-bad flat-physical-bad flat-levels-bad flat-budgets-bad
 
 # ----------------------------------------------------------------------------
@@ -153,6 +153,43 @@ flat-budgets-before: $(FLAT_DIR)/budgets.sdc $(FLAT_DIR)/budgets_shift.sdc
 	  --netlist $(FLAT_BANK_V) \
 	  --mode func $(FLAT_DIR)/budgets.sdc constraints/llc_bank_func.sdc \
 	  --mode shift $(FLAT_DIR)/budgets_shift.sdc constraints/llc_bank_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Port budget revision
+# ----------------------------------------------------------------------------
+# The bank's own slack at each port, by mode and corner, on its final
+# database and SPEF (flow/flat/bank_ports.tcl), set against one flat run's
+# slack at the same port in every placement, gives the outside delay that
+# the top really leaves each port group in the partition's SDC terms, and
+# the revised budgets (flow/flat/revise_budgets.py). The revision run is
+# F7 (T17 with B14), timed again into FLAT_REVISION_TIMING; the plan,
+# section 12, gives the reason for each change and for each group kept.
+FLAT_REVISION_RUN    ?= F7
+FLAT_REVISION_TIMING ?= $(FLAT_TIMING)
+FLAT_BANK_PORTS      := $(FLAT_DIR)/bank_ports
+FLAT_BANK_PORT_FILES := $(foreach s,func_SS func_FF shift_SS shift_FF,$(FLAT_BANK_PORTS)/$(s).tsv)
+
+.PRECIOUS: $(FLAT_BANK_PORT_FILES)
+
+$(FLAT_STAMPS)/bank_ports: FORCE $(FLAT_LEVEL_TARGETS)
+	@scripts/stamp.sh $@ $(FLAT_BANK_ODB) $(FLAT_BANK_SPEF) constraints/llc_bank_func.sdc \
+	  constraints/llc_bank_shift.sdc flow/flat/bank_ports.tcl flow/llc_bank/setup.tcl flow/llc_bank/closing.tcl
+
+$(FLAT_BANK_PORTS)/%.tsv: $(FLAT_STAMPS)/bank_ports $(PLATFORM_COPY)/config.mk
+	@mkdir -p $(@D)
+	BANK_THREADS=$(FLAT_THREADS) BANK_CORNER=$(call flat_corner,$*) \
+	  BANK_PORTS_SDC=constraints/llc_bank_$(call flat_mode,$*).sdc BANK_PORTS_OUT=$@.new \
+	  openroad -exit -no_init -threads $(FLAT_THREADS) flow/flat/bank_ports.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+	mv $@.new $@
+
+flat-budgets-revise: $(FLAT_BANK_PORT_FILES)
+	python3 flow/flat/revise_budgets.py --flat $(FLAT_REVISION_TIMING) --bank $(FLAT_BANK_PORTS) \
+	  --before constraints/llc_bank_budgets_before.tsv --name $(FLAT_REVISION_RUN) --mode func \
+	  --keep wr_data --out constraints/llc_bank_budgets_revised_func.tsv
+	python3 flow/flat/revise_budgets.py --flat $(FLAT_REVISION_TIMING) --bank $(FLAT_BANK_PORTS) \
+	  --before constraints/llc_bank_budgets_before.tsv --name $(FLAT_REVISION_RUN) --mode shift \
+	  --keep-max --out constraints/llc_bank_budgets_revised_shift.tsv
 
 # ----------------------------------------------------------------------------
 # Cells, channels and scan chains

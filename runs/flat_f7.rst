@@ -190,3 +190,41 @@ IR drop split                  bank 0.64% (B14), top 0.99%     pass
 Read hit latency, interval     12 cycles, 2.0 cycles           pass
 Clock skew, both levels        88.9 ps at SS, 66.0 ps at FF    pass
 =============================  ==============================  =======
+
+5. Timed again for the budget revision
+======================================
+
+F7's timing folders were not kept, so the four sessions were run once more
+on the same inputs (T17's final netlist and SPEF kept outside the build
+folder, B14's netlist and SPEF), 2 threads each, with the scripts of the
+commit that adds ``make flat-budgets-revise``. Every figure came out as in
+section 2: setup -0.8 ps at SS and +226.9 ps at FF, hold +6.1 ps at SS and
+-5.0 ps at FF in func, hold -78.9 and -72.3 ps in shift.
+
+``make flat-budgets-revise FLAT_REVISION_TIMING=<that folder>`` then timed
+B14's final database on its own SDC at each port in func and shift at SS
+and FF (``flow/flat/bank_ports.tcl``; 680 of 682 ports timed in func, 371
+in shift, where the data inputs are untimed by the partition's SDC) and
+wrote ``constraints/llc_bank_budgets_revised_func.tsv`` and
+``_shift.tsv``. The outside delay that the top leaves each group, in the
+partition's SDC terms, and the revised budgets (func, ps):
+
+================  =======  ====================  ==============  ===============  ==============
+Group             Before   F7 latest / earliest  After           B14 setup after  B14 hold after
+================  =======  ====================  ==============  ===============  ==============
+``req_``          520 / 0  468.2 / 61.0          480 / 50        +111.3           +70.4
+``rst_n``         520 / 0  404.3 / 80.5          420 / 70        +207.8           +99.2
+``wr_data``       530 / 0  649.1 / 25.5          530 / 0 (kept)  +2.4             +6.8
+``wr_`` controls  530 / 0  410.7 / 56.1          430 / 40        +110.1           +54.6
+``cfg_``          530 / 0  491.8 / 75.6          510 / 60        +122.4           +72.5
+``rd_``           500 / 0  614.0 / -49.2         630 / -60       +47.6            -25.2
+``err_``          510 / 0  432.1 / -104.5        450 / -120      +304.8           -74.1
+``req_ready``     510 / 0  540.3 / -68.0         560 / -80       +173.3           -9.7
+================  =======  ====================  ==============  ===============  ==============
+
+The latest figures come from the SS session, the earliest from whichever
+of SS and FF is lower: for the three output groups it is SS, where the
+top's error and return registers stand furthest after the banks' mean.
+The plan (section 12) gives each change's reason. The revised budgets are
+not yet in the partition's SDC; on them B14 misses hold only on the
+``err_``, ``rd_`` and ``req_ready`` outputs.

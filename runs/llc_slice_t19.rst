@@ -207,3 +207,47 @@ was stopped after it failed ``electrical`` (3 pins over 320 ps at SS);
 the slew step was added for that. ``runs/signoff.csv`` holds the second
 run's figures. Flat timing of this database (F10) passes in every mode
 and corner.
+
+8. Scan shift through the slice's chains
+========================================
+
+``make llc_slice-scan-shift SCAN_SLICE_STAGE=6_final SCAN_BANK_STAGE=6_final``
+(the databases taken as they stood, ``make -o`` on the two final databases
+and chain files) wrote the netlists of T19's final database and B14's, and
+shifted patterns through every chain in Icarus on the kit's cell models,
+each bank's 16 chains reached through the slice's scan ports in the bank's
+own netlist: ``scan_shift: llc_slice, 156 chains, 26900 flops``, **780
+passed, 0 failed** (five checks a chain), in about 15 minutes on one
+thread. The chains had been simulated only on the bank's placed netlist
+and on the RTL of e1f0cac before.
+
+9. T19's own move from global route to sign-off
+===============================================
+
+Section 2 set T19's shift margins from T17's move. T19's own move was read
+the same way: ``flow/llc_slice/diag/endpoint_slack.tcl`` on T19's global
+route (``5_2_hold``, the flow's estimate) and on its final database with
+the FF parasitics of the final sign-off run, at FF in each mode, 3 threads
+a session; ``flow/llc_slice/diag/hold_move.py`` compares the lists. The
+final database includes the two ECOs after the route (flavour and flat),
+so the move is route plus ECOs.
+
+=====================================  ===================  ===================
+figure (FF)                            shift                func
+=====================================  ===================  ===================
+worst hold, global route / sign-off    +12.0 / +3.6 ps      +12.0 / +3.6 ps
+endpoints under 40 ps in both lists    7,534                7,517
+mean move, paths between registers     -3.4 to +0.7 ps      -3.4 to +0.7 ps
+mean move, from the input ports        -16.4 to -20.1 ps    -13.8 to -17.6 ps
+(``u_axi_port``, ``u_request_port``,   (worst -24.2)        (worst -22.3)
+``u_write_buffer``, ``u_fill_buffer``
+D pins)
+moved by more than 10 / 20 ps          115 / 34             99 / 13
+=====================================  ===================  ===================
+
+The move repeats T17's (section 2: -1 to -2 ps between registers, -21 to
+-26 ps from the inputs), so the 20 ps that the shift sessions add on every
+input covers the mean move from the inputs but not the worst (-24.2 ps at
+``u_axi_port``); those endpoints end above zero at sign-off because the
+global route left them more than the margin. The reset synchronizers'
+asynchronous pins moved by -19.7 to -22.4 ps.

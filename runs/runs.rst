@@ -455,6 +455,18 @@ the stage did not produce the figure.
      - -
      - -
      - ``flat_f7.rst``
+   * - F7b
+     - flat
+     - F7 timed again on the same inputs (same figures), and B14's own slack
+       at each port: the one revision of the bank's port budgets derived
+       (``make flat-budgets-revise``), not yet in the partition's SDC
+     - -0.8 (func SS)
+     - -0.8
+     - -5.0 (func FF)
+     - -
+     - -
+     - -
+     - ``flat_f7.rst``, section 5
    * - T18
      - llc_slice
      - T17's global route; clock gates clocked in the flow's shift

@@ -26,9 +26,27 @@ foreach line [split [string trim [read $stream]] "\n"] {
   if {$line eq ""} continue
   if {[llength $line] != 2} { error "$dir/swaps.tsv: unparsed line: $line" }
   lassign $line name master_name
-  # The database keeps a bus bit's brackets escaped in a flattened name
+  # The database keeps a bus bit's brackets escaped in a flattened name,
+  # and a slash that is part of a name, not a level of the hierarchy
+  # (a clock buffer named after the net 'u_write_buffer/slot_clk[0]'), as
+  # well; the netlist that sta reads drops both. Failing the direct
+  # lookups, the name is matched with every escape removed.
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]] }
+  if {$inst eq "NULL"} {
+    if {![info exists plain_names]} {
+      array set plain_names {}
+      foreach candidate [$block getInsts] {
+        set plain [string map {"\\" ""} [$candidate getName]]
+        if {[info exists plain_names($plain)]} { set plain_names($plain) AMBIGUOUS } \
+        else { set plain_names($plain) $candidate }
+      }
+    }
+    if {[info exists plain_names($name)]} {
+      if {$plain_names($name) eq "AMBIGUOUS"} { error "instance $name matches more than one cell" }
+      set inst $plain_names($name)
+    }
+  }
   if {$inst eq "NULL"} { error "no instance $name" }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "no cell $master_name" }

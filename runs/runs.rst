@@ -506,6 +506,33 @@ the stage did not produce the figure.
      - 7,053 (5_2_hold)
      - ``llc_slice_t19.rst``
 
+   * - B15
+     - llc_bank
+     - rebuilt from scratch on the port budgets revised from F7 (branch
+       ``budget-revision``); does not close: setup on the beat-1 write
+       capture behind a port hold buffer, hold on ``rd_data`` under its new
+       -60 ps budget
+     - -7.3 (final, extracted)
+     - -7.3
+     - -0.4 (FF, final, extracted)
+     - 0
+     - -
+     - 3,373 (final)
+     - ``llc_bank_b15.rst``
+   * - R1
+     - both, flat
+     - release run from an empty build folder (e69e515, continued on
+       7bbeb30 after the flat ECO stopped on an escaped cell name): bank
+       as B14 byte for byte, top T20 (another layout: the mirroring step
+       differs); SIGNOFF PASS on both with the release bars; flat report
+       0 failures
+     - +6.7 (top, sign-off); flat +3.1
+     - 0
+     - +1.6 (FF, top and flat)
+     - 0
+     - 0 (router); drc clean
+     - 6,676 (top, sign-off)
+     - ``release_r1.rst``
    * - F8
      - flat
      - T19 (before the flat ECO) and B14, all eight placements; skew 82.6

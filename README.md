@@ -14,8 +14,11 @@ machine. The specification is `doc/plan.rst`, the ports and registers
 
 ![Placed slice with its eight banks, and the bank partition beside it](doc/images/llc_slice.png)
 
-**Both levels are signed off and the flat run passes; the release run and
-the one revision of the bank's port budgets are not made (section 2).**
+**Release 1.0 is commit 7bbeb30: rebuilt from an empty build folder, both
+levels read SIGNOFF PASS under the release bars and the flat report reads
+0 failures (run R1, `runs/release_r1.rst`, section 5 below). The one
+revision of the bank's port budgets is derived but not yet closed on
+(section 2).**
 The first full pass (RTL of commit e1f0cac) routed both levels, streamed
 them to GDS, ran `signoff` on each and timed the slice flat: the bank (B5)
 read SIGNOFF OPEN and the top (T9) SIGNOFF FAIL. Flat timing then showed
@@ -74,7 +77,7 @@ views and is an estimate in that respect.
 | Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank +2.4 ps at SS by sign-off (SIGNOFF PASS); top +11.9 ps at SS, +171.0 ps at TT by sign-off on T19 after the flat ECO (SIGNOFF PASS; +13.5 ps before it); flat +6.3 ps at SS on F10 (T19 after the flat ECO with B14; F8 before it read -3.1 ps on one spine flight into bank 3). Earlier: top +7.0 ps by sign-off on T17, flat -0.8 ps on F7. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B14 (07054b8), T19 (55ffaa3, flat ECO at this README's commit), F10, F8 (55ffaa3), T17 (fb1b2dc), F7; T9 (b0cfab9), F3 (fa16679) |
 | Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off on T19 after the flat ECO +19.9, +10.4 and +3.6 ps at SS, TT and FF in func and in shift mode (T17: shift -74.1 ps on the AXI4-Lite inputs); flat (F10) +4.8 ps at SS and +0.9 ps at FF in both modes (F8 before the flat ECO: -4.3 ps at FF on ten error-event paths from bank 0). Routed, e1f0cac: flat -37.6 ps at FF | B14, T19, F10, F8; T17; F3 |
 | Slice port budgets: request 330, write 380, fill 420 ps in; read 470, victim 510 ps out; AXI4-Lite half its period | met by the top's SDC | the top's SDC passes the `sdc` check of sign-off, also in the early run of the staged RTL | T9 (0d1cb49), CI (69a901c) |
-| Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | every port group passes flat on F10 (`doc/port_budgets.rst`, generated); the one revision from flat timing has not been made, so both budget columns are the same (section 2). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F10 |
+| Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | every port group passes flat on F10 (`doc/port_budgets.rst`, generated) and on R1; the revision from F7 is derived (`constraints/llc_bank_budgets_revised_*.tsv`, the plan, section 12) but not yet in the SDC, so both budget columns are the same (section 2). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F10 |
 | Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (4707a55) |
 | Read line interval, hits over all banks | 2.0 cycles | 2.00 cycles | bench (4707a55) |
 | Bank starting utilization | 54% | 53.9% (54.5% with scan flops) | B1 (4972b59), B2 (6581d39) |
@@ -83,7 +86,7 @@ views and is an estimate in that respect.
 | SLVT share | 35% | 1.33% of the bank's cells (B14); 1.23% of 228,531 cells flat (F10 full report: T19 with B14) | B14, F10 |
 | Clock skew across both levels | 100 ps | flat 82.6 ps at SS and 67.0 ps at FF over 26,992 register and SRAM clock pins (F10: T19 with B14), the top's registers spreading the whole 82.6 ps; F7 (T17) read 88.9 ps, F4 216.7 ps. Each bank copy spreads 56.6 ps at SS; the bank alone: port skew 32.8 ps at SS (limit 47 ps) by sign-off | F10, F7, B14 |
 | Static IR drop, bank and top shares | 1% and 2% | bank 0.64% on VDD and VSS by sign-off (B14); top 1.14% on VDD and 0.98% on VSS by sign-off on T19, fed at the bumps; 1.78% in all by the flat report (F10) | B14, T19, F10 |
-| Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check (F10); the shift simulation has not run through the staged slice's chains | F10 |
+| Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check (F10, R1); the shift simulation passes through all 156 chains of T19 with B14 (780 checks) | F10, R1, T19 (64901ea) |
 | DRC and LVS | clean | staged RTL: bank DRC and LVS clean by sign-off (B14); top DRC (258 rules), routing and LVS clean by sign-off (T19). e1f0cac: top DRC clean (T8) | B14, T19; T8 (8ed5909) |
 | Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); B14's final bank 23,126 cells with taps (x 8 = 185,008) and T19's routed top 51,273 without fillers (236,281 in all) | B14, T19 |
 | SRAMs | 88 | 88 | B8, T11 |
@@ -101,17 +104,20 @@ RTL (B14) and its top (T19): every check of the sign-off command, SIGNOFF
 PASS on each, recorded in `runs/signoff.csv`. Flat timing of T19 with B14
 in all eight placements (F10): setup and hold in func and shift at SS and
 FF, no violation; clock skew across both levels 82.6 ps at SS and 67.0 ps
-at FF. On the RTL of e1f0cac: the shift simulation of all chains.
+at FF. The shift simulation through all 156 chains of the staged slice (T19 with B14). Release run R1: both levels SIGNOFF PASS under the release bars from an empty build folder (section 5).
 
 Open:
 
-- The one revision of the bank's port budgets (from flat timing) is not
-  made, so both levels were not closed again on revised budgets, and both
-  budget columns of `doc/port_budgets.rst` are the same. The flat ECO
-  mends the gap between the bank's Liberty views and flat timing on the
-  top's side instead (worst flat hold across a bank port +0.9 ps at FF).
-- Release 1.0 (section 5): no clean-checkout `make signoff` run has been
-  made, so no release commit is named.
+- Budget revision (the plan, section 12): the one revision of the
+  bank's port budgets from flat timing is derived from F7
+  (`make flat-budgets-revise`, `runs/flat_f7.rst`, section 5) but not yet
+  in the partition's SDC, so both budget columns of `doc/port_budgets.rst`
+  are still the same. The first bank built on the revised budgets (B15,
+  branch `budget-revision`) does not close: setup -7.3 ps on the beat-1
+  write capture behind a port hold buffer (a budget the revision kept)
+  and hold -0.4 ps on `rd_data` under its new -60 ps budget
+  (`runs/llc_bank_b15.rst`). Neither level has been closed again on
+  revised budgets; the flat ECO mends the gap on the top's side instead.
 - The ECO with new cells (5_4_eco) could not be routed on T16 or T17: its
   detailed route stops on pins without access point (DRT-1231) and the
   reroute of every net stalls (2,605 violations on T17). It is out of the
@@ -119,17 +125,18 @@ Open:
   can.
 - The top's zone balance at global route learns each zone's delay-buffer
   step from a reading that puts every zone about 100 ps late right after
-  its incremental route; on T17 (and T19, which starts from T17's global
-  route) the divider zone ended 34.5 ps and row 1 15.2 ps after their
-  aims, which widens the top's register spread (the top's registers span
-  82.6 ps of the flat skew on F10). The fix (each step measured against the
-  banks' registers in the same reading) is identified but not made or run.
-- The margins of the flow's shift sessions rest on T17's move from global
-  route to sign-off (`flow/llc_slice/diag/hold_move.py`); T19's own move
-  has not been read. T19's worst hold by sign-off is +3.6 ps at FF, so
-  the margin left is small.
-- The scan shift simulation has run on the bank's placed netlist (CI) but
-  not through the staged slice's chains.
+  its incremental route; the divider zone ends about 35 ps after its aim
+  (T17 and T19: 658.4 ps against 623.9; R1: 659.2), which widens the top's
+  register spread. The fix (each step measured against the banks'
+  registers in the same reading) is identified but not made or run.
+- The shift sessions' 20 ps margin on the inputs covers the mean move
+  from global route to sign-off but not the worst: on T19 the inputs'
+  endpoints moved by -14 to -20 ps on average and up to -24.2 ps
+  (`runs/llc_slice_t19.rst`, section 9); the worst hold by sign-off is a
+  few ps at FF on both T19 and R1.
+- The top does not repeat exactly from an empty build folder (the
+  detailed placement's mirroring step, section 3), so a rebuild of the
+  same commit gives another top layout, which has to be signed off again.
 
 Three functional-mode false paths are written in the top's SDC with their
 reasons: to `scan_out`, which the specification defines only in shift mode,
@@ -156,11 +163,28 @@ early sign-off of both levels, the four-state reset simulation, the scan shift
 simulation, each of the project's checkers on a bad input, and the document
 build, and prints `ci: N passed, N failed`.
 
-`make` builds both levels to GDS and their hand-off views. From an empty
-build folder the bank took about two hours (B14: tree, global and detailed
-route on 12 threads, the rest on 8) and the top 70 minutes to its detailed
-route on 7 threads (T16), before its ECO and final stage. `make signoff` runs the sign-off command on both levels,
-and `make flat-report` the project's own checks across both levels.
+`make` builds both levels to GDS and their hand-off views. Each stage is
+pinned to the thread count of the run that signed off (bank: tree, global
+and detailed route on 12 threads, the rest on 8; top: synthesis to the hold
+repair at placement on 6, the rest on 8), so the machine needs 12 cores
+free for the bank's routes; `BANK_THREADS=` or `SLICE_THREADS=` on the
+command line sets every stage of a level at once. From an empty build
+folder the release run R1 (`runs/release_r1.rst`) took 1 h 56 min for the
+bank, which came out byte for byte as B14, and about 2 h 15 min for the top
+to its final database. The top does not repeat exactly: the detailed
+placement's mirroring step (`optimize_mirroring`) flipped 14,847 cells in
+R1 against 14,848 in T19 from the same global placement, a
+non-determinism of that step in the installed OpenROAD (its pull request
+"dpl: make optimize_mirroring deterministic" came after it), so each
+rebuild of the top is a new layout.
+
+`make -j3 signoff` builds both levels, runs the sign-off command on the
+bank beside the top's flow and then on the top, times the slice flat
+beside the top's sign-off and writes the flat report last
+(`SIGNOFF_FLAGS=--release` applies the release bars). `make flat-report`
+runs the project's own checks across both levels on their own, and
+`make flat-budgets-revise` derives the bank's port budgets from a flat run
+(`doc/plan.rst`, section 12).
 
 ## 4. Hand-off views
 
@@ -187,12 +211,33 @@ views are read by the slice's own flow and by the flat checks.
 
 ## 5. Release 1.0
 
-Not made. Release 1.0 is to be the commit from whose clean checkout
-`make signoff` rebuilds both levels to GDS and reads SIGNOFF PASS on each,
-with the flat checks passing. Both levels now pass from the committed
-flow (B14 at 07054b8, T19 with its flat ECO, `runs/llc_slice_t19.rst`),
-and F10 passes, but the rebuild from an empty build folder (about five
-to six hours: the bank two, the top to its final database about two,
-sign-off of both about one and a half) has
-not been run, and the budget revision (section 2) is still open. The
-README's figures come from the runs each names.
+Release 1.0 is commit **7bbeb30**. Run R1 (`runs/release_r1.rst`) started
+from a clean clone of commit e69e515 with an empty build folder and an
+empty `HOME`, with `make -j3 signoff SIGNOFF_FLAGS=--release`. It stopped
+after 4 h at the top's flat ECO on a cell name with an escaped slash;
+7bbeb30 mends that lookup and nothing else, and the same build folder
+continued on it (only the flat ECO and the stages after it ran again).
+That continuation is the one departure from a single clean run. Compute
+time 5 h 20 min.
+
+    SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    build/flat/report.rst: 0 failures
+
+- Bank: byte for byte B14 (setup +2.4 ps at SS, hold +6.8 ps, IR 0.64%,
+  23,126 cells).
+- Top: a new layout, T20, since the detailed placement's mirroring step
+  does not repeat. Setup +6.7 / +167.7 / +220.0 ps at SS / TT / FF; hold
+  +20.5 / +12.0 / +1.6 ps in func and shift; shift removal +22.8 ps at
+  FF; worst slew 300.5 ps; IR 0.94% on VDD and 0.98% on VSS; drc, lvs and
+  routing clean.
+- Flat (T20 with the bank): setup +3.1 ps at SS, hold +1.6 ps at FF in
+  func and shift; skew 80.6 ps at SS and 63.0 ps at FF; SLVT 1.22% of
+  228,732 cells; IR 1.62% in all; 156 chains of at most 236 flops;
+  latency 12 cycles, interval 2.0.
+
+Open at the release: the budget revision is not closed on (B15 misses by
+7.3 ps of setup and 0.4 ps of hold); 5_4_eco is out of the chain; the zone
+step fix is not made; the flat hold margin at FF is 1.6 ps; a rebuild of
+the top gives another layout. The figures in section 1 name their own
+runs; R1's are those above.

@@ -71,20 +71,45 @@ if {![info exists ::llc_bank_views]} {
 #
 # The inside of the bank keeps 940 - 30 - 530 = 380 ps from an input pin to
 # its register, and 940 - 30 - 510 = 400 ps from a register to an output pin.
-# The minimum outside delay is taken as zero.
+# The minimum outside delay was taken as zero.
+#
+# Revision from flat timing (plan, section 12, "Port budgets revised from
+# flat timing"; generated table constraints/llc_bank_budgets_revised_func.tsv).
+# The revision run F7 gave, at every port of all eight placements, the
+# latest and earliest outside delay the top really leaves; each group's
+# budget is that figure with 10 ps of margin, rounded outward to 10 ps.
+# wr_data keeps its budget (the revision found it at its limit). Figures in
+# ps, -max / -min:
+#
+#   group                         before     after     reason (flat, F7)
+#   req_ in                       520 / 0    480 / 50  latest 468.2, earliest 61.0
+#   rst_n                         520 / 0    420 / 70  latest 404.3, earliest 80.5
+#   wr_data                       530 / 0    530 / 0   kept
+#   wr_valid, wr_last, wr_poison  530 / 0    430 / 40  latest 410.7, earliest 56.1
+#   cfg_ in                       530 / 0    510 / 60  latest 491.8, earliest 75.6
+#   scan_in, scan_en, test_mode   530 / 0    530 / 0   not timed flat in func
+#   rd_ out                       500 / 0    630 / -60  latest 614.0, earliest -49.2
+#   err_ out                      510 / 0    450 / -120 latest 432.1, earliest -104.5
+#   req_ready                     510 / 0    560 / -80  latest 540.3, earliest -68.0
+#   scan_out                      510 / 0    510 / 0   not timed flat in func
+#
+# A negative -min on an output means that the top's capture of it needs the
+# bank's output to stay until that long after the register mean.
 set outside [at_mean_arrival clk]
 
-set request_inputs [get_ports -filter "direction == input" {req_* rst_n}]
-set bus_inputs     [get_ports -filter "direction == input" {wr_* cfg_* scan_* test_mode}]
-set return_outputs [get_ports rd_*]
-set event_outputs  [get_ports {err_* req_ready scan_out*}]
-
-set_input_delay  {*}$outside -max 520 $request_inputs
-set_input_delay  {*}$outside -min   0 $request_inputs
-set_input_delay  {*}$outside -max 530 $bus_inputs
-set_input_delay  {*}$outside -min   0 $bus_inputs
-
-set_output_delay {*}$outside -max 500 $return_outputs
-set_output_delay {*}$outside -min   0 $return_outputs
-set_output_delay {*}$outside -max 510 $event_outputs
-set_output_delay {*}$outside -min   0 $event_outputs
+# Direction, ports, -max and -min in ps
+foreach {direction ports max min} {
+  input  {req_valid req_op* req_full req_set* req_tag*}        480    50
+  input  rst_n                                                 420    70
+  input  wr_data*                                              530     0
+  input  {wr_valid wr_last wr_poison*}                         430    40
+  input  cfg_*                                                 510    60
+  input  {scan_in* scan_en test_mode}                          530     0
+  output rd_*                                                  630   -60
+  output err_*                                                 450  -120
+  output req_ready                                             560   -80
+  output scan_out*                                             510     0
+} {
+  set_${direction}_delay {*}$outside -max $max [get_ports $ports]
+  set_${direction}_delay {*}$outside -min $min [get_ports $ports]
+}

@@ -47,10 +47,34 @@ if {![info exists ::llc_bank_views]} {
 # Port budgets
 # ----------------------------------------------------------------------------
 # A quarter of the 10 ns shift period lies outside the bank on every port,
-# as at the slice's own pins.
+# as at the slice's own pins. The minimum outside delays are those of the
+# revision from flat timing (plan, section 12; generated table
+# constraints/llc_bank_budgets_revised_shift.tsv), in ps:
+#
+#   group                         -min before  after  reason (flat, F7)
+#   req_ in                       0            60     earliest 71.2
+#   rst_n                         0            60     earliest 74.9
+#   wr_valid, wr_last, wr_poison  0            40     earliest 50.6
+#   cfg_ in                       0            60     earliest 70.0
+#   rd_ out                       0            -60    earliest -43.6, as in func
+#   err_ out                      0            -110   earliest -98.9
+#   req_ready                     0            -80    earliest -62.4
+#   wr_data, scan_in, scan_out    0            0      no port timed flat in shift
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 2500 $inputs
-set_input_delay  {*}$outside -min    0 $inputs
-set_output_delay {*}$outside -max 2500 $outputs
-set_output_delay {*}$outside -min    0 $outputs
+# Direction, ports and -min in ps (every -max is 2500)
+foreach {direction ports min} {
+  input  {req_valid req_op* req_full req_set* req_tag*}         60
+  input  rst_n                                                  60
+  input  wr_data*                                                0
+  input  {wr_valid wr_last wr_poison*}                          40
+  input  cfg_*                                                  60
+  input  {scan_in* scan_en test_mode}                            0
+  output rd_*                                                  -60
+  output err_*                                                -110
+  output req_ready                                             -80
+  output scan_out*                                               0
+} {
+  set_${direction}_delay {*}$outside -max 2500 [get_ports $ports]
+  set_${direction}_delay {*}$outside -min $min [get_ports $ports]
+}

@@ -297,8 +297,9 @@ $(BANK_VIEWS)/READY: $(BANK_STAMPS)/views
 	rm -rf $(BANK_VIEWS_NEW)
 
 # Early views of the routed stage, before the ECO, in a folder of their own:
-# the slice can be placed and routed on them (SLICE_BANK_VIEWS) while the
-# bank's ECO runs. Nothing delivered is built from them.
+# the slice is placed and routed on them while the bank's ECO runs
+# (flow/llc_slice.mk); its ECO stages, final database and sign-off read the
+# final views.
 BANK_EARLY_VIEWS := $(BANK_DIR)/views_5_2_route
 
 llc_bank-views-early: $(BANK_EARLY_VIEWS)/READY
@@ -326,6 +327,9 @@ $(BANK_EARLY_VIEWS)/READY: $(BANK_STAMPS)/views_early
 	mv -T $(BANK_EARLY_VIEWS).new $(BANK_EARLY_VIEWS)
 
 $(addprefix $(BANK_VIEWS)/,llc_bank.lef llc_bank_SS.lib llc_bank_TT.lib llc_bank_FF.lib): $(BANK_VIEWS)/READY
+	@test -s $@
+
+$(addprefix $(BANK_EARLY_VIEWS)/,llc_bank.lef llc_bank_SS.lib llc_bank_TT.lib llc_bank_FF.lib): $(BANK_EARLY_VIEWS)/READY
 	@test -s $@
 
 # ----------------------------------------------------------------------------

@@ -25,10 +25,19 @@ SLICE_RTL      := $(sort $(wildcard rtl/*.v))
 SLICE_SDC      := constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc
 SLICE_COMMON   := flow/llc_slice/load.tcl flow/llc_slice/outline.tcl
 
-# The bank enters as a macro from its own views, which its flow writes into
-# build/llc_bank/views. Synthesis needs none of them: it reads the bank's
-# RTL as a black box.
-SLICE_BANK_VIEWS  ?= $(BUILD)/llc_bank/views
+# The bank enters as a macro from its own views. Synthesis needs none of
+# them: it reads the bank's RTL as a black box. The stages from the
+# floorplan to the detailed route are built on the views of the bank's
+# routed stage (build/llc_bank/views_5_2_route), so that the top is placed
+# and routed while the bank's ECO rounds run: their clock figures agree
+# with the final views' within 0.2 ps (B14), and their port arcs change
+# only by the ECO's repairs. The top's ECO stages, its final database and
+# its own views read the bank's final views (build/llc_bank/views), as
+# sign-off and flat timing do. SLICE_BANK_VIEWS on the command line sets
+# every stage at once.
+SLICE_BANK_EARLY  := $(BUILD)/llc_bank/views_5_2_route
+SLICE_BANK_FINAL  := $(BUILD)/llc_bank/views
+SLICE_BANK_VIEWS  ?= $(SLICE_BANK_EARLY)
 SLICE_BANK_LEF    ?= $(SLICE_BANK_VIEWS)/llc_bank.lef
 SLICE_BANK_LIB_SS ?= $(SLICE_BANK_VIEWS)/llc_bank_SS.lib
 SLICE_BANK_LIB_TT ?= $(SLICE_BANK_VIEWS)/llc_bank_TT.lib
@@ -80,6 +89,17 @@ $(addprefix $(SLICE_DIR)/,1_synth.v 2_1_floorplan.odb 2_2_macro.odb 2_4_pdn.odb 
   3_2_place.odb 4_1_cts.odb 4_2_repair.odb 4_3_hold.odb): SLICE_THREADS = $(SLICE_PLACE_THREADS)
 $(addprefix $(SLICE_DIR)/,2_3_pins.odb 4_4_shift.odb 5_1_grt.odb 5_2_hold.odb 5_3_route.odb \
   5_3_route.spef 5_4_eco.odb 5_4_swap.odb 5_5_flat.odb 6_final.odb 6_final.gds): SLICE_THREADS = $(SLICE_ROUTE_THREADS)
+
+# Each stage, and the stamp that it reads, names its own bank views, since
+# a prerequisite built for a later stage would otherwise take that stage's.
+SLICE_EARLY_STAGES := 2_1_floorplan 2_2_macro 2_3_pins 2_4_pdn 3_1_gpl 3_2_place 4_1_cts 4_2_repair \
+                      4_3_hold 4_4_shift 5_1_grt 5_2_hold 5_3_route
+SLICE_LATE_STAGES  := 5_4_eco 5_4_swap 5_5_flat 6_final
+$(foreach stage,$(SLICE_EARLY_STAGES),$(SLICE_STAMPS)/$(stage) $(SLICE_DIR)/$(stage).odb) \
+  $(SLICE_DIR)/5_3_route.spef: SLICE_BANK_VIEWS = $(SLICE_BANK_EARLY)
+$(foreach stage,$(SLICE_LATE_STAGES),$(SLICE_STAMPS)/$(stage) $(SLICE_DIR)/$(stage).odb) \
+  $(SLICE_DIR)/6_final.gds $(SLICE_STAMPS)/views: SLICE_BANK_VIEWS = $(SLICE_BANK_FINAL)
+$(SLICE_DIR)/views/%: SLICE_BANK_VIEWS = $(SLICE_BANK_FINAL)
 
 # One openroad session a stage, logged under the script's name
 define slice_openroad
@@ -265,7 +285,7 @@ $(SLICE_DIR)/5_3_route.spef: $(SLICE_DIR)/5_3_route.odb flow/llc_slice/extract.t
 	$(SLICE_ENV) SLICE_STAGE=5_3_route openroad -exit -no_init -threads $(SLICE_THREADS) \
 	  flow/llc_slice/extract.tcl 2>&1 | tee $(SLICE_LOGS)/5_4_extract.log
 
-$(SLICE_STAMPS)/5_4_eco: FORCE $(SLICE_DIR)/5_3_route.spef
+$(SLICE_STAMPS)/5_4_eco: FORCE $(SLICE_DIR)/5_3_route.spef $(SLICE_BANK_FINAL)/READY
 	@scripts/stamp.sh $@ $(SLICE_DIR)/5_3_route.odb $(SLICE_DIR)/5_3_route.spef $(SLICE_COMMON) \
 	  $(SLICE_SDC) $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/5_4_eco.tcl \
 	  flow/llc_slice/checks.tcl flow/llc_slice/load_parasitics.tcl flow/common/timing_liberty.sh
@@ -284,7 +304,7 @@ $(SLICE_DIR)/5_4_eco.odb: $(SLICE_STAMPS)/5_4_eco $(TIMING_LIB)/done
 # T17.
 SLICE_SWAP_STEPS := func:SS+FF func:FF shift:SS+FF
 
-$(SLICE_STAMPS)/5_4_swap: FORCE $(SLICE_DIR)/5_3_route.spef
+$(SLICE_STAMPS)/5_4_swap: FORCE $(SLICE_DIR)/5_3_route.spef $(SLICE_BANK_FINAL)/READY
 	@scripts/stamp.sh $@ $(SLICE_DIR)/5_3_route.odb $(SLICE_DIR)/5_3_route.spef $(SLICE_COMMON) \
 	  $(SLICE_SDC) $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/5_4_swap.tcl \
 	  flow/llc_slice/checks.tcl flow/llc_slice/load_parasitics.tcl flow/common/timing_liberty.sh \

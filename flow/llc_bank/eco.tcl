@@ -77,9 +77,50 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend delay_cells "$cell ($name)"
   }
 }
-set_dont_use $asap7_dont_use
 lappend lines "  delay cells ahead of endpoints the repair left: [llength $delay_cells]"
 foreach cell $delay_cells { lappend lines "    $cell" }
+
+# Output ports keep a wider hold margin. Their -min budgets ask the bank to
+# hold rd_, err_ and req_ready 60 to 120 ps past the register mean, and on
+# B15 the repair left rd_data[208] at its margin here, which the reroute and
+# the final extraction took to -0.4 ps at FF. An output port under the
+# margin below at any corner gets a delay cell ahead of it, for up to three
+# rounds, where its setup at SS has room for the cell.
+set output_hold_margin 20.0
+set output_setup_room  30.0
+set output_cells {}
+set output_skipped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set endpoints {}
+  foreach corner {FF TT SS} {
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay min -corner $corner \
+                        -slack_max $output_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_property $path_end endpoint]
+      if {![$endpoint is_top_level_port]} continue
+      dict set endpoints [get_full_name $endpoint] $endpoint
+    }
+  }
+  set added 0
+  dict for {name endpoint} $endpoints {
+    set setup [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner SS] 0] slack]
+    if {$setup < $output_setup_room} {
+      dict set output_skipped $name [format "%.1f" $setup]
+      continue
+    }
+    set cell "holdout_[llength $output_cells]"
+    insert_buffer -buffer_cell $delay_master -load_pins $endpoint \
+      -buffer_name $cell -net_name "${cell}_net"
+    lappend output_cells "$cell ($name)"
+    incr added
+  }
+  if {!$added} break
+}
+set_dont_use $asap7_dont_use
+lappend lines "  delay cells ahead of output ports under $output_hold_margin ps of hold: [llength $output_cells]"
+foreach cell $output_cells { lappend lines "    $cell" }
+dict for {name setup} $output_skipped {
+  lappend lines "    $name left: setup $setup ps at SS, under $output_setup_room ps of room"
+}
 lappend lines {*}[bank_figures "after the delay cells"]
 lappend lines {*}[bank_port_skew_lines $port_registers]
 

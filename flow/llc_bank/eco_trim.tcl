@@ -153,8 +153,136 @@ if {![grt::have_routes]} {
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 
+# A delay cell that no replacement frees from the failing path may serve
+# two kinds of paths at once: on B15, hold12583 sat behind wr_data[38]
+# ahead of both beat captures, the beat-1 register missed setup through it
+# (-7.2 ps after its swap) while the hold it gave was the beat-0 register's.
+# Such a cell then takes the fastest buffer, and each endpoint behind it
+# that falls under the hold margin gets a delay cell of its own ahead of its
+# pin, where its setup has room; if any endpoint cannot be padded so, or
+# the failing path gains nothing, every edit of that cell is undone.
+set split_fast  {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set split_delay [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set split_room  30.0
+set split_count 0
+
+proc trim_hold_ends {sta_inst margin} {
+  set input [get_pins -of_objects $sta_inst -filter "direction == input"]
+  set ends {}
+  foreach corner {FF TT SS} {
+    foreach path_end [find_timing_paths -through $input -path_delay min -corner $corner \
+                        -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      dict set ends [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $ends]
+}
+
+proc trim_end_setup {pin} {
+  set path_end [lindex [find_timing_paths -to $pin -path_delay max -corner SS] 0]
+  if {$path_end eq ""} { error "no setup path to [get_full_name $pin]" }
+  return [get_property $path_end slack]
+}
+
+proc trim_end_hold {pin} {
+  set worst 1e9
+  foreach corner {FF TT SS} {
+    set path_end [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+    if {$path_end eq ""} { error "no hold path to [get_full_name $pin] at $corner" }
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+# A delay cell ahead of a register pin, made in the database at the
+# register's place for the legalizer to move: the resizer's insert_buffer
+# refuses to run once cells have been swapped under read parasitics
+# (EST-0104). The new net has no parasitics until the route.
+proc trim_delay_ahead {pin master} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set name "holdsplit_[incr ::split_count]"
+  while {[$block findInst $name] ne "NULL"} {
+    set name "holdsplit_[incr ::split_count]"
+  }
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation {*}[[$iterm getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $iterm connect $output
+  return $cell
+}
+
+# Takes out a delay cell that this round added: its loads go back to its
+# input net
+proc trim_unbuffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc trim_split {inst sta_inst setup} {
+  global split_fast split_delay split_room hold_margin
+  set added {}
+  set ok 1
+  set reason ""
+  # The buffer that gives the failing path the most, before any padding (a
+  # larger one loads the stage ahead of it more)
+  set fast ""
+  foreach name $split_fast {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set slack [trim_setup $sta_inst]
+    if {$fast eq "" || $slack > $fast_setup} {
+      set fast $name
+      set fast_setup $slack
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $fast]
+  foreach end [trim_hold_ends $sta_inst $hold_margin] {
+    if {[$end is_top_level_port]} {
+      set ok 0; set reason "hold at port [get_full_name $end]"; break
+    }
+    if {[trim_end_setup $end] < $split_room} {
+      set ok 0; set reason [format "no room at %s" [bank_name [get_full_name $end]]]; break
+    }
+    for {set count 1} {$count <= 3} {incr count} {
+      lappend added [trim_delay_ahead $end $split_delay]
+      if {[trim_end_hold $end] >= $hold_margin} break
+    }
+    if {[trim_end_hold $end] < $hold_margin || [trim_end_setup $end] < 0.0} {
+      set ok 0; set reason [format "%s not padded" [bank_name [get_full_name $end]]]; break
+    }
+  }
+  set new_setup [trim_setup $sta_inst]
+  set new_hold  [trim_hold $sta_inst]
+  if {$ok && ($new_setup <= $setup || $new_hold < $hold_margin)} {
+    set ok 0; set reason [format "setup %.1f ps, hold %.1f ps" $new_setup $new_hold]
+  }
+  if {!$ok} {
+    foreach cell [lreverse $added] { trim_unbuffer $cell }
+    return [list 0 "$fast: $reason" {} $fast]
+  }
+  return [list 1 [format "%s with %d delay cells behind it: setup %.1f ps, hold %.1f ps" \
+    $fast [llength $added] $new_setup $new_hold] $added $fast]
+}
+
 # Each replacement is timed on the cell's routed nets, whose wires stay
 set swaps {}
+set split_cells {}
 dict for {name value} $candidates {
   lassign $value inst setup sta_inst
   set original [$inst getMaster]
@@ -174,6 +302,23 @@ dict for {name value} $candidates {
   }
   if {$chosen eq ""} {
     $inst swapMaster $original
+    set best_setup $setup
+  } else {
+    set best_setup $new_setup
+  }
+  if {$best_setup < 0.0} {
+    set kept [$inst getMaster]
+    lassign [trim_split $inst $sta_inst $best_setup] split_ok split_line added fast
+    if {$split_ok} {
+      append line "; split: $split_line"
+      lappend split_cells {*}$added
+      set chosen $fast
+    } else {
+      $inst swapMaster $kept
+      append line "; no split ($split_line)"
+    }
+  }
+  if {$chosen eq ""} {
     lappend lines "$line; kept"
     continue
   }
@@ -181,6 +326,7 @@ dict for {name value} $candidates {
   lappend lines $line
 }
 lappend lines "delay cells swapped: [llength $swaps] of [dict size $candidates] on failing paths"
+lappend lines "delay cells added behind split cells: [llength $split_cells]"
 lappend lines {*}[bank_figures "after the swaps, on the routed wires"]
 if {![llength $swaps]} {
   global_route -end_incremental

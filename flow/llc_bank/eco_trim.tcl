@@ -137,21 +137,19 @@ proc trim_setup {sta_inst} {
   return [get_property [lindex [find_timing_paths -through $input -path_delay max -corner SS] 0] slack]
 }
 
-if {![dict size $candidates]} {
-  lappend lines "no delay cell on a failing path; the ECO's database goes forward unchanged, no route run"
-  bank_save 5_4_trim
-  lappend lines {*}[bank_cell_lines]
-  bank_report $bank_dir/reports/5_4_trim.txt $lines
-  exit
-}
-
 set shapes_before  [bank_net_shapes]
 set masters_before [bank_masters]
-if {![grt::have_routes]} {
-  error "5_3_eco holds no global route to start from"
+set routing 0
+if {[dict size $candidates]} {
+  if {![grt::have_routes]} {
+    error "5_3_eco holds no global route to start from"
+  }
+  set_global_routing_layer_adjustment M2-M6 0.25
+  global_route -start_incremental
+  set routing 1
+} else {
+  lappend lines "no delay cell on a failing path"
 }
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -start_incremental
 
 # A delay cell that no replacement frees from the failing path may serve
 # two kinds of paths at once: on B15, hold12583 sat behind wr_data[38]
@@ -328,9 +326,101 @@ dict for {name value} $candidates {
 lappend lines "delay cells swapped: [llength $swaps] of [dict size $candidates] on failing paths"
 lappend lines "delay cells added behind split cells: [llength $split_cells]"
 lappend lines {*}[bank_figures "after the swaps, on the routed wires"]
+
+# ----------------------------------------------------------------------------
+# Threshold flavours on the paths that still miss
+# ----------------------------------------------------------------------------
+# What still misses setup at SS after the delay cells runs through logic,
+# not through a delay cell: on B16 a register-to-SRAM path of the writer
+# context into the check SRAM's write data (-7.3 ps at SS, through an
+# AND4x1, AND2x4, XNOR2x1 and buffers of the L and R flavours). Each cell of
+# such a path, the slowest first, takes the SL flavour of the same
+# footprint, so that no wire changes and no route runs, where the paths
+# through it keep the hold margin at SS, TT and FF and its worst setup path
+# gains; the round stops once every endpoint has the setup margin below.
+set flavour_margin 3.0
+set flavour_swaps  {}
+
+proc trim_hold_corners {sta_inst} {
+  set input [get_pins -of_objects $sta_inst -filter "direction == input"]
+  set worst 1e9
+  foreach corner {FF TT SS} {
+    set path_end [lindex [find_timing_paths -through $input -path_delay min -corner $corner] 0]
+    if {$path_end eq ""} continue
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+# Data-path cells of a path with their delay, slowest first; registers,
+# SRAMs, clock cells and delay cells are left alone
+proc trim_path_cells {path_end} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+      set sta_inst [$pin instance]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      set master [[$inst getMaster] getName]
+      if {![$inst isBlock] && ![string match HB* $master] && ![string match *DFF* $master]
+          && ![string match SDF* $master] && ![string match ICG* $master]
+          && [regexp {_(L|R)$} $master]} {
+        lappend cells [list [expr {$arrival - $previous}] $inst $sta_inst]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 0 $cells]
+}
+
+for {set round 1} {$round <= 20} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -corner SS -slack_max $flavour_margin \
+                   -group_path_count 20 -endpoint_path_count 1]
+  if {![llength $path_ends]} break
+  # Endpoints and cells are read before the next search, which frees the
+  # path ends
+  set targets {}
+  foreach path_end $path_ends {
+    lappend targets [list [get_property $path_end endpoint] [trim_path_cells $path_end]]
+  }
+  set changed 0
+  foreach target $targets {
+    lassign $target endpoint cells
+    foreach cell $cells {
+      lassign $cell delay inst sta_inst
+      set original [$inst getMaster]
+      set target [[ord::get_db] findMaster [regsub {_(L|R)$} [$original getName] "_SL"]]
+      if {$target eq "NULL"} continue
+      set setup [trim_setup $sta_inst]
+      set hold  [trim_hold_corners $sta_inst]
+      $inst swapMaster $target
+      set new_setup [trim_setup $sta_inst]
+      set new_hold  [trim_hold_corners $sta_inst]
+      if {$new_setup <= $setup || $new_hold < min($hold_margin, $hold)} {
+        $inst swapMaster $original
+        continue
+      }
+      lappend flavour_swaps [format "  %s: %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        [bank_name [$inst getName]] [$original getName] [$target getName] $setup $new_setup $hold $new_hold]
+      dict set masters_before [$inst getName] [list [$target getName] [bank_location $inst]]
+      incr changed
+      set slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner SS] 0] slack]
+      if {$slack >= $flavour_margin} break
+    }
+  }
+  if {!$changed} break
+}
+lappend lines "threshold flavours changed on paths under $flavour_margin ps: [llength $flavour_swaps]"
+lappend lines {*}$flavour_swaps
+lappend lines {*}[bank_figures "after the flavours"]
+
+# A flavour keeps the cell's pin shapes, so only the delay cells' swaps and
+# splits need a route
 if {![llength $swaps]} {
-  global_route -end_incremental
-  lappend lines "no cell swapped; the ECO's database goes forward unchanged, no route run"
+  if {$routing} { global_route -end_incremental }
+  lappend lines "no delay cell swapped; no route run"
   bank_save 5_4_trim
   lappend lines {*}[bank_cell_lines]
   bank_report $bank_dir/reports/5_4_trim.txt $lines

@@ -2061,15 +2061,17 @@ budgets are revised, to the same figures as in func for ``rd_`` (-60 ps),
 ``err_`` (-110 ps) and ``req_ready`` (-80 ps) and to 40 to 60 ps for the
 inputs (``_shift.tsv``).
 
-The revised budgets are not yet in the partition's SDC. On them B14 misses
-only hold on three output groups (``err_`` by 74.1 ps, ``rd_`` by 25.2 ps,
-``req_ready`` by 9.7 ps), which the bank's repair round closes with delay on
-those outputs, whose setup slack is at least 47.6 ps. Closing both levels
-again on the revised budgets (a bank rebuild from its SDC, the top on the
-new bank's views, and the flat run after them as the "after" column) is
-the next step; until then the delivered databases rest on the budgets
-before the revision, and the top's flat ECO (section 10) covers the gap
-on the top's side.
+The revised budgets are in the partition's SDC of both modes since commit
+44cdcbb, and in its sign-off configuration since commit 35b31b9, whose
+port entries had still stated the budgets from the floorplan. The first
+bank built on them (B15) missed; the second (B16, ``runs/llc_bank_b16.rst``)
+closes: its repair round gives each output port under 20 ps of hold a
+delay cell ahead of it (203 ports, 178 of them ``rd_data``), and its trim
+round gives a path that still misses, and runs through no delay cell, the
+SL flavour of its slowest cells (six swaps). The bank's own figures on the
+revised budgets are setup +3.8 ps at SS and hold +6.3 ps at FF. The top is
+then built on B16's views: placed and routed on the views of its routed
+stage, its ECO stages and sign-off on the final ones.
 
 Synthesis maps to LVT and RVT cells only, and SLVT cells enter through timing
 repair alone, because a bank synthesized with SLVT on offer came out with

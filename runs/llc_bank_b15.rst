@@ -56,3 +56,14 @@ more than B14 carry the output hold delay. B15's sign-off was not run,
 since the flow's own timing already misses; the next attempt needs a hold
 margin on the output ports in the repair round and the beat-1 capture's
 enable and data paths kept free of port hold buffers.
+
+3. Correction
+=============
+
+B16 (``llc_bank_b16.rst``) repeats B15 up to the repair round. Its trim
+round times the path through ``hold12583`` at +142.5 ps once that cell is
+a BUFx4, and the -7.2 ps left after the swaps is a register-to-SRAM path
+of the writer context (``u_ctrl/writer_flags[17]`` to the check SRAM's
+``wd_in[20]``), through no delay cell. B15's final setup miss was most
+likely that path too, not the beat-1 capture named above; B15's trim
+report was not kept, so this rests on B16's figures.

@@ -519,6 +519,20 @@ the stage did not produce the figure.
      - -
      - 3,373 (final)
      - ``llc_bank_b15.rst``
+   * - B16
+     - llc_bank
+     - rebuilt from scratch on the revised budgets (SDC 44cdcbb, ECO rounds
+       1ebddd1 and ff1ba8e): delay cells ahead of 203 output ports under
+       20 ps of hold, six SL flavour swaps on a writer-context path into
+       the check SRAM; SIGNOFF PASS (sign-off configuration with the
+       revised budgets, 35b31b9)
+     - +2.2 (sign-off)
+     - 0
+     - +6.3 (FF, sign-off)
+     - 0
+     - 0 (router); drc clean
+     - 3,256 (sign-off)
+     - ``llc_bank_b16.rst``
    * - R1
      - both, flat
      - release run from an empty build folder (e69e515, continued on

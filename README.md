@@ -16,9 +16,12 @@ machine. The specification is `doc/plan.rst`, the ports and registers
 
 **Release 1.0 is commit 7bbeb30: rebuilt from an empty build folder, both
 levels read SIGNOFF PASS under the release bars and the flat report reads
-0 failures (run R1, `runs/release_r1.rst`, section 5 below). The one
-revision of the bank's port budgets is derived but not yet closed on
-(section 2).**
+0 failures (run R1, `runs/release_r1.rst`, section 5 below), on the port
+budgets from the floorplan. Since then the one revision of the bank's port
+budgets is in the bank's SDC and sign-off configuration, and the bank B16,
+rebuilt on it, reads SIGNOFF PASS (setup +2.2 ps, hold +6.3 ps at FF,
+`runs/llc_bank_b16.rst`); the top on B16's views (T21) and the flat run
+after the revision are in progress (section 2).**
 The first full pass (RTL of commit e1f0cac) routed both levels, streamed
 them to GDS, ran `signoff` on each and timed the slice flat: the bank (B5)
 read SIGNOFF OPEN and the top (T9) SIGNOFF FAIL. Flat timing then showed
@@ -108,16 +111,13 @@ at FF. The shift simulation through all 156 chains of the staged slice (T19 with
 
 Open:
 
-- Budget revision (the plan, section 12): the one revision of the
-  bank's port budgets from flat timing is derived from F7
-  (`make flat-budgets-revise`, `runs/flat_f7.rst`, section 5) but not yet
-  in the partition's SDC, so both budget columns of `doc/port_budgets.rst`
-  are still the same. The first bank built on the revised budgets (B15,
-  branch `budget-revision`) does not close: setup -7.3 ps on the beat-1
-  write capture behind a port hold buffer (a budget the revision kept)
-  and hold -0.4 ps on `rd_data` under its new -60 ps budget
-  (`runs/llc_bank_b15.rst`). Neither level has been closed again on
-  revised budgets; the flat ECO mends the gap on the top's side instead.
+- Budget revision (the plan, section 12): the one revision of the bank's
+  port budgets from flat timing (derived from F7, `runs/flat_f7.rst`,
+  section 5) is in the partition's SDC (44cdcbb) and sign-off
+  configuration (35b31b9). B15 missed on it; B16 closes (SIGNOFF PASS,
+  `runs/llc_bank_b16.rst`). The top on B16's views (T21), its sign-off and
+  the flat run with the "after" column of `doc/port_budgets.rst` are not
+  yet recorded here.
 - The ECO with new cells (5_4_eco) could not be routed on T16 or T17: its
   detailed route stops on pins without access point (DRT-1231) and the
   reroute of every net stalls (2,605 violations on T17). It is out of the

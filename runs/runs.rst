@@ -533,6 +533,33 @@ the stage did not produce the figure.
      - 0 (router); drc clean
      - 3,256 (sign-off)
      - ``llc_bank_b16.rst``
+   * - T21
+     - llc_slice
+     - first top on the revised budgets: placed and routed on B16's
+       routed-stage views, ECO stages and sign-off on its final ones;
+       SIGNOFF FAIL on electrical (slew at the bank's unstaged ``err_`` and
+       ``req_ready`` lines, driven by B16's output delay cells) and macros
+       (bank abstract changed on M4 between the bank's stages)
+     - +3.5 (sign-off)
+     - 0
+     - +1.1 (FF, sign-off)
+     - 0
+     - 0 (router); drc clean
+     - 6,670 (sign-off)
+     - ``llc_slice_t21.rst``
+   * - F11
+     - flat
+     - T21 and B16, all eight placements: no timing violation in any mode
+       or corner; skew 89.5 ps at SS; report 4 failures, each a session's
+       port-table consistency check on ``err_`` ports (7 to 10 ps apart,
+       all over 99 ps of slack)
+     - +3.1 (func SS)
+     - 0
+     - +1.1 (func and shift FF)
+     - -
+     - -
+     - -
+     - ``llc_slice_t21.rst``
    * - R1
      - both, flat
      - release run from an empty build folder (e69e515, continued on

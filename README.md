@@ -18,10 +18,15 @@ machine. The specification is `doc/plan.rst`, the ports and registers
 levels read SIGNOFF PASS under the release bars and the flat report reads
 0 failures (run R1, `runs/release_r1.rst`, section 5 below), on the port
 budgets from the floorplan. Since then the one revision of the bank's port
-budgets is in the bank's SDC and sign-off configuration, and the bank B16,
-rebuilt on it, reads SIGNOFF PASS (setup +2.2 ps, hold +6.3 ps at FF,
-`runs/llc_bank_b16.rst`); the top on B16's views (T21) and the flat run
-after the revision are in progress (section 2).**
+budgets is in the bank's SDC and sign-off configuration. The bank rebuilt
+on it reads SIGNOFF PASS (B16, `runs/llc_bank_b16.rst`; B17, with the two
+fixes below, in `runs/llc_bank_b17.rst`). The first top on it, T21, reads
+SIGNOFF FAIL on two checks whose cause lies in the bank (slew on the
+bank's error-event outputs, and an abstract that changed between the
+bank's routed stage and its final one), while its timing and the flat run
+F11 pass (`runs/llc_slice_t21.rst`). The head of this repository is
+therefore not signed off at the top level; the top has to be rebuilt on
+B17 (section 2).**
 The first full pass (RTL of commit e1f0cac) routed both levels, streamed
 them to GDS, ran `signoff` on each and timed the slice flat: the bank (B5)
 read SIGNOFF OPEN and the top (T9) SIGNOFF FAIL. Flat timing then showed
@@ -66,7 +71,9 @@ the flat run F10 passes in every mode and corner (`runs/flat_f8.rst`).
 ## 1. Targets and measured results
 
 Each figure names its run (`runs/runs.rst`) and the commit that recorded
-it. Figures of B5, T9, F2 and F3 come from the RTL of commit e1f0cac and
+it. On the revised port budgets, B16 is the signed-off bank (commit
+ff1ba8e), T21 the top on its views (SIGNOFF FAIL, section 2) and F11 their
+flat run; the figures below "revised budgets" are theirs. Figures of B5, T9, F2 and F3 come from the RTL of commit e1f0cac and
 do not describe the staged RTL. B14 is the signed-off bank of the staged
 RTL (SIGNOFF PASS, commit 07054b8), T19 the signed-off top on B14's final
 views (built at commit 55ffaa3; its flat ECO and final sign-off at the
@@ -77,21 +84,21 @@ views and is an estimate in that respect.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | staged RTL: bank +2.4 ps at SS by sign-off (SIGNOFF PASS); top +11.9 ps at SS, +171.0 ps at TT by sign-off on T19 after the flat ECO (SIGNOFF PASS; +13.5 ps before it); flat +6.3 ps at SS on F10 (T19 after the flat ECO with B14; F8 before it read -3.1 ps on one spine flight into bank 3). Earlier: top +7.0 ps by sign-off on T17, flat -0.8 ps on F7. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B14 (07054b8), T19 (55ffaa3, flat ECO at this README's commit), F10, F8 (55ffaa3), T17 (fb1b2dc), F7; T9 (b0cfab9), F3 (fa16679) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | staged RTL: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off on T19 after the flat ECO +19.9, +10.4 and +3.6 ps at SS, TT and FF in func and in shift mode (T17: shift -74.1 ps on the AXI4-Lite inputs); flat (F10) +4.8 ps at SS and +0.9 ps at FF in both modes (F8 before the flat ECO: -4.3 ps at FF on ten error-event paths from bank 0). Routed, e1f0cac: flat -37.6 ps at FF | B14, T19, F10, F8; T17; F3 |
+| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | revised budgets: bank +2.2 ps at SS by sign-off (B16, SIGNOFF PASS); top +3.5 ps at SS by sign-off on T21 (SIGNOFF FAIL on slew and the bank abstract, section 2); flat +3.1 ps at SS on F11 (T21 with B16). Budgets from the floorplan: bank +2.4 ps at SS by sign-off (SIGNOFF PASS); top +11.9 ps at SS, +171.0 ps at TT by sign-off on T19 after the flat ECO (SIGNOFF PASS; +13.5 ps before it); flat +6.3 ps at SS on F10 (T19 after the flat ECO with B14; F8 before it read -3.1 ps on one spine flight into bank 3). Earlier: top +7.0 ps by sign-off on T17, flat -0.8 ps on F7. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B16 (ff1ba8e), T21 (1ebddd1, ECO stages ff1ba8e), F11; B14 (07054b8), T19 (55ffaa3, flat ECO at 4c75e95), F10, F8 (55ffaa3), T17 (fb1b2dc), F7; T9 (b0cfab9), F3 (fa16679) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | revised budgets: bank +12.5, +13.1 and +6.3 ps at SS, TT and FF by sign-off (B16), its outputs +20.0 ps at FF on their -60 ps budget; top +13.6, +7.0 and +1.1 ps on T21 in both modes; flat (F11) +13.6 ps at SS and +1.1 ps at FF in both modes. Budgets from the floorplan: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off on T19 after the flat ECO +19.9, +10.4 and +3.6 ps at SS, TT and FF in func and in shift mode (T17: shift -74.1 ps on the AXI4-Lite inputs); flat (F10) +4.8 ps at SS and +0.9 ps at FF in both modes (F8 before the flat ECO: -4.3 ps at FF on ten error-event paths from bank 0). Routed, e1f0cac: flat -37.6 ps at FF | B16, T21, F11; B14, T19, F10, F8; T17; F3 |
 | Slice port budgets: request 330, write 380, fill 420 ps in; read 470, victim 510 ps out; AXI4-Lite half its period | met by the top's SDC | the top's SDC passes the `sdc` check of sign-off, also in the early run of the staged RTL | T9 (0d1cb49), CI (69a901c) |
-| Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | every port group passes flat on F10 (`doc/port_budgets.rst`, generated) and on R1; the revision from F7 is derived (`constraints/llc_bank_budgets_revised_*.tsv`, the plan, section 12) but not yet in the SDC, so both budget columns are the same (section 2). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F10 |
+| Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | revised once from F7 (the plan, section 12), in the SDCs since 44cdcbb and the sign-off configuration since 35b31b9; every port group passes flat on the revised budgets in all eight placements on F11 (`doc/port_budgets.rst`, generated from F11); before the revision, every group passed on F10 (`doc/port_budgets_before.rst`, the same table generated from F10 at 4c75e95). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F11, F10 |
 | Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (4707a55) |
 | Read line interval, hits over all banks | 2.0 cycles | 2.00 cycles | bench (4707a55) |
 | Bank starting utilization | 54% | 53.9% (54.5% with scan flops) | B1 (4972b59), B2 (6581d39) |
 | Channels between partitions | 10 um | 1.92 um, all six | F4 |
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7, grid on M8-M9; sign-off `routing` passes | B5 (00c711b), T9 (b0cfab9) |
-| SLVT share | 35% | 1.33% of the bank's cells (B14); 1.23% of 228,531 cells flat (F10 full report: T19 with B14) | B14, F10 |
-| Clock skew across both levels | 100 ps | flat 82.6 ps at SS and 67.0 ps at FF over 26,992 register and SRAM clock pins (F10: T19 with B14), the top's registers spreading the whole 82.6 ps; F7 (T17) read 88.9 ps, F4 216.7 ps. Each bank copy spreads 56.6 ps at SS; the bank alone: port skew 32.8 ps at SS (limit 47 ps) by sign-off | F10, F7, B14 |
-| Static IR drop, bank and top shares | 1% and 2% | bank 0.64% on VDD and VSS by sign-off (B14); top 1.14% on VDD and 0.98% on VSS by sign-off on T19, fed at the bumps; 1.78% in all by the flat report (F10) | B14, T19, F10 |
+| SLVT share | 35% | 1.46% of 235,907 cells flat (F11: T21 with B16); 1.33% of the bank's cells (B14); 1.23% of 228,531 cells flat (F10 full report: T19 with B14) | F11, B14, F10 |
+| Clock skew across both levels | 100 ps | flat 89.5 ps at SS and 72.4 ps at FF on F11 (T21 with B16; the bank alone: port skew 25.4 ps); flat 82.6 ps at SS and 67.0 ps at FF over 26,992 register and SRAM clock pins (F10: T19 with B14), the top's registers spreading the whole 82.6 ps; F7 (T17) read 88.9 ps, F4 216.7 ps. Each bank copy spreads 56.6 ps at SS; the bank alone: port skew 32.8 ps at SS (limit 47 ps) by sign-off | F11, F10, F7, B14 |
+| Static IR drop, bank and top shares | 1% and 2% | bank 0.61% on VDD and 0.62% on VSS (B16); top 0.93% and 0.99% (T21); 1.61% in all (F11). Before: bank 0.64% on VDD and VSS by sign-off (B14); top 1.14% on VDD and 0.98% on VSS by sign-off on T19, fed at the bumps; 1.78% in all by the flat report (F10) | B16, T21, F11; B14, T19, F10 |
 | Scan chains | 250 flops, none across a partition | 156 chains: 128 bank chains of 158 to 159 flops, 28 top chains of 235 to 236, none across a partition by the flat check (F10, R1); the shift simulation passes through all 156 chains of T19 with B14 (780 checks) | F10, R1, T19 (64901ea) |
 | DRC and LVS | clean | staged RTL: bank DRC and LVS clean by sign-off (B14); top DRC (258 rules), routing and LVS clean by sign-off (T19). e1f0cac: top DRC clean (T8) | B14, T19; T8 (8ed5909) |
-| Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); B14's final bank 23,126 cells with taps (x 8 = 185,008) and T19's routed top 51,273 without fillers (236,281 in all) | B14, T19 |
+| Cells | about 185,000 | staged RTL: 146,220 synthesized (bank 15,738 x 8 with its SRAMs, top 20,316); on the revised budgets B16's final bank 24,018 cells with taps (x 8 = 192,144) and T21's top 43,763, 235,907 flat (F11); B14's final bank 23,126 cells with taps (x 8 = 185,008) and T19's routed top 51,273 without fillers (236,281 in all) | B16, T21, F11; B14, T19 |
 | SRAMs | 88 | 88 | B8, T11 |
 | Outline | bank 30,100-30,720 um2, slice 283,000-288,700 um2 | bank 167.616 x 181.440 um (30,412 um2); slice 375.246 x 761.670 um (285,814 um2) | B8, T11 |
 
@@ -100,7 +107,11 @@ views and is an estimate in that respect.
 
 ## 2. Closed and open
 
-Closed: latency and read interval on the staged RTL, the bank's starting
+Closed on the revised budgets: the bank B16, SIGNOFF PASS (recorded in
+`runs/signoff.csv`), and the flat run F11 of T21 with B16 (setup and hold
+in func and shift at SS and FF with no violation, skew 89.5 ps, every port
+group passing in every placement). Closed before the revision:
+latency and read interval on the staged RTL, the bank's starting
 utilization, channels, routing layers, SLVT share, scan chain lengths and
 partition crossings (flat), SRAM count and outlines. The bank of the staged
 RTL (B14) and its top (T19): every check of the sign-off command, SIGNOFF
@@ -111,13 +122,19 @@ at FF. The shift simulation through all 156 chains of the staged slice (T19 with
 
 Open:
 
-- Budget revision (the plan, section 12): the one revision of the bank's
-  port budgets from flat timing (derived from F7, `runs/flat_f7.rst`,
-  section 5) is in the partition's SDC (44cdcbb) and sign-off
-  configuration (35b31b9). B15 missed on it; B16 closes (SIGNOFF PASS,
-  `runs/llc_bank_b16.rst`). The top on B16's views (T21), its sign-off and
-  the flat run with the "after" column of `doc/port_budgets.rst` are not
-  yet recorded here.
+- Top on the revised budgets: T21 (`runs/llc_slice_t21.rst`) reads SIGNOFF
+  FAIL on `electrical` (slew up to 573 ps at SS on 8 of the top's repeater
+  inputs on the bank's unstaged `err_` and `req_ready` lines, which B16's
+  output delay cells drove) and `macros` (the bank abstract it was built on,
+  of B16's routed stage, differs on M4 from the final one); setup +3.5 ps,
+  hold +1.1 ps and everything else pass. Both causes are fixed in the
+  bank's flow (commit c9f0055, B17); the top has not yet been rebuilt on
+  B17, so the head of this repository has no signed-off top.
+- The flat report of F11 reads 4 failures: in each session the flat
+  script's consistency check finds one to three bank `err_` outputs whose
+  port-table slack differs from the worst path through them by 7 to 10 ps
+  (all over 99 ps of slack), on the ports that B16's delay cells drove.
+  Not investigated further.
 - The ECO with new cells (5_4_eco) could not be routed on T16 or T17: its
   detailed route stops on pins without access point (DRT-1231) and the
   reroute of every net stalls (2,605 violations on T17). It is out of the
@@ -171,7 +188,11 @@ free for the bank's routes; `BANK_THREADS=` or `SLICE_THREADS=` on the
 command line sets every stage of a level at once. From an empty build
 folder the release run R1 (`runs/release_r1.rst`) took 1 h 56 min for the
 bank, which came out byte for byte as B14, and about 2 h 15 min for the top
-to its final database. The top does not repeat exactly: the detailed
+to its final database. Since commit 9a3b3c8 the top is placed and routed on
+the bank's routed-stage views (`build/llc_bank/views_5_2_route`) while the
+bank's ECO rounds run, and its ECO stages, final database and views read
+the bank's final views; T21 so reached its final database about 4 h after
+the bank's synthesis began, a rerun of the bank's trim round included. The top does not repeat exactly: the detailed
 placement's mirroring step (`optimize_mirroring`) flipped 14,847 cells in
 R1 against 14,848 in T19 from the same global placement, a
 non-determinism of that step in the installed OpenROAD (its pull request
@@ -205,7 +226,7 @@ views are read by the slice's own flow and by the flat checks.
 | Bank abstract, timing models, netlist, constraints | `build/llc_bank/views/llc_bank.lef`, `llc_bank_{SS,TT,FF}.lib`, `llc_bank.v`, `llc_bank_func.sdc`, `llc_bank_shift.sdc` | `llc_bank-views` | - |
 | Bank database and parasitics | `build/llc_bank/6_final.odb`, `6_final.spef` | `llc_bank-final`, `build/llc_bank/6_final.spef` | - |
 | Flat timing reports | `build/flat/report.rst`, `build/flat/timing/` | `flat-report` | reads |
-| Bank port budgets and flat slack, generated | `doc/port_budgets.rst`, from F10 (T19 after the flat ECO, with B14); no revision made, so both budget columns are the same | `flat-budget-table` | reads |
+| Bank port budgets and flat slack, generated | `doc/port_budgets.rst`, from F11 (T21 with B16), budgets before and after the revision; `doc/port_budgets_before.rst`, the same table from F10 (T19 with B14) before it | `flat-budget-table` | reads |
 | Integration notes | `doc/integration.rst` | - | reads |
 | Ports and registers | `doc/interface.rst` | - | reads |
 

@@ -84,33 +84,48 @@ foreach cell $delay_cells { lappend lines "    $cell" }
 # hold rd_, err_ and req_ready 60 to 120 ps past the register mean, and on
 # B15 the repair left rd_data[208] at its margin here, which the reroute and
 # the final extraction took to -0.4 ps at FF. An output port under the
-# margin below at any corner gets a delay cell ahead of it, for up to three
-# rounds, where its setup at SS has room for the cell.
+# margin below at any corner gets a delay cell ahead of its output buffer,
+# for up to three rounds, where its setup at SS has room for the cell. The
+# buffer keeps driving the port: on B16 the cell went between buffer and
+# port, and the HB1xp67 then drove the top's unstaged err_ and req_ready
+# wires (up to 573 ps of slew at the top's first repeater, T21).
 set output_hold_margin 20.0
 set output_setup_room  30.0
 set output_cells {}
 set output_skipped {}
 for {set round 1} {$round <= 3} {incr round} {
+  # Each port with the input pin of the buffer that drives it, read from
+  # its path before the next search frees it
   set endpoints {}
   foreach corner {FF TT SS} {
     foreach path_end [find_timing_paths -to [all_outputs] -path_delay min -corner $corner \
                         -slack_max $output_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
       set endpoint [get_property $path_end endpoint]
       if {![$endpoint is_top_level_port]} continue
-      dict set endpoints [get_full_name $endpoint] $endpoint
+      set points [get_property $path_end points]
+      set driver_input [get_property [lindex $points end-2] pin]
+      set driver_output [get_property [lindex $points end-1] pin]
+      dict set endpoints [get_full_name $endpoint] [list $endpoint $driver_input $driver_output]
     }
   }
   set added 0
-  dict for {name endpoint} $endpoints {
+  dict for {name value} $endpoints {
+    lassign $value endpoint driver_input driver_output
+    set driver [$driver_output instance]
+    if {[$driver_input instance] ne $driver
+        || ![string match BUF* [get_property [get_property $driver liberty_cell] name]]} {
+      dict set output_skipped $name "no output buffer ahead of the port"
+      continue
+    }
     set setup [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner SS] 0] slack]
     if {$setup < $output_setup_room} {
-      dict set output_skipped $name [format "%.1f" $setup]
+      dict set output_skipped $name [format "setup %.1f ps at SS, under %.1f ps of room" $setup $output_setup_room]
       continue
     }
     set cell "holdout_[llength $output_cells]"
-    insert_buffer -buffer_cell $delay_master -load_pins $endpoint \
+    insert_buffer -buffer_cell $delay_master -load_pins $driver_input \
       -buffer_name $cell -net_name "${cell}_net"
-    lappend output_cells "$cell ($name)"
+    lappend output_cells "$cell ($name, ahead of [get_full_name $driver])"
     incr added
   }
   if {!$added} break
@@ -118,8 +133,8 @@ for {set round 1} {$round <= 3} {incr round} {
 set_dont_use $asap7_dont_use
 lappend lines "  delay cells ahead of output ports under $output_hold_margin ps of hold: [llength $output_cells]"
 foreach cell $output_cells { lappend lines "    $cell" }
-dict for {name setup} $output_skipped {
-  lappend lines "    $name left: setup $setup ps at SS, under $output_setup_room ps of room"
+dict for {name reason} $output_skipped {
+  lappend lines "    $name left: $reason"
 }
 lappend lines {*}[bank_figures "after the delay cells"]
 lappend lines {*}[bank_port_skew_lines $port_registers]

@@ -82,12 +82,14 @@ file copy -force $bank_dir/$stage.spef $views/llc_bank.spef
 # The bloated abstract obstructs M1 to M6 over the whole outline. M6 is then
 # cut between the supply straps, which are the bank's supply pins and take
 # the slice's M7 vias, and M4 starts past the port pins' depth, so that the
-# slice reaches them from the west. The bank's own M4 wires within that
-# depth come from a plain abstract of the same layout.
+# slice reaches them from the west. Within that depth M4 is obstructed
+# everywhere but at each pin and one M4 spacing round it, so that the
+# abstract depends on the pins alone: the routed stage's early views and
+# the final ones then agree, and a top placed and routed on the early ones
+# keeps its abstract (T21 had been built on early views whose obstructions
+# were the bank's own M4 wires near the pins, which the ECO rounds moved).
 set bloated_lef $views/llc_bank_bloated.lef
-set plain_lef   $views/llc_bank_plain.lef
 write_abstract_lef -bloat_occupied_layers $bloated_lef
-write_abstract_lef $plain_lef
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
@@ -159,23 +161,25 @@ if {$y_high > $bottom} {
   lappend m6_rects [list $x_low $bottom $x_high $y_high]
 }
 
-# M4 past the pins, plus the bank's own M4 wires within the pins' depth that
-# do not lie on a pin
+# M4 past the pins, and within the pins' depth the bands between pins, each
+# clear of a pin by one M4 spacing
+set m4_spacing [[$tech findLayer M4] getSpacing]
 set m4_rects [list [list $m4_start $y_low $x_high $y_high]]
-foreach rect [bank_lef_obstructions $plain_lef M4 $micron] {
-  lassign $rect x0 y0 x1 y1
-  if {$x0 >= $m4_start} continue
-  set on_pin 0
-  foreach pin $pin_boxes {
-    lassign $pin px0 py0 px1 py1
-    if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} {
-      set on_pin 1
-      break
-    }
+set open {}
+foreach pin $pin_boxes {
+  lassign $pin px0 py0 px1 py1
+  lappend open [list [expr {$py0 - $m4_spacing}] [expr {$py1 + $m4_spacing}]]
+}
+set bottom $y_low
+foreach band [lsort -integer -index 0 $open] {
+  lassign $band open_low open_high
+  if {$open_low > $bottom} {
+    lappend m4_rects [list $x_low $bottom $m4_start $open_low]
   }
-  if {!$on_pin} {
-    lappend m4_rects [list $x0 $y0 [expr {min($x1, $m4_start)}] $y1]
-  }
+  set bottom [expr {max($bottom, $open_high)}]
+}
+if {$y_high > $bottom} {
+  lappend m4_rects [list $x_low $bottom $m4_start $y_high]
 }
 
 # Rewrite the obstruction section and mark the clock pin
@@ -204,6 +208,6 @@ foreach rect $m6_rects { lappend lines [bank_lef_rect $rect $micron] }
 set handle [open $views/llc_bank.lef w]
 puts -nonewline $handle "$head[join $lines "\n"]$tail"
 close $handle
-file delete $bloated_lef $plain_lef
-puts [format "abstract: %d M6 straps open, M4 from %.3f um with %d own wires near the pins" \
+file delete $bloated_lef
+puts [format "abstract: %d M6 straps open, M4 from %.3f um, %d bands between the pins" \
   [llength $straps] [expr {double($m4_start) / $micron}] [expr {[llength $m4_rects] - 1}]]

@@ -2083,8 +2083,9 @@ top's first repeater), and the bank's abstract took its M4 obstructions
 near the pins from the bank's own wires, which the ECO rounds moved. B17
 (``runs/llc_bank_b17.rst``) puts each delay cell ahead of the output
 buffer and obstructs M4 within the pins' depth everywhere but at the pins,
-so that the routed stage's abstract and the final one agree; the top is
-still to be rebuilt on it.
+so that the routed stage's abstract and the final one agree, and reads
+SIGNOFF PASS (setup +5.2 ps at SS, hold +7.2 ps at FF); the top is still
+to be rebuilt on it.
 
 Synthesis maps to LVT and RVT cells only, and SLVT cells enter through timing
 repair alone, because a bank synthesized with SLVT on offer came out with

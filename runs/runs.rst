@@ -533,6 +533,19 @@ the stage did not produce the figure.
      - 0 (router); drc clean
      - 3,256 (sign-off)
      - ``llc_bank_b16.rst``
+   * - B17
+     - llc_bank
+     - B16 with its output delay cells ahead of the ports' output buffers
+       and an abstract that depends on the pins alone (c9f0055), rerun
+       from the repair round; SIGNOFF PASS; early and final abstracts
+       identical
+     - +5.2 (sign-off)
+     - 0
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0 (router); drc clean
+     - 3,257 (sign-off)
+     - ``llc_bank_b17.rst``
    * - T21
      - llc_slice
      - first top on the revised budgets: placed and routed on B16's

@@ -19,8 +19,9 @@ levels read SIGNOFF PASS under the release bars and the flat report reads
 0 failures (run R1, `runs/release_r1.rst`, section 5 below), on the port
 budgets from the floorplan. Since then the one revision of the bank's port
 budgets is in the bank's SDC and sign-off configuration. The bank rebuilt
-on it reads SIGNOFF PASS (B16, `runs/llc_bank_b16.rst`; B17, with the two
-fixes below, in `runs/llc_bank_b17.rst`). The first top on it, T21, reads
+on it reads SIGNOFF PASS: B16 (`runs/llc_bank_b16.rst`) and B17, with
+the two fixes below (setup +5.2 ps, hold +7.2 ps at FF, IR 0.67%,
+`runs/llc_bank_b17.rst`), now the bank of record in `runs/signoff.csv`. The first top on it, T21, reads
 SIGNOFF FAIL on two checks whose cause lies in the bank (slew on the
 bank's error-event outputs, and an abstract that changed between the
 bank's routed stage and its final one), while its timing and the flat run
@@ -84,8 +85,8 @@ views and is an estimate in that respect.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | revised budgets: bank +2.2 ps at SS by sign-off (B16, SIGNOFF PASS); top +3.5 ps at SS by sign-off on T21 (SIGNOFF FAIL on slew and the bank abstract, section 2); flat +3.1 ps at SS on F11 (T21 with B16). Budgets from the floorplan: bank +2.4 ps at SS by sign-off (SIGNOFF PASS); top +11.9 ps at SS, +171.0 ps at TT by sign-off on T19 after the flat ECO (SIGNOFF PASS; +13.5 ps before it); flat +6.3 ps at SS on F10 (T19 after the flat ECO with B14; F8 before it read -3.1 ps on one spine flight into bank 3). Earlier: top +7.0 ps by sign-off on T17, flat -0.8 ps on F7. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B16 (ff1ba8e), T21 (1ebddd1, ECO stages ff1ba8e), F11; B14 (07054b8), T19 (55ffaa3, flat ECO at 4c75e95), F10, F8 (55ffaa3), T17 (fb1b2dc), F7; T9 (b0cfab9), F3 (fa16679) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | revised budgets: bank +12.5, +13.1 and +6.3 ps at SS, TT and FF by sign-off (B16), its outputs +20.0 ps at FF on their -60 ps budget; top +13.6, +7.0 and +1.1 ps on T21 in both modes; flat (F11) +13.6 ps at SS and +1.1 ps at FF in both modes. Budgets from the floorplan: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off on T19 after the flat ECO +19.9, +10.4 and +3.6 ps at SS, TT and FF in func and in shift mode (T17: shift -74.1 ps on the AXI4-Lite inputs); flat (F10) +4.8 ps at SS and +0.9 ps at FF in both modes (F8 before the flat ECO: -4.3 ps at FF on ten error-event paths from bank 0). Routed, e1f0cac: flat -37.6 ps at FF | B16, T21, F11; B14, T19, F10, F8; T17; F3 |
+| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | revised budgets: bank +5.2 ps at SS by sign-off (B17, SIGNOFF PASS; B16 +2.2 ps); top +3.5 ps at SS by sign-off on T21 (SIGNOFF FAIL on slew and the bank abstract, section 2); flat +3.1 ps at SS on F11 (T21 with B16). Budgets from the floorplan: bank +2.4 ps at SS by sign-off (SIGNOFF PASS); top +11.9 ps at SS, +171.0 ps at TT by sign-off on T19 after the flat ECO (SIGNOFF PASS; +13.5 ps before it); flat +6.3 ps at SS on F10 (T19 after the flat ECO with B14; F8 before it read -3.1 ps on one spine flight into bank 3). Earlier: top +7.0 ps by sign-off on T17, flat -0.8 ps on F7. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B17 (c9f0055), B16 (ff1ba8e), T21 (1ebddd1, ECO stages ff1ba8e), F11; B14 (07054b8), T19 (55ffaa3, flat ECO at 4c75e95), F10, F8 (55ffaa3), T17 (fb1b2dc), F7; T9 (b0cfab9), F3 (fa16679) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | revised budgets: bank +12.4, +13.0 and +7.2 ps at SS, TT and FF by sign-off (B17; B16 +6.3 ps at FF), its outputs +19.2 ps at FF on their -60 ps budget; top +13.6, +7.0 and +1.1 ps on T21 in both modes; flat (F11) +13.6 ps at SS and +1.1 ps at FF in both modes. Budgets from the floorplan: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off on T19 after the flat ECO +19.9, +10.4 and +3.6 ps at SS, TT and FF in func and in shift mode (T17: shift -74.1 ps on the AXI4-Lite inputs); flat (F10) +4.8 ps at SS and +0.9 ps at FF in both modes (F8 before the flat ECO: -4.3 ps at FF on ten error-event paths from bank 0). Routed, e1f0cac: flat -37.6 ps at FF | B17, B16, T21, F11; B14, T19, F10, F8; T17; F3 |
 | Slice port budgets: request 330, write 380, fill 420 ps in; read 470, victim 510 ps out; AXI4-Lite half its period | met by the top's SDC | the top's SDC passes the `sdc` check of sign-off, also in the early run of the staged RTL | T9 (0d1cb49), CI (69a901c) |
 | Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | revised once from F7 (the plan, section 12), in the SDCs since 44cdcbb and the sign-off configuration since 35b31b9; every port group passes flat on the revised budgets in all eight placements on F11 (`doc/port_budgets.rst`, generated from F11); before the revision, every group passed on F10 (`doc/port_budgets_before.rst`, the same table generated from F10 at 4c75e95). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F11, F10 |
 | Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (4707a55) |
@@ -107,8 +108,8 @@ views and is an estimate in that respect.
 
 ## 2. Closed and open
 
-Closed on the revised budgets: the bank B16, SIGNOFF PASS (recorded in
-`runs/signoff.csv`), and the flat run F11 of T21 with B16 (setup and hold
+Closed on the revised budgets: the bank, SIGNOFF PASS on B16 and on B17
+(B17 recorded in `runs/signoff.csv`), and the flat run F11 of T21 with B16 (setup and hold
 in func and shift at SS and FF with no violation, skew 89.5 ps, every port
 group passing in every placement). Closed before the revision:
 latency and read interval on the staged RTL, the bank's starting
@@ -128,8 +129,12 @@ Open:
   output delay cells drove) and `macros` (the bank abstract it was built on,
   of B16's routed stage, differs on M4 from the final one); setup +3.5 ps,
   hold +1.1 ps and everything else pass. Both causes are fixed in the
-  bank's flow (commit c9f0055, B17); the top has not yet been rebuilt on
-  B17, so the head of this repository has no signed-off top.
+  bank's flow (commit c9f0055): B17 reads SIGNOFF PASS, and its routed
+  stage's abstract and its final one are now the same file. The top has
+  not yet been rebuilt on B17 (about 2 h to its final database and 70 min
+  of sign-off, which did not fit this session), so the head of this
+  repository has no signed-off top; the flat "after" figures are F11's,
+  on B16.
 - The flat report of F11 reads 4 failures: in each session the flat
   script's consistency check finds one to three bank `err_` outputs whose
   port-table slack differs from the worst path through them by 7 to 10 ps

@@ -173,9 +173,10 @@ run that covers each case.
        slice, and while a full-mask SNOOP whose allocation depends on the way
        disables was unanswered.
      - high
-     - The mesh stop holds a FILL while any request that can put a line of
-       that bank and set on the victim channel is unanswered, and discards it
-       when a victim of the line has left since its memory read began.
+     - The mesh stop also holds the fill data of a line while a request
+       accepted before its FILL that can put a line of that bank and set on
+       the victim channel is unanswered (*Irvine-LLC ports and registers*,
+       section 9).
      - message model, ``+test=ordering``
    * - M2
      - A mesh stop that waits for a ready cycle with no request in it before

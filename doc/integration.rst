@@ -631,12 +631,10 @@ decide how the stop is designed:
   counters still in reset and be lost. It grants 20 read credits for the full
   read rate and 4 victim credits, and never holds more than 31 outstanding on
   either channel.
-- Stale fills. The stop sends the fill data of line X only if no victim of X
-  has left on the victim channel since the memory read of X began, and no
-  request is unanswered that can put a line of X's bank and set on the
-  victim channel. Otherwise it discards the data and reads memory again
-  after the victim's write, because the slice cannot tell a stale fill from
-  a fresh one.
+- Stale fills. The stop holds or discards the fill data of a line under
+  the condition of *Irvine-LLC ports and registers*, section 9, and after a
+  discard reads memory again once the victim has been written, because the
+  slice cannot tell a stale fill from a fresh one.
 
 The stop is in the core reset domain, so ``rst_n`` resets both ends of the
 four channels and no side holds credits after a reset.

@@ -476,7 +476,7 @@ reset by ``rst_n`` only. The map is listed below.
      - ERR_LOG1
      - RO
      - 0
-     - [7:0] syndrome of the logged word
+     - [7:0] syndrome of the logged word, 0 for TAG
    * - 0x040
      - INJECT
      - RW
@@ -522,7 +522,7 @@ registers.
      - word 0 to 7 of the line (CE, UE), 0 for TAG
 
 The fields of INJECT are listed below. ``arm`` is cleared by the hardware when
-the injection has been applied.
+the injection has been applied (section 5.2).
 
 .. list-table::
    :header-rows: 1
@@ -615,9 +615,11 @@ response has left.
 -------------
 
 The injection register makes every error case. Each arming is applied to one
-line or one tag entry, and then ``arm`` is cleared. The bank that applied it
-ignores its arm until the arm has been cleared, so a second write to the same
-bank is never injected by the same arming.
+line or one tag entry, and then ``arm`` is cleared. Unless INJECT is written
+meanwhile, ``arm`` reads 0 no later than eight cycles after the response of
+the operation that applied the injection. The bank that applied it ignores
+its arm until the arm has been cleared, so a second write to the same bank
+is never injected by the same arming.
 
 With ``tag`` = 0, the bank flips bit0 of the stored 72-bit word ``word``, and
 bit1 as well when ``double`` is set, in the next line that it writes. A line
@@ -751,10 +753,10 @@ one address or resource, and says where the order is free.
      - Outcome
    * - Same line (bits [39:6])
      - The later request waits at the head until the earlier one's last SRAM
-       access. It sees the earlier one's effect, and their responses leave
-       in arrival order. A READ after a partial WRITE returns the merged
-       line, and a FILL after a full-mask SNOOP of the line hits and drops
-       its data.
+       access (*Irvine-LLC specification*, section 4.5). It sees the earlier
+       one's effect, and their responses leave in arrival order. A READ
+       after a partial WRITE returns the merged line, and a FILL after a
+       full-mask SNOOP of the line hits and drops its data.
    * - Same bank and set, earlier tag writer
      - The later request waits until the tag writer's last write and sees
        its effect, victims and PLRU included.
@@ -842,9 +844,10 @@ mesh stop obeys them.
   it is valid, and returns one credit for each beat it has taken.
 - It matches responses to requests of different lines by ``rd_id``.
 - It sends the fill data of line X only if no victim of X has left on the
-  victim channel since the memory read of X began, and no request is
-  unanswered that can put a line of X's bank and set on the victim channel
-  (EVICT X, or any FILL or full-mask SNOOP to that set, X's own included).
+  victim channel since the memory read of X began, and no request accepted
+  before the FILL of X is unanswered that can put a line of X's bank and set
+  on the victim channel (EVICT X, or any FILL or full-mask SNOOP to that set,
+  a full-mask SNOOP of X included).
   Otherwise it discards the data and reads memory again after the victim
   write. A late fill could otherwise install stale data after a newer dirty
   line had gone to memory, and the slice cannot tell such a fill from a

@@ -431,15 +431,15 @@ full-mask SNOOP of X.
 
 **The stale-fill rule as first written is not enough.** Without any rule, a
 fill whose memory read began before a dirty X went to memory installs D0
-(counterexample C1). The rule of *Irvine-LLC ports and registers*, section 9
-closes that case, but it only looks at victims that have already left the
-slice. An EVICT of X that is still inside the slice when the FILL of X is
-sent evicts X first and leaves the FILL to install D0 (C2). Holding the FILL
-while an EVICT of X or a FILL or full-mask SNOOP of another line of the set
-is unanswered closes C2. It leaves C3, in which the full-mask SNOOP of X
-itself goes to memory because every way is disabled, and the ways are enabled
-again before the FILL's lookup. The rule of section 5, item 1 closes all
-three, and the model holds with it.
+(counterexample C1). A rule that looks only at victims that have already
+left the slice closes that case. An EVICT of X that is still inside the
+slice when the FILL of X is sent evicts X first and leaves the FILL to
+install D0 (C2). Holding the FILL while an EVICT of X or a FILL or
+full-mask SNOOP of another line of the set is unanswered closes C2. It leaves
+C3, in which the full-mask SNOOP of X itself goes to memory because every way
+is disabled, and the ways are enabled again before the FILL's lookup. The
+rule of *Irvine-LLC ports and registers*, section 9 closes all three, and the
+model holds with it.
 
 **The mesh stop must count the handshake cycle as seeing req_ready.** The
 first request is accepted in the first cycle in which ``req_ready`` is high,
@@ -583,12 +583,11 @@ a request is accepted, counted from the first.
 Writing the models needed the decisions below. Each must be stated in the
 specification or in *Irvine-LLC ports and registers*.
 
-1. The stale-fill rule of the mesh stop reads: the mesh stop sends a FILL of
-   line X only when no victim of X has left the slice since the memory read
-   of X began, and no request is unanswered that can send a line of X's bank
-   and set to the victim channel. Such requests are an EVICT of X and any
-   FILL or full-mask SNOOP to that bank and set, X's own included. Otherwise
-   it discards the data and reads memory again after the victim write.
+1. The mesh stop follows the stale-fill rule of *Irvine-LLC ports and
+   registers*, section 9. The rule must count a full-mask SNOOP of the line
+   itself (C3). It counts only requests accepted before the FILL, because
+   later ones wait behind the FILL at the head and cannot change what it
+   installs.
 2. The first victim beat of an operation leaves in the same cycle as its
    response (t10), and the mesh stop counts the victim from that beat. Item
    1 relies on it.
@@ -608,14 +607,13 @@ specification or in *Irvine-LLC ports and registers*.
    register, so a request is accepted only at an edge at which the register
    is empty. The wait after a dispatch is then implied, and is kept as a
    guard.
-8. A hazard entry retires at the edge of its operation's last SRAM access
-   (t14 for a tag writer, t5 for a READ), and the head sees it free from the
-   next cycle. A later operation on the same line or set as a tag writer is
-   therefore dispatched at least 15 edges after it. The port wait holds a
-   head that would be dispatched 9, 10 or 11 edges after a tag writer to the
-   same bank.
-9. The READ's hazard entry is not needed for order. It may stay, and the
-   testbench must not rely on the wait it causes.
+8. *Irvine-LLC specification*, section 4.5 gives how long an operation
+   holds its hazard entry, when the head sees the entry free, and the
+   earliest dispatch that follows. The port wait holds a head that would be
+   dispatched 9, 10 or 11 edges after a tag writer to the same bank.
+9. The READ's hazard entry is not needed for order, but it is kept, and a
+   later request on the READ's line waits for it as *Irvine-LLC ports and
+   registers*, section 8 states.
 10. The tag re-read at t13 exists to spare the set word's storage. The set
     wait keeps lookups current and must not be dropped on the strength of
     the re-read.

@@ -359,7 +359,10 @@ while any of the following holds:
 
 An operation holds its hazard entry from dispatch to its last SRAM access,
 which is t14 for an operation that writes tags and t5 for a READ (the slots
-are defined in section 6.1). ERR operations hold no entry. An entry is in use
+are defined in section 6.1). The head sees a retired entry free from the next
+cycle, so a later operation on the line of a tag writer, or on its bank and
+set, is dispatched 15 edges after it at the earliest, and one on the line of
+a READ 6 edges after it. ERR operations hold no entry. An entry is in use
 for 14 cycles at most, so with dispatches at least two cycles apart at most
 seven entries are ever in use, and the stall on a full table cannot occur
 with this template.

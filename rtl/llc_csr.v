@@ -77,7 +77,11 @@ module llc_csr #(
   // Each count field comes from at most one bank in a cycle, so the banks'
   // counts are ORed. Log records of two banks can meet (a tag error of one
   // operation and a data error of an older one), so the lowest bank is
-  // logged and the other sets the overflow flag.
+  // logged and the other sets the overflow flag. A bank's record carries
+  // one error of its cycle (the tag error ahead of beat 0's words, the
+  // first bad word of a beat), while its counts carry all of them, so
+  // counts that add to more than one error set the overflow flag as well
+  // (Irvine-LLC ports and registers, section 5.1).
   reg  [2:0] event_ce;
   reg  [2:0] event_ue;
   reg  [3:0] event_tag;
@@ -97,6 +101,7 @@ module llc_csr #(
   reg  [3:0] any_tag;
   reg  [2:0] first_bank;
   reg  [NUM_BANKS-1:0] later_valid;
+  reg        several_errors;
 
   integer b;
 
@@ -115,6 +120,8 @@ module llc_csr #(
       end
     end
     later_valid[first_bank] = 1'b0;
+    several_errors = (any_ce > 3'd1) | (any_ue > 3'd1) | (any_tag > 4'd1) |
+                     ({1'b0, any_ce != 3'd0} + {1'b0, any_ue != 3'd0} + {1'b0, any_tag != 4'd0} > 2'd1);
   end
 
   always @(posedge clk) begin
@@ -133,7 +140,7 @@ module llc_csr #(
       event_request     <= request_error;
       event_inject_done <= |bank_inject_done;
       event_log         <= |bank_err_valid;
-      event_log_extra   <= |later_valid;
+      event_log_extra   <= |later_valid | several_errors;
     end
   end
 

@@ -302,8 +302,9 @@ package llc_bench_pkg;
     endfunction
 
     // Requests that can put a line of the set of X on the victim channel:
-    // EVICT X, and every FILL or full-mask SNOOP to the set, X's own included.
-    // Queued requests count, since the slice takes them before the fill.
+    // EVICT X, and every FILL or full-mask SNOOP to the set, a full-mask
+    // SNOOP of X included. Each FILL is sent with its line, so only
+    // requests ahead of it are pending here, queued ones among them.
     function bit fill_blocked(bit [39:0] addr);
       int index;
       index = set_index_of(addr);
@@ -2211,6 +2212,14 @@ package llc_bench_pkg;
       clear_counters();
       check_counters("counters cleared");
 
+      // Tag error and bad word in one operation
+      tag_and_word_case(1, 19, 1'b0, 1'b0, 2, 5, 0);
+      tag_and_word_case(4, 19, 1'b0, 1'b1, 3, 5, 40);
+      tag_and_word_case(6, 19, 1'b1, 1'b0, 0, 66, 0);
+      tag_and_word_case(2, 19, 1'b1, 1'b1, 1, 3, 64);
+      tag_and_word_case(1, 20, 1'b0, 1'b0, 5, 5, 0);
+      tag_and_word_case(7, 19, 1'b1, 1'b1, 7, 10, 70);
+
       // Every check bit of every word in every bank, one injection each. The
       // set is scrambled per bank, so each bank logs all 64 sets from both
       // beats.
@@ -2234,6 +2243,102 @@ package llc_bench_pkg;
         clear_log();
       end
       check_counters("check-bit errors");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Errors of one operation, Irvine-LLC ports and registers, section 5.1
+    // ------------------------------------------------------------------------
+    // Line X takes way 0 and line Y way 1 of an empty set. X gets a bad word
+    // from a partial WRITE and Y a bad tag entry from a WRITE. The lookup of a
+    // READ or EVICT of X then fails on way 1 and its read decodes the bad
+    // word, so the tag error is logged and the word sets overflow, whichever
+    // beat carries it.
+    task tag_and_word_case(int bank, int set, bit evict, bit double_bit, int word, int bit0, int bit1);
+      bit [39:0]  line_x;
+      bit [39:0]  line_y;
+      bit [511:0] data;
+      bit [511:0] write_data;
+      bit [63:0]  mask;
+      bit [3:0]   poison;
+      string      operation;
+      string      error;
+      string      what;
+
+      operation = evict ? "EVICT" : "READ";
+      error     = double_bit ? "double-bit" : "single-bit";
+      what      = $sformatf("%s X with a bad tag entry in way 1 and a %s error in word %0d, bank %0d set %0d",
+                            operation, error, word, bank, set);
+      line_x    = line_addr(bank, set, 25'h123, slice_number);
+      line_y    = line_addr(bank, set, 25'h457, slice_number);
+
+      // Both lines allocated
+      data = random_line();
+      issue_fill(line_x, data, 4'd0);
+      issue_fill(line_y, random_line(), 4'd0);
+      drain({what, ", fills"});
+      expect_line(line_x, ST_DONE, '0, 4'd0, {what, ", FILL X"});
+      expect_line(line_y, ST_DONE, '0, 4'd0, {what, ", FILL Y"});
+      if (model.find_way(line_x) != 0 || model.find_way(line_y) != 1) begin
+        fail($sformatf("%s: model placed X in way %0d and Y in way %0d, expected 0 and 1", what,
+                       model.find_way(line_x), model.find_way(line_y)));
+      end
+
+      // Bad word in X
+      inject(1'b0, double_bit, bank, word, bit0, bit1);
+      mask       = 64'h0000_00F0_0000_0F00;
+      write_data = random_line();
+      issue_write(line_x, write_data, mask, 4'd0);
+      drain({what, ", WRITE X"});
+      expect_injection_applied({what, ", WRITE X"});
+      expect_line(line_x, ST_DONE, '0, 4'd0, {what, ", WRITE X"});
+      data = merge_bytes(data, write_data, mask);
+
+      // Bad tag entry of Y
+      inject(1'b1, 1'b0, bank, 0, 0, 0);
+      issue_write(line_y, random_line(), '1, 4'd0);
+      drain({what, ", WRITE Y"});
+      expect_injection_applied({what, ", WRITE Y"});
+      expect_line(line_y, ST_DONE, '0, 4'd0, {what, ", WRITE Y"});
+
+      clear_counters();
+      clear_log();
+      if (evict) begin
+        issue_evict(line_x);
+      end else begin
+        issue_read(line_x);
+      end
+      drain(what);
+
+      poison = 4'd0;
+      if (double_bit) begin
+        if (bit0 < 64) begin
+          data[64 * word + bit0] = ~data[64 * word + bit0];
+        end
+        if (bit1 < 64) begin
+          data[64 * word + bit1] = ~data[64 * word + bit1];
+        end
+        poison = 4'd1 << (word / 2);
+      end
+      if (evict) begin
+        expect_victim(line_x, 1, data, what);
+      end else begin
+        expect_line(line_x, ST_HIT, data, poison, what);
+      end
+
+      // The model must hold two errors, the tag error logged
+      if (model.log_events != 2 || model.log_type != LOG_TAG || model.log_way != 1) begin
+        fail($sformatf("%s: model logged %0d errors, type %0d way %0d, expected 2, TAG, way 1", what,
+                       model.log_events, model.log_type, model.log_way));
+      end
+      check_log(what);
+      check_counters(what);
+
+      // A READ leaves the bad tag entry, which would count in later tests, so
+      // X is evicted and its tag-word write clears way 1
+      if (!evict) begin
+        issue_evict(line_x);
+        drain({what, ", EVICT X"});
+      end
     endtask
 
     // ------------------------------------------------------------------------

@@ -418,6 +418,17 @@ revision, the worst flat setup slack at a bank port was -189.8 ps
 (``wr_data`` into row 3) and the worst hold slack -24.9 ps (``rd_tag``), both
 in F3.
 
+The slice is closed against these budgets, not against a copy's own slack.
+In the bank's Liberty views each input's setup constraint is raised to the
+latest arrival at the pin that its -max allows and its hold constraint to
+the earliest that its -min allows, both counted from the registers' mean
+clock arrival at that corner. The slice's flow and its sign-off therefore
+hold every input inside its budget. The outputs' arcs stay as the layout
+gives them, because one delay table serves both the late and the early
+analysis. The flat report measures every port's outside delay at the pin in
+every placement and fails on any pin that leaves its budget on either side,
+so it holds the outputs to their budgets and confirms the inputs'.
+
 The bank's Liberty views time every port from the clock arrival of the
 bank's mean register, while a copy's registers spread over about 57 ps at
 SS and 47 ps at FF. A path across a port can thus read up to about half

@@ -19,6 +19,7 @@ FLAT_PLACED_ODB     ?= $(BUILD)/llc_slice/4_3_hold.odb
 FLAT_BANK_ODB       ?= $(BUILD)/llc_bank/6_final.odb
 FLAT_BANK_V         ?= $(BUILD)/llc_bank/views/llc_bank.v
 FLAT_BANK_SPEF      ?= $(BUILD)/llc_bank/6_final.spef
+FLAT_BANK_WIRES     ?= $(BUILD)/llc_bank/views/budgets_wires_
 FLAT_BANK_LIB       ?= $(BUILD)/llc_bank/views/llc_bank_SS.lib
 FLAT_BANK_RUN       ?= $(BUILD)/signoff/llc_bank/report.json
 FLAT_SLICE_RUN      ?= $(BUILD)/signoff/llc_slice/report.json
@@ -114,6 +115,7 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 
 $(FLAT_STAMPS)/timing_%: FORCE $(FLAT_MADE) $(FLAT_LEVEL_TARGETS)
 	@scripts/stamp.sh $@ $(FLAT_TOP_V) $(FLAT_TOP_SPEF) $(FLAT_BANK_V) $(FLAT_BANK_SPEF) \
+	  $(FLAT_BANK_WIRES)$(call flat_corner,$*).tsv \
 	  constraints/llc_slice_$(call flat_mode,$*).sdc flow/flat/timing.tcl flow/flat/load.tcl flow/common/asap7.tcl
 
 $(FLAT_TIMING)/%/figures.txt: $(FLAT_STAMPS)/timing_% $(PLATFORM_COPY)/config.mk
@@ -125,6 +127,7 @@ $(FLAT_TIMING)/%/figures.txt: $(FLAT_STAMPS)/timing_% $(PLATFORM_COPY)/config.mk
 	  PLATFORM_DIR=$(PLATFORM_COPY) FLAT_TOP_MODULE=llc_slice FLAT_BLOCK_MODULE=llc_bank \
 	  FLAT_TOP_V=$(FLAT_TOP_V) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_V=$(FLAT_BANK_V) \
 	  FLAT_BLOCK_SPEF=$(FLAT_BANK_SPEF) FLAT_SDC=constraints/llc_slice_$(call flat_mode,$*).sdc \
+	  FLAT_BLOCK_WIRES=$(FLAT_BANK_WIRES)$(call flat_corner,$*).tsv \
 	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/flat/timing.tcl \
 	  > $(@D)/timing.log 2>&1 || { grep -v '^Warning 1212' $(@D)/timing.log | tail -n 20; \
 	                              echo "flat timing $*: the session stopped"; }
@@ -242,7 +245,8 @@ flat-report-bad: flat-timing-bad flat-physical-bad flat-levels-bad flat-budgets-
 FLAT_CASE_ENV = PLATFORM_DIR=$(PLATFORM_COPY) FLAT_TOP_MODULE=flat_case_top \
                 FLAT_BLOCK_MODULE=flat_case_block FLAT_TOP_V=tests/cases/flat_case_top.v \
                 FLAT_BLOCK_V=tests/cases/flat_case_block.v FLAT_BLOCK_SPEF=tests/cases/flat_case_block.spef \
-                FLAT_SDC=tests/cases/flat_case.sdc FLAT_MODE=func FLAT_CORNER=SS
+                FLAT_SDC=tests/cases/flat_case.sdc FLAT_MODE=func FLAT_CORNER=SS \
+                FLAT_BLOCK_WIRES=tests/cases/flat_case_wires.tsv
 
 flat-timing-bad: $(PLATFORM_COPY)/config.mk
 	rm -rf $(FLAT_CASES)/timing
@@ -260,12 +264,17 @@ flat-timing-bad: $(PLATFORM_COPY)/config.mk
 	    --budgets-before tests/cases/flat_budgets_before.tsv \
 	    --copies 2 --budgets $(FLAT_CASES)/timing/budgets.sdc --physical $(FLAT_CASES)/none \
 	    --out $(FLAT_CASES)/timing/report.rst, \
-	  "timing func SS: setup" "timing func SS: hold" "ports: setup" "skew func SS")
+	  "timing func SS: setup" "timing func SS: hold" "ports: setup" "ports: outside delay of" "skew func SS")
 	sed 's/q_top/q_renamed/g' tests/cases/flat_case_top.spef > $(FLAT_CASES)/timing/renamed.spef
 	$(call flat_expect_failure,$(FLAT_CASES)/timing/renamed.log, \
 	  env $(FLAT_CASE_ENV) FLAT_OUT=$(FLAT_CASES)/timing/renamed FLAT_TOP_SPEF=$(FLAT_CASES)/timing/renamed.spef \
 	    sta -no_init -no_splash -exit flow/flat/timing.tcl, \
 	  "top parasitics")
+	grep -v '^d_in' tests/cases/flat_case_wires.tsv > $(FLAT_CASES)/timing/wires_short.tsv
+	$(call flat_expect_failure,$(FLAT_CASES)/timing/wires_short.log, \
+	  env $(FLAT_CASE_ENV) FLAT_OUT=$(FLAT_CASES)/timing/wires_short FLAT_TOP_SPEF=tests/cases/flat_case_top.spef \
+	    FLAT_BLOCK_WIRES=$(FLAT_CASES)/timing/wires_short.tsv sta -no_init -no_splash -exit flow/flat/timing.tcl, \
+	  "has no wire of d_in")
 
 # Budget records that do not fit the partition: a broken line, a port left out
 flat-budgets-bad: flat-timing-bad

@@ -275,7 +275,7 @@ BANK_VIEWS_NEW := $(BANK_DIR)/views.new
 llc_bank-views: $(BANK_VIEWS)/READY
 
 $(BANK_STAMPS)/views: $(BANK_DIR)/6_final.odb FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef flow/llc_bank/views.tcl \
+	@scripts/stamp.sh $@ $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef flow/llc_bank/views.tcl flow/llc_bank/budget_views.py \
 	  flow/llc_bank/check_views.py $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_VIEWS)/READY: $(BANK_STAMPS)/views
@@ -305,7 +305,7 @@ BANK_EARLY_VIEWS := $(BANK_DIR)/views_5_2_route
 llc_bank-views-early: $(BANK_EARLY_VIEWS)/READY
 
 $(BANK_STAMPS)/views_early: $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef FORCE
-	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef flow/llc_bank/views.tcl \
+	@scripts/stamp.sh $@ $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/5_2_route.spef flow/llc_bank/views.tcl flow/llc_bank/budget_views.py \
 	  flow/llc_bank/check_views.py $(BANK_CLOSING) $(BANK_SDC)
 
 $(BANK_EARLY_VIEWS)/READY: $(BANK_STAMPS)/views_early

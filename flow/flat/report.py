@@ -456,7 +456,7 @@ def ports_part(report, args):
                      ["Port", "Dir", "Budget\nbefore", "Budget\nafter", "Worst bit"] + headers
                      + ["Verdict"], rows)
 
-    outside_part(report, args, budgets)
+    outside_part(report, args, budgets, tables)
 
     if budgets and before and not revised:
         report.text(f"The budgets have not been revised yet: the partition's SDC gives the same set "
@@ -469,9 +469,10 @@ def ports_part(report, args):
                 f"times as untimed, one that the top's SDC cuts as false_path.")
 
 
-def outside_part(report, args, budgets):
+def outside_part(report, args, budgets, tables):
     """The outside delay that the top leaves each port group, against its budget."""
     sides = [("max", args.setup_session), ("min", args.hold_session)]
+    func = budgets.get("func", {})
     measured = {}
     for side, session in sides:
         if not session:
@@ -483,18 +484,31 @@ def outside_part(report, args, budgets):
         except Unreadable as error:
             report.fail(f"ports: outside delays: {error}")
             continue
+        timed = {(row["copy"], row["port"]) for row in tables.get(session, []) if row["state"] == "timed"}
         for row in rows:
             value = row[f"outside_{side}_ps"]
             if value == "-":
                 continue
             value = number(value, f"{path} {row['copy']} {row['port']}")
-            group = measured.setdefault(bus(row["port"]), {"direction": row["direction"]})
+            port = row["port"]
+            group = measured.setdefault(bus(port), {"direction": row["direction"], "timed": False,
+                                                    "misses": {"max": [], "min": []}})
             worst = group.get(side)
             if worst is None or (value > worst[0] if side == "max" else value < worst[0]):
-                group[side] = (value, row["port"], row["copy"])
+                group[side] = (value, port, row["copy"])
+
+            # A figure outside its budget fails, wherever the port is timed
+            if (row["copy"], port) not in timed:
+                continue
+            group["timed"] = True
+            budget = func.get(port)
+            if budget is None:
+                report.fail(f"ports: outside delays: {port} has no func budget")
+                continue
+            if (value > budget["max"]) if side == "max" else (value < budget["min"]):
+                group["misses"][side].append((value, port, row["copy"]))
     if not measured:
         return
-    func = budgets.get("func", {})
     rows = []
     for name in sorted(measured, key=natural):
         group = measured[name]
@@ -504,7 +518,15 @@ def outside_part(report, args, budgets):
         for side in ("max", "min"):
             worst = group.get(side)
             cells.append("-" if worst is None else f"{worst[0]:.1f} ({worst[1]}, {worst[2]})")
-        rows.append([name, "in" if group["direction"] == "input" else "out", budget] + cells)
+            misses = group["misses"][side]
+            if misses:
+                value, port, copy = max(misses) if side == "max" else min(misses)
+                limit = "-max" if side == "max" else "-min"
+                report.fail(f"ports: outside delay of {name} leaves its {limit} at {len(misses)} pins, "
+                            f"worst {value:.1f} ps ({port}, {copy})")
+        verdict = "-" if not group["timed"] else (
+            "FAIL" if group["misses"]["max"] or group["misses"]["min"] else "pass")
+        rows.append([name, "in" if group["direction"] == "input" else "out", budget] + cells + [verdict])
     late = session_name(args.setup_session)[1] if args.setup_session else "-"
     early = session_name(args.hold_session)[1] if args.hold_session else "-"
     report.table(f"The outside delay that the top leaves each port group in functional mode is given "
@@ -512,8 +534,9 @@ def outside_part(report, args, budgets):
                  f"arrival of the copy's registers, the latest over all copies and bits at {late} "
                  f"and the earliest at {early}, with the bit and copy that set it. A budget covers "
                  f"a group while its -max is at least the latest figure and its -min at most the "
-                 f"earliest.",
-                 ["Port", "Dir", "Budget now", "Latest", "Earliest"], rows)
+                 f"earliest, and every pin that leaves it fails the report. A group that the flat "
+                 f"timing does not time in functional mode has no verdict.",
+                 ["Port", "Dir", "Budget now", "Latest", "Earliest", "Verdict"], rows)
 
 
 # ----------------------------------------------------------------------------

@@ -210,11 +210,28 @@ write_lines $out_dir/clock_pins.tsv $lines
 # Outside delays at each copy's ports
 # ----------------------------------------------------------------------------
 # What the top leaves each port, in the terms of the partition's SDC: an
-# input's arrival and an output's external delay, both counted from the
-# mean clock arrival of the copy's registers. An input is read at its loads
-# inside the copy, so the copy's own wire from its pin counts as outside.
-# An output's required time is its driver's arrival plus slack, which the
-# top's clock uncertainty has already reduced, so that is added back.
+# input's arrival and an output's external delay at the pin, both counted
+# from the mean clock arrival of the copy's registers. An input is read at
+# its loads inside the copy and an output at its driver there, so the
+# copy's own wire between those and the pin, from the partition's views at
+# this corner (FLAT_BLOCK_WIRES), is taken off. An output's required time is
+# its driver's arrival plus slack, which the top's clock uncertainty has
+# already reduced, so that is added back.
+set wires {}
+set handle [open $::env(FLAT_BLOCK_WIRES)]
+set wire_lines [split [string trim [read $handle]] "\n"]
+close $handle
+if {[lindex $wire_lines 0] ne "port\twire_max_ps\twire_min_ps"} {
+  error "outside delays: $::env(FLAT_BLOCK_WIRES) has no wire table"
+}
+foreach line [lrange $wire_lines 1 end] {
+  lassign [split $line "\t"] port late early
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    error "outside delays: $::env(FLAT_BLOCK_WIRES): line not understood: $line"
+  }
+  dict set wires $port [list $late $early]
+}
+
 proc sdc_uncertainty {file side} {
   set handle [open $file]
   set text [read $handle]
@@ -292,6 +309,14 @@ foreach copy $copies {
           if {$outside_min eq "" || $value < $outside_min} { set outside_min $value }
         }
       }
+    }
+    if {$outside_max ne "" || $outside_min ne ""} {
+      if {![dict exists $wires $port]} {
+        error "outside delays: $::env(FLAT_BLOCK_WIRES) has no wire of $port"
+      }
+      lassign [dict get $wires $port] late early
+      if {$outside_max ne ""} { set outside_max [expr {$outside_max - $late}] }
+      if {$outside_min ne ""} { set outside_min [expr {$outside_min - $early}] }
     }
     lappend lines [format "%s\t%s\t%s\t%.1f\t%s\t%s" $copy $port $direction $mean \
       [expr {$outside_max eq "" ? "-" : [format %.1f $outside_max]}] \

@@ -60,6 +60,72 @@ set handle [open $library w]
 puts -nonewline $handle $text
 close $handle
 
+# ----------------------------------------------------------------------------
+# Port budgets in the input checks
+# ----------------------------------------------------------------------------
+# The slice is closed against each input's budget at the pin rather than
+# this layout's slack (budget_views.py). The flat run reads a port's outside
+# delay at the leaf pins next to it, so the bank's wire between those and
+# the port is written here for it to take off, for both directions.
+proc worst_arrival {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq "NULL" || $vertex eq ""} continue
+    set path [sta::vertex_worst_arrival_path $vertex $side]
+    if {$path eq "NULL" || $path eq ""} continue
+    set value [get_property $path arrival]
+    if {abs($value) > 1e20} continue
+    if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+set budget_sdc $views/budgets_$corner.sdc
+set wires      $views/budgets_wires_$corner.tsv
+write_sdc $budget_sdc
+
+set lines [list "port\twire_max_ps\twire_min_ps"]
+foreach port [get_ports] {
+  set name [get_full_name $port]
+  set pin  [sta::find_pin $name]
+  set net  [sta::Term_net [sta::Pin_term $pin]]
+  set direction [get_property $port direction]
+  set inner [get_pins -quiet -of_objects $net -filter "direction == [expr {$direction eq "input" ? "input" : "output"}]"]
+  set values {}
+  foreach side {max min} {
+    set at_pin   [worst_arrival [list $pin] $side]
+    set at_inner [worst_arrival $inner $side]
+    if {$at_pin eq "" || $at_inner eq ""} break
+    lappend values [format %.2f [expr {abs($at_inner - $at_pin)}]]
+  }
+  if {[llength $values] == 2} {
+    lappend lines "$name\t[join $values \t]"
+  }
+}
+set handle [open $wires w]
+puts $handle [join $lines "\n"]
+close $handle
+
+proc sdc_uncertainty {file side} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^set_clock_uncertainty\\s+-$side\\s+(\\S+)\\s" $text -> value]} {
+    error "no $side uncertainty in $file"
+  }
+  return $value
+}
+set period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
+exec python3 flow/llc_bank/budget_views.py --lib $library --sdc $budget_sdc \
+  --mean $mean --period $period \
+  --setup-uncertainty [sdc_uncertainty $bank_sdc setup] \
+  --hold-uncertainty [sdc_uncertainty $bank_sdc hold] \
+  --report $views/budgets_$corner.tsv >@ stdout 2>@ stderr
+file delete $budget_sdc
+
 set report $bank_dir/reports/views_[expr {$stage eq "6_final" ? "" : "${stage}_"}]$corner.txt
 bank_report $report [bank_clock_lines [list $corner]]
 file copy -force $report $views/clock_$corner.txt

@@ -711,8 +711,16 @@ about 106 ps over global route on both routed tops. The change adds one
 register stage on every flight between the spine base and the banks, puts
 the stage of rows 2 and 3 at mid-spine and that of rows 0 and 1 at the
 base, and makes the bank's writer context two stages longer (design review
-A1 to A3). The two port faults above were fixed with it. **The RTL is
-frozen again at commit 4707a55.**
+A1 to A3). The two port faults above were fixed with it. The RTL was
+frozen again at commit 4707a55.
+
+The RTL changed a second time, in the control register alone, for a
+failing test: ERR_LOG0.overflow stayed clear when a tag error and a word
+error of beat 0 met in one operation, because a bank's record carries one
+error of its cycle and the control register set overflow only from a second
+bank's record or a later cycle (*Irvine-LLC ports and registers*, section
+5.1). The ``errors`` test's four cases of that kind fail on 4707a55 and
+pass on the change. **The RTL is frozen again at commit 1066077.**
 
 4. Scan shift on the routed netlists
 ====================================

@@ -228,8 +228,12 @@ if {$y_high > $bottom} {
 }
 
 # M4 past the pins, and within the pins' depth the bands between pins, each
-# clear of a pin by one M4 spacing
+# clear of a pin by one M4 spacing. The bands start one spacing in from the
+# west edge: bands that reach the edge leave the detailed router no access
+# point on the macro's first pin (DRT-0073 on cfg_inject_arm), while the
+# strip left open is too narrow for any wire but a pin's own.
 set m4_spacing [[$tech findLayer M4] getSpacing]
+set band_start [expr {$x_low + $m4_spacing}]
 set m4_rects [list [list $m4_start $y_low $x_high $y_high]]
 set open {}
 foreach pin $pin_boxes {
@@ -240,12 +244,12 @@ set bottom $y_low
 foreach band [lsort -integer -index 0 $open] {
   lassign $band open_low open_high
   if {$open_low > $bottom} {
-    lappend m4_rects [list $x_low $bottom $m4_start $open_low]
+    lappend m4_rects [list $band_start $bottom $m4_start $open_low]
   }
   set bottom [expr {max($bottom, $open_high)}]
 }
 if {$y_high > $bottom} {
-  lappend m4_rects [list $x_low $bottom $m4_start $y_high]
+  lappend m4_rects [list $band_start $bottom $m4_start $y_high]
 }
 
 # Rewrite the obstruction section and mark the clock pin

@@ -53,6 +53,7 @@ signoff-flat: all
 
 signoff-llc_bank: llc_bank-gds llc_bank-views
 	$(MAKE) llc_bank-scan-ports SCAN_BANK_STAGE=6_final
+	$(MAKE) llc_bank-check-access
 	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-llc_slice: all signoff-llc_bank

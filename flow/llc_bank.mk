@@ -57,7 +57,8 @@ FORCE:
 
 .PHONY: llc_bank-synth llc_bank-floorplan llc_bank-gpl llc_bank-place llc_bank-picture llc_bank-picture-routed \
         llc_bank-cts llc_bank-grt llc_bank-route llc_bank-eco llc_bank-trim llc_bank-final llc_bank-gds \
-        llc_bank-views llc_bank-views-early llc_bank-check llc_bank-check-bad llc_bank-check-scan-bad platform FORCE
+        llc_bank-views llc_bank-views-early llc_bank-check llc_bank-check-bad llc_bank-check-scan-bad \
+        llc_bank-check-access access-bad platform FORCE
 
 # ----------------------------------------------------------------------------
 # Platform copy
@@ -344,6 +345,28 @@ llc_bank-check-bad:
 	python3 tests/check_floorplan.py --def tests/cases/llc_bank_bad_floorplan.def \
 	  --expect-fail "utilization" "stands R90" "has its pins toward" "within 2.0 um of SRAM" \
 	                "against the table's order" "not on the west edge"
+
+# The detailed router must reach every pin of the abstract, in both
+# orientations of the slice
+BANK_ACCESS = PLATFORM_DIR=$(PLATFORM_COPY) ACCESS_MACRO=$(2) ACCESS_LEF=$(1) \
+                openroad -exit -no_init -threads 2 flow/llc_bank/check_access.tcl
+
+llc_bank-check-access: $(BANK_VIEWS)/READY $(PLATFORM_COPY)/config.mk
+	@mkdir -p $(BANK_REPORTS)
+	$(call BANK_ACCESS,$(BANK_VIEWS)/llc_bank.lef,llc_bank) 2>&1 | tee $(BANK_REPORTS)/access.log
+	grep -q '^access: .* reached' $(BANK_REPORTS)/access.log
+
+# The access check must fail on an abstract whose bands between the pins
+# reach the edge
+access-bad: $(PLATFORM_COPY)/config.mk
+	python3 tests/cases/make_access_cases.py $(BUILD)/access
+	$(call BANK_ACCESS,$(BUILD)/access/access_good.lef,access_case) > $(BUILD)/access/good.log 2>&1 \
+	  || { cat $(BUILD)/access/good.log; exit 1; }
+	@if $(call BANK_ACCESS,$(BUILD)/access/access_bad.lef,access_case) > $(BUILD)/access/bad.log 2>&1; then \
+	  cat $(BUILD)/access/bad.log; echo "access-bad: the check passed a bad abstract"; exit 1; fi
+	@grep -q 'No access point for u_r0/pin0' $(BUILD)/access/bad.log \
+	  || { cat $(BUILD)/access/bad.log; echo "access-bad: no failure on the first pin"; exit 1; }
+	@echo "access-bad: fails, as it must"
 
 # The scan part of the checker must fail on miswired chains
 llc_bank-check-scan-bad:

@@ -62,6 +62,7 @@ step xcheck         make xcheck
 step xcheck_bad     make xcheck-bad
 step flat_bad       make flat-timing-bad flat-levels-bad flat-budgets-bad
 step liberty_bad    make timing-liberty-bad
+step access_bad     make access-bad
 
 # ----------------------------------------------------------------------------
 # Documents build without warnings

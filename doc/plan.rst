@@ -2064,31 +2064,16 @@ budgets are revised, to the same figures as in func for ``rd_`` (-60 ps),
 ``err_`` (-110 ps) and ``req_ready`` (-80 ps) and to 40 to 60 ps for the
 inputs (``_shift.tsv``).
 
-The revised budgets are in the partition's SDC of both modes since commit
-44cdcbb, and in its sign-off configuration since commit 35b31b9, whose
-port entries had still stated the budgets from the floorplan. The first
-bank built on them (B15) missed; the second (B16, ``runs/llc_bank_b16.rst``)
-closes: its repair round gives each output port under 20 ps of hold a
-delay cell ahead of it (203 ports, 178 of them ``rd_data``), and its trim
-round gives a path that still misses, and runs through no delay cell, the
-SL flavour of its slowest cells (six swaps). The bank's own figures on the
-revised budgets are setup +3.8 ps at SS and hold +6.3 ps at FF. The top T21 was
-then built on B16's views, placed and routed on those of its routed stage
-and finished on the final ones (``runs/llc_slice_t21.rst``). Its flat run
-F11 is the "after" column of *Irvine-LLC bank port budgets*: no violation
-in any mode or corner (setup +3.1 ps at SS, hold +1.1 ps at FF), and every
-port group passes in every placement on the revised budgets; the table of
-F10, before the revision, is kept beside it. T21 itself reads SIGNOFF FAIL
-on two causes in the bank: the output delay cells stood between the
-port's buffer and the port, so the top's unstaged ``err_`` and
-``req_ready`` wires were driven by a delay cell (slew up to 573 ps at the
-top's first repeater), and the bank's abstract took its M4 obstructions
-near the pins from the bank's own wires, which the ECO rounds moved. B17
-(``runs/llc_bank_b17.rst``) puts each delay cell ahead of the output
-buffer and obstructs M4 within the pins' depth everywhere but at the pins,
-so that the routed stage's abstract and the final one agree, and reads
-SIGNOFF PASS (setup +5.2 ps at SS, hold +7.2 ps at FF); the top is still
-to be rebuilt on it.
+The revised budgets are in the partition's SDC of both modes and in its
+sign-off configuration. The bank closes on them with two ECO rounds. The
+repair round gives each output port under 20 ps of hold a delay cell ahead
+of the port's output buffer, and the trim round gives a path that still
+misses, and runs through no delay cell, the SL flavour of its slowest
+cells. The top is closed against the budgets rather than against a copy's
+own slack, because the bank's views carry each input's budget as its setup
+and hold constraints (*Integration notes*, section 2.2). The flat report
+fails on any port whose outside delay leaves its budget in any placement.
+*Irvine-LLC runs* lists the runs on the revised budgets.
 
 Synthesis maps to LVT and RVT cells only, and SLVT cells enter through timing
 repair alone, because a bank synthesized with SLVT on offer came out with

@@ -546,6 +546,19 @@ the stage did not produce the figure.
      - 0 (router); drc clean
      - 3,257 (sign-off)
      - ``llc_bank_b17.rst``
+   * - B18
+     - llc_bank
+     - B17 rebuilt from an empty build folder (1066077 to 239a6b7): every
+       layout figure as B17; views bound each input's checks to its
+       budget; abstract bands one M4 spacing off the edge, every pin
+       reached by the router; SIGNOFF PASS
+     - +5.2 (sign-off)
+     - 0
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0 (router); drc clean
+     - 3,257 (sign-off)
+     - ``llc_bank_b18.rst``
    * - T21
      - llc_slice
      - first top on the revised budgets: placed and routed on B16's
@@ -573,6 +586,18 @@ the stage did not produce the figure.
      - -
      - -
      - ``llc_slice_t21.rst``
+   * - T22
+     - llc_slice
+     - first top held to the bank's budgets (RTL 1066077, views of B18):
+       setup and hold met through the tree; global route stopped on
+       congestion (overflow 528, mostly vertical in the spine)
+     - +0.7 (4_2)
+     - 0
+     - +6.0 (FF, 4_3)
+     - 528 (global route)
+     - -
+     - -
+     - ``llc_slice_t22.rst``
    * - R1
      - both, flat
      - release run from an empty build folder (e69e515, continued on

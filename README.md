@@ -17,24 +17,24 @@ machine. The specification is `doc/plan.rst`, the ports and registers
 **Release 1.0 is commit 7bbeb30: rebuilt from an empty build folder, both
 levels read SIGNOFF PASS under the release bars and the flat report reads
 0 failures (run R1, `runs/release_r1.rst`, section 5 below), on the port
-budgets from the floorplan. Since then the one revision of the bank's port
-budgets is in the bank's SDC and sign-off configuration. The bank rebuilt
-on it reads SIGNOFF PASS: B16 (`runs/llc_bank_b16.rst`) and B17, with
-the two fixes below (setup +5.2 ps, hold +7.2 ps at FF, IR 0.67%,
-`runs/llc_bank_b17.rst`), now the bank of record in `runs/signoff.csv`. The first top on it, T21, reads
-SIGNOFF FAIL on two checks whose cause lies in the bank (slew on the
-bank's error-event outputs, and an abstract that changed between the
-bank's routed stage and its final one), while its timing and the flat run
-F11 pass (`runs/llc_slice_t21.rst`). The head of this repository is
-therefore not signed off at the top level; the top has to be rebuilt on
-B17 (section 2).**
+budgets from the floorplan and the RTL of commit 4707a55. Since then the
+bank's port budgets were revised once from flat timing, the control
+register's error log was mended (ERR_LOG0.overflow for a tag error and a
+beat-0 word error of one operation; RTL frozen again at commit 1066077),
+and the top is closed against the bank's budgets through the bank's views.
+On the head, the bank B18 reads SIGNOFF PASS (setup +5.2 ps at SS, hold
++7.2 ps at FF, `runs/llc_bank_b18.rst`), and the top on it, T22, has not
+reached sign-off (section 2): the head has no signed-off top.**
+
 The first full pass (RTL of commit e1f0cac) routed both levels, streamed
 them to GDS, ran `signoff` on each and timed the slice flat: the bank (B5)
 read SIGNOFF OPEN and the top (T9) SIGNOFF FAIL. Flat timing then showed
 every spine flight losing 150 to 250 ps a bank row, so the RTL was changed
 once after its freeze to put a register stage on every spine flight
 (*Irvine-LLC specification*, section 6.6), and frozen again at commit
-4707a55.
+4707a55. A second change, in the control register's error log alone, was
+made for a failing test (`runs/runs.rst`, section 3); the RTL is frozen at
+commit 1066077.
 
 On the staged RTL the bank B14, rebuilt from an empty build folder, reads
 **SIGNOFF PASS** (commit 07054b8, recorded in `runs/signoff.csv`): setup
@@ -72,9 +72,11 @@ the flat run F10 passes in every mode and corner (`runs/flat_f8.rst`).
 ## 1. Targets and measured results
 
 Each figure names its run (`runs/runs.rst`) and the commit that recorded
-it. On the revised port budgets, B16 is the signed-off bank (commit
-ff1ba8e), T21 the top on its views (SIGNOFF FAIL, section 2) and F11 their
-flat run; the figures below "revised budgets" are theirs. Figures of B5, T9, F2 and F3 come from the RTL of commit e1f0cac and
+it. On the revised port budgets, B18 is the signed-off bank (commit
+239a6b7; B17 and B16 before it read the same way), and T21 (SIGNOFF FAIL)
+with its flat run F11 is the latest top that reached sign-off, built on
+B16 before the top was held to the bank's budgets; the figures below
+"revised budgets" are theirs. Figures of B5, T9, F2 and F3 come from the RTL of commit e1f0cac and
 do not describe the staged RTL. B14 is the signed-off bank of the staged
 RTL (SIGNOFF PASS, commit 07054b8), T19 the signed-off top on B14's final
 views (built at commit 55ffaa3; its flat ECO and final sign-off at the
@@ -85,12 +87,12 @@ views and is an estimate in that respect.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | revised budgets: bank +5.2 ps at SS by sign-off (B17, SIGNOFF PASS; B16 +2.2 ps); top +3.5 ps at SS by sign-off on T21 (SIGNOFF FAIL on slew and the bank abstract, section 2); flat +3.1 ps at SS on F11 (T21 with B16). Budgets from the floorplan: bank +2.4 ps at SS by sign-off (SIGNOFF PASS); top +11.9 ps at SS, +171.0 ps at TT by sign-off on T19 after the flat ECO (SIGNOFF PASS; +13.5 ps before it); flat +6.3 ps at SS on F10 (T19 after the flat ECO with B14; F8 before it read -3.1 ps on one spine flight into bank 3). Earlier: top +7.0 ps by sign-off on T17, flat -0.8 ps on F7. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B17 (c9f0055), B16 (ff1ba8e), T21 (1ebddd1, ECO stages ff1ba8e), F11; B14 (07054b8), T19 (55ffaa3, flat ECO at 4c75e95), F10, F8 (55ffaa3), T17 (fb1b2dc), F7; T9 (b0cfab9), F3 (fa16679) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | revised budgets: bank +12.4, +13.0 and +7.2 ps at SS, TT and FF by sign-off (B17; B16 +6.3 ps at FF), its outputs +19.2 ps at FF on their -60 ps budget; top +13.6, +7.0 and +1.1 ps on T21 in both modes; flat (F11) +13.6 ps at SS and +1.1 ps at FF in both modes. Budgets from the floorplan: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off on T19 after the flat ECO +19.9, +10.4 and +3.6 ps at SS, TT and FF in func and in shift mode (T17: shift -74.1 ps on the AXI4-Lite inputs); flat (F10) +4.8 ps at SS and +0.9 ps at FF in both modes (F8 before the flat ECO: -4.3 ps at FF on ten error-event paths from bank 0). Routed, e1f0cac: flat -37.6 ps at FF | B17, B16, T21, F11; B14, T19, F10, F8; T17; F3 |
+| Setup at SS, 940 ps, 30 ps uncertainty | 0 ps | revised budgets: bank +5.2 ps at SS by sign-off (B18 and B17, SIGNOFF PASS; B16 +2.2 ps); top +3.5 ps at SS by sign-off on T21 (SIGNOFF FAIL on slew and the bank abstract, section 2); flat +3.1 ps at SS on F11 (T21 with B16). Budgets from the floorplan: bank +2.4 ps at SS by sign-off (SIGNOFF PASS); top +11.9 ps at SS, +171.0 ps at TT by sign-off on T19 after the flat ECO (SIGNOFF PASS; +13.5 ps before it); flat +6.3 ps at SS on F10 (T19 after the flat ECO with B14; F8 before it read -3.1 ps on one spine flight into bank 3). Earlier: top +7.0 ps by sign-off on T17, flat -0.8 ps on F7. Routed, e1f0cac: top -142.8 ps, flat -189.8 ps | B18 (239a6b7), B17 (c9f0055), B16 (ff1ba8e), T21 (1ebddd1, ECO stages ff1ba8e), F11; B14 (07054b8), T19 (55ffaa3, flat ECO at 4c75e95), F10, F8 (55ffaa3), T17 (fb1b2dc), F7; T9 (b0cfab9), F3 (fa16679) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | revised budgets: bank +12.4, +13.0 and +7.2 ps at SS, TT and FF by sign-off (B18 and B17; B16 +6.3 ps at FF), its outputs +19.2 ps at FF on their -60 ps budget; top +13.6, +7.0 and +1.1 ps on T21 in both modes; flat (F11) +13.6 ps at SS and +1.1 ps at FF in both modes. Budgets from the floorplan: bank +6.8 ps at SS, +9.2 ps at TT and +7.5 ps at FF by sign-off, in both modes; top by sign-off on T19 after the flat ECO +19.9, +10.4 and +3.6 ps at SS, TT and FF in func and in shift mode (T17: shift -74.1 ps on the AXI4-Lite inputs); flat (F10) +4.8 ps at SS and +0.9 ps at FF in both modes (F8 before the flat ECO: -4.3 ps at FF on ten error-event paths from bank 0). Routed, e1f0cac: flat -37.6 ps at FF | B18, B17, B16, T21, F11; B14, T19, F10, F8; T17; F3 |
 | Slice port budgets: request 330, write 380, fill 420 ps in; read 470, victim 510 ps out; AXI4-Lite half its period | met by the top's SDC | the top's SDC passes the `sdc` check of sign-off, also in the early run of the staged RTL | T9 (0d1cb49), CI (69a901c) |
-| Bank port budgets, before and after revision, in every placement | flat slack at least 0 ps | revised once from F7 (the plan, section 12), in the SDCs since 44cdcbb and the sign-off configuration since 35b31b9; every port group passes flat on the revised budgets in all eight placements on F11 (`doc/port_budgets.rst`, generated from F11); before the revision, every group passed on F10 (`doc/port_budgets_before.rst`, the same table generated from F10 at 4c75e95). The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F11, F10 |
-| Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (4707a55) |
-| Read line interval, hits over all banks | 2.0 cycles | 2.00 cycles | bench (4707a55) |
+| Bank port budgets, before and after revision, in every placement | every port inside its budget at the pin, flat slack at least 0 ps | revised once from F7 (the plan, section 12), in the SDCs since 44cdcbb and the sign-off configuration since 35b31b9. Not met on the revised budgets: F11 (T21 with B16) has every port group at flat slack of 3.1 ps or more, but the top delivered inputs outside their budgets (at the loads: `wr_data` up to 639.3 ps against a -max of 530, `wr_poison` 432.3 against 430, and the `req_`, `rst_n`, `wr_` control and `cfg_` inputs 6 to 55 ps earlier than their -min at FF). The top is now held to the budgets through the bank's views (B18) and the flat report fails on any pin outside its budget; no top has been built to a flat run on them yet. `doc/port_budgets.rst` is F11's table from the generator of commit b5a67da, which listed the outside delays without judging them; `doc/port_budgets_before.rst` is F10's, before the revision. The set before revision is in `constraints/llc_bank_budgets_before.tsv` | F11, F10 |
+| Read hit latency, farthest bank | 12 cycles | 12 cycles in every bank | bench (1066077, in B18's sign-off run; 4707a55 before) |
+| Read line interval, hits over all banks | 2.0 cycles | 2.00 cycles | bench (1066077, in B18's sign-off run; 4707a55 before) |
 | Bank starting utilization | 54% | 53.9% (54.5% with scan flops) | B1 (4972b59), B2 (6581d39) |
 | Channels between partitions | 10 um | 1.92 um, all six | F4 |
 | Routing layers | bank M1-M6, top M1-M7, M8-M9 power | bank M2-M6, top M2-M7, grid on M8-M9; sign-off `routing` passes | B5 (00c711b), T9 (b0cfab9) |
@@ -108,10 +110,13 @@ views and is an estimate in that respect.
 
 ## 2. Closed and open
 
-Closed on the revised budgets: the bank, SIGNOFF PASS on B16 and on B17
-(B17 recorded in `runs/signoff.csv`), and the flat run F11 of T21 with B16 (setup and hold
-in func and shift at SS and FF with no violation, skew 89.5 ps, every port
-group passing in every placement). Closed before the revision:
+Closed on the revised budgets: the bank, SIGNOFF PASS on B16, B17 and
+B18 (recorded in `runs/signoff.csv`), its views bounded by the budgets and
+its abstract reached at every pin by the router (`make
+llc_bank-check-access`). The function of the RTL of commit 1066077: the
+sign-off command's lock, design, bench, coverage and mutant checks pass
+(the `errors` test now holds the tag-and-word cases of one operation).
+Closed before the revision:
 latency and read interval on the staged RTL, the bank's starting
 utilization, channels, routing layers, SLVT share, scan chain lengths and
 partition crossings (flat), SRAM count and outlines. The bank of the staged
@@ -123,23 +128,33 @@ at FF. The shift simulation through all 156 chains of the staged slice (T19 with
 
 Open:
 
-- Top on the revised budgets: T21 (`runs/llc_slice_t21.rst`) reads SIGNOFF
-  FAIL on `electrical` (slew up to 573 ps at SS on 8 of the top's repeater
-  inputs on the bank's unstaged `err_` and `req_ready` lines, which B16's
-  output delay cells drove) and `macros` (the bank abstract it was built on,
-  of B16's routed stage, differs on M4 from the final one); setup +3.5 ps,
-  hold +1.1 ps and everything else pass. Both causes are fixed in the
-  bank's flow (commit c9f0055): B17 reads SIGNOFF PASS, and its routed
-  stage's abstract and its final one are now the same file. The top has
-  not yet been rebuilt on B17 (about 2 h to its final database and 70 min
-  of sign-off, which did not fit this session), so the head of this
-  repository has no signed-off top; the flat "after" figures are F11's,
-  on B16.
-- The flat report of F11 reads 4 failures: in each session the flat
-  script's consistency check finds one to three bank `err_` outputs whose
-  port-table slack differs from the worst path through them by 7 to 10 ps
+- Top on the revised budgets: no top held to the bank's budgets has
+  reached sign-off. T22 (`runs/llc_slice_t22.rst`), on B18's views, closed
+  setup and hold through placement and the tree (6,273 hold buffers after the tree, the worst hold before them at a bank input), then stopped at global route on congestion: 528 edges of overflow, 119 of its 133 gcells in the spine between the bank columns. T21 read SIGNOFF FAIL on
+  two causes in the bank that B17 mended (`runs/llc_slice_t21.rst`), and
+  its flat run F11 left inputs outside their budgets (section 1).
+- Port budgets: the flat report now fails on every pin whose outside
+  delay leaves its budget, measured at the pin with the bank's own wire
+  between the pin and its loads or driver taken off (up to 72 ps on
+  `wr_data`). It has not yet run on a pair built after that change.
+- The flat report of F11 read 4 failures besides: in each session the flat
+  script's consistency check found one to three bank `err_` outputs whose
+  port-table slack differed from the worst path through them by 7 to 10 ps
   (all over 99 ps of slack), on the ports that B16's delay cells drove.
   Not investigated further.
+- Weaknesses found by reading the RTL and left as they are: a write of
+  INJECT with `arm` set that lands on the very edge at which the hardware
+  would clear `arm` for the same bank keeps `arm` at 1, and the bank's
+  used flag then holds off every later injection until `arm` is written
+  to 0 (the testbench arms only after `arm` reads 0, as
+  *Irvine-LLC ports and registers*, section 5.2, asks). The reference
+  model logs one TAG event a lookup, while the control register now sets
+  overflow when two ways fail parity in one lookup; no sequence of the
+  ports can make two failing ways in one set, so the bench cannot tell.
+  Two bad words in one beat set overflow too, but no test makes them,
+  since an injection corrupts one word. The ports table gives
+  `err_tag_count` "at t5", while the bank registers it with `err_valid`
+  at t7.
 - The ECO with new cells (5_4_eco) could not be routed on T16 or T17: its
   detailed route stops on pins without access point (DRT-1231) and the
   reroute of every net stalls (2,605 violations on T17). It is out of the
@@ -182,8 +197,11 @@ CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the bank flow through placement with the floorplan and scan checks,
 early sign-off of both levels, the four-state reset simulation, the scan shift
-simulation, each of the project's checkers on a bad input, and the document
-build, and prints `ci: N passed, N failed`.
+simulation, each of the project's checkers on a bad input (the pin access
+check of the bank abstract among them), and the document build, and prints
+`ci: N passed, N failed`. `make llc_bank-check-access` runs the pin access
+check on the bank's delivered abstract and is part of the bank's sign-off
+target.
 
 `make` builds both levels to GDS and their hand-off views. Each stage is
 pinned to the thread count of the run that signed off (bank: tree, global
@@ -228,10 +246,10 @@ views are read by the slice's own flow and by the flat checks.
 | Slice parasitics | `build/llc_slice/views/llc_slice.spef` | `llc_slice-views` | reads |
 | Slice database | `build/llc_slice/6_final.odb` | `llc_slice-final` | - |
 | Bank layout | `build/llc_bank/6_final.gds` | `llc_bank-gds` | - |
-| Bank abstract, timing models, netlist, constraints | `build/llc_bank/views/llc_bank.lef`, `llc_bank_{SS,TT,FF}.lib`, `llc_bank.v`, `llc_bank_func.sdc`, `llc_bank_shift.sdc` | `llc_bank-views` | - |
+| Bank abstract, timing models (each input's checks at its budget), netlist, constraints | `build/llc_bank/views/llc_bank.lef`, `llc_bank_{SS,TT,FF}.lib`, `llc_bank.v`, `llc_bank_func.sdc`, `llc_bank_shift.sdc` | `llc_bank-views` | - |
 | Bank database and parasitics | `build/llc_bank/6_final.odb`, `6_final.spef` | `llc_bank-final`, `build/llc_bank/6_final.spef` | - |
 | Flat timing reports | `build/flat/report.rst`, `build/flat/timing/` | `flat-report` | reads |
-| Bank port budgets and flat slack, generated | `doc/port_budgets.rst`, from F11 (T21 with B16), budgets before and after the revision; `doc/port_budgets_before.rst`, the same table from F10 (T19 with B14) before it | `flat-budget-table` | reads |
+| Bank port budgets and flat slack, generated | `doc/port_budgets.rst`, F11's table (T21 with B16) from the generator of commit b5a67da, which did not judge the outside delays (section 1); `doc/port_budgets_before.rst`, the same table from F10 (T19 with B14) before the revision | `flat-budget-table` | reads |
 | Integration notes | `doc/integration.rst` | - | reads |
 | Ports and registers | `doc/interface.rst` | - | reads |
 

@@ -204,14 +204,14 @@ $(SLICE_DIR)/4_1_cts.odb: $(SLICE_STAMPS)/4_1_cts
 
 $(SLICE_STAMPS)/4_2_repair: FORCE $(SLICE_DIR)/4_1_cts.odb
 	@scripts/stamp.sh $@ $(SLICE_DIR)/4_1_cts.odb $(SLICE_COMMON) $(SLICE_SDC) \
-	  $(SLICE_BANK_LIB_SS) flow/llc_slice/4_2_repair.tcl flow/llc_slice/checks.tcl
+	  $(SLICE_BANK_LIB_SS) flow/llc_slice/4_2_repair.tcl flow/llc_slice/checks.tcl flow/llc_slice/placement_hold.tcl
 
 $(SLICE_DIR)/4_2_repair.odb: $(SLICE_STAMPS)/4_2_repair
 	$(call slice_openroad,4_2_repair)
 
 $(SLICE_STAMPS)/4_3_hold: FORCE $(SLICE_DIR)/4_2_repair.odb
 	@scripts/stamp.sh $@ $(SLICE_DIR)/4_2_repair.odb $(SLICE_COMMON) $(SLICE_SDC) \
-	  $(SLICE_BANK_LIB_FF) flow/llc_slice/4_3_hold.tcl flow/llc_slice/checks.tcl
+	  $(SLICE_BANK_LIB_FF) flow/llc_slice/4_3_hold.tcl flow/llc_slice/checks.tcl flow/llc_slice/placement_hold.tcl
 
 $(SLICE_DIR)/4_3_hold.odb: $(SLICE_STAMPS)/4_3_hold
 	$(call slice_openroad,4_3_hold)

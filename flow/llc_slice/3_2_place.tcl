@@ -113,8 +113,9 @@ report_spine_flights $build/reports/3_2_spine_flights.txt
 # ----------------------------------------------------------------------------
 # A global route of the placed cells, kept out of the saved database. The
 # make rule copies its overflow table from the log into the report. The
-# tracks held back by layer are those of 5_1_grt.
-set_global_routing_layer_adjustment M2-M4 0.25
+# tracks held back by layer are those of 5_1_grt (M4 none).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 global_route -allow_congestion -congestion_iterations 5 -verbose \

@@ -4,6 +4,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 source flow/common/asap7.tcl
+source [file dirname [info script]]/placement_hold.tcl
 
 # The port budgets count from the registers' mean clock arrival, which
 # exists only once the tree is built. One corner a session: with SS and FF
@@ -31,8 +32,11 @@ repair_design_all_modes -max_wire_length $spine_repeater_length
 
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
-# Hold at SS, where setup is seen too; FF follows in 4_3_hold
+# Hold at SS, where setup is seen too; FF follows in 4_3_hold. The banks'
+# inputs wait for the global route (placement_hold.tcl).
+defer_bank_input_hold
 repair_timing -hold -hold_margin 6 -repair_tns 100
+restore_bank_input_hold
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -4,6 +4,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 source flow/common/asap7.tcl
+source [file dirname [info script]]/placement_hold.tcl
 
 set ::clock_tree_built 1
 set corners {FF}
@@ -20,7 +21,10 @@ puts [join $before "\n"]
 # ----------------------------------------------------------------------------
 # A 6 ps margin: hold read 4 to 6 ps worse in flat timing than in a block
 # alone, and flat timing is the hand-off's check
+# The banks' inputs wait for the global route (placement_hold.tcl)
+defer_bank_input_hold
 repair_timing -hold -hold_margin 6 -repair_tns 100
+restore_bank_input_hold
 
 pull_into_rows
 detailed_placement

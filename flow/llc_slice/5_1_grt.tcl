@@ -12,6 +12,16 @@ load_corners 4_4_shift $corners
 set_dont_use $asap7_dont_use
 set_propagated_clock [all_clocks]
 
+# From the global route on, the clock nets between buffers take M4 to M7.
+# The placement stages name M6 and M7 alone (load.tcl), which left the top's
+# register tree one horizontal layer in the band: on T22's tree the global
+# route overflowed M6 by 204 to 243 tracks in the band's middle (x 130 to
+# 270 um, y 5 to 20 um), with no horizontal overflow of all layers
+# together; with M4 to M7 for the clock, 2 remained (probes on T22's
+# database, runs/llc_slice_t23.rst). The trunk keeps its rule, defined on
+# M6 and M7, and runs vertically on M7 up the spine.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # ----------------------------------------------------------------------------
 # Zone balance on the routed estimate
 # ----------------------------------------------------------------------------
@@ -226,15 +236,35 @@ if {![llength $trunk_nets]} {
 }
 puts "clock trunk: [llength $trunk_nets] nets on their own rule"
 
-# A quarter of the tracks of M2 to M4 is held back for the detailed router's
-# pin access, less of the upper layers, which in the spine carry long
-# straight bus runs. With a quarter held on every layer, the rows just
+# A quarter of the tracks of M2 and M3 is held back for the detailed
+# router's pin access, less of the upper layers, which in the spine carry
+# long straight bus runs. With a quarter held on every layer, the rows just
 # above the base stage box overflowed on M3, M5 and M7 by one to three
 # tracks a gcell (T12's placement, 1,115 edges); with 0.15 on M5 and 0.10
 # on M6 and M7, 8 edges remained after five rounds (runs/llc_slice_t12.rst).
-set_global_routing_layer_adjustment M2-M4 0.25
+#
+# M4 keeps all its tracks. The bank's pins are on M4, and within the pins'
+# depth the abstract obstructs M4 everywhere but at each pin, so the gcell
+# column at a bank's port edge has one M4 track a pin: the router rounds a
+# reserved edge's tracks down, and a quarter held back left two tracks in a
+# gcell row with three pins. T22 stopped on 14 such edges (capacity 2,
+# usage 3) besides the spine's (runs/llc_slice_t23.rst). M4 runs
+# horizontally and carried 23% of its tracks on T22; the spine's
+# congestion is on the vertical layers.
+#
+# M7 keeps all its tracks too. The rows just above the base stage box
+# carry the spine's buses and the clock trunk's root with its rule, and on
+# T22's tree they stayed one to three vertical tracks a gcell short with
+# the reserves above (M3 38, M5 20 and M7 17 tracks over after twenty
+# rounds, and the router then dropped the root's rule); with M7 whole the
+# same route ended without overflow within twenty rounds (probes on T22's
+# database, runs/llc_slice_t23.rst). M7 has no cell pins to reach, so the
+# detailed router needs no tracks of it for pin access.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.0
 pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 100 -verbose -resistance_aware -critical_nets_percentage 10 \

@@ -75,6 +75,8 @@ load_corners_with_parasitics $from $corners $sdc {
 }
 set_dont_use $asap7_dont_use
 set_propagated_clock [all_clocks]
+# Clock layers as from the global route on (5_1_grt.tcl)
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # With the slow corner loaded beside the fast one, the repair keeps the
 # functional setup slack that its buffers would take. The divided clock
@@ -113,9 +115,11 @@ proc slew_line {margin} {
   return [list "pins_over_${margin}pct_margin" "$over, worst [format %.1f $worst] ps"]
 }
 
-set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.0
 estimate_parasitics -global_routing
 
 set before [corner_lines $corners]

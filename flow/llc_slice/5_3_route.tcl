@@ -23,7 +23,8 @@ if {$trunk_nets == 0} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set_routing_layers -signal M2-M7 -clock M6-M7
+# Clock layers as from the global route on (5_1_grt.tcl)
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -droute_end_iter      64 \
   -output_drc           $build/reports/5_3_route_drc.rpt \

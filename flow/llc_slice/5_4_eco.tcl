@@ -31,6 +31,8 @@ load_corners_with_parasitics $eco_from $corners $eco_sdc {
 }
 set_dont_use $asap7_dont_use
 set_propagated_clock [all_clocks]
+# Clock layers as from the global route on (5_1_grt.tcl)
+set_routing_layers -signal M2-M7 -clock M4-M7
 if {$eco_mode eq "func"} {
   set_false_path -hold -from [get_clocks clk]     -to [get_clocks clk_axi]
   set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk]
@@ -78,9 +80,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The global router takes the routed database's guides before anything
 # changes, so that it follows every net that the repair touches and routes
 # only those again at the end
-set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.0
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

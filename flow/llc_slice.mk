@@ -218,7 +218,7 @@ $(SLICE_DIR)/4_3_hold.odb: $(SLICE_STAMPS)/4_3_hold
 
 $(SLICE_STAMPS)/4_4_shift: FORCE $(SLICE_DIR)/4_3_hold.odb
 	@scripts/stamp.sh $@ $(SLICE_DIR)/4_3_hold.odb $(SLICE_COMMON) $(SLICE_SDC) \
-	  $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/4_4_shift.tcl flow/llc_slice/checks.tcl
+	  $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/4_4_shift.tcl flow/llc_slice/checks.tcl flow/llc_slice/placement_hold.tcl
 
 $(SLICE_DIR)/4_4_shift.odb: $(SLICE_STAMPS)/4_4_shift
 	$(call slice_openroad,4_4_shift)

@@ -4,6 +4,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 source flow/common/asap7.tcl
+source [file dirname [info script]]/placement_hold.tcl
 
 # Shift mode has one clock, so both corners share a session here. It holds
 # test_mode high, and the reset ports then reach the synchronizers' set,
@@ -22,7 +23,11 @@ puts [join $before "\n"]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The banks' views carry the same hold checks in both modes, so the banks'
+# inputs wait for the global route here too (placement_hold.tcl)
+defer_bank_input_hold
 repair_timing -hold -hold_margin 6 -repair_tns 100
+restore_bank_input_hold
 
 pull_into_rows
 detailed_placement

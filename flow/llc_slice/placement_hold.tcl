@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # placement_hold.tcl  Hold at the banks' inputs left to the global route
 # ----------------------------------------------------------------------------
-# Sourced by 4_2_repair and 4_3_hold. Their hold repair leaves the paths into
-# the banks' input pins alone; 5_1_grt repairs them at SS once it has
-# balanced the clock zones on the routed estimate, and 5_2_hold at FF.
+# Sourced by 4_2_repair, 4_3_hold and 4_4_shift. Their hold repair leaves the
+# paths into the banks' input pins alone; 5_1_grt repairs them at SS once it
+# has balanced the clock zones on the routed estimate, and 5_2_hold at FF
+# and in shift mode.
 #
 # At placement the top's zones stand at their placement aims, 40 ps (row
 # zones) and 80 ps (register tree) ahead of the banks' registers, so that
@@ -15,7 +16,8 @@
 # repaired them here, 1,029 hold buffers lay on paths into bank pins, 299
 # of them in the top rows of the base stage box (y 40 to 52 um), and its
 # global route overflowed in the gcell rows at y 44.5 to 47.3 um, across
-# the spine (runs/llc_slice_t23.rst).
+# the spine (runs/llc_slice_t23.rst). T23 left them alone in 4_2 and 4_3
+# only, and the shift-mode repair in 4_4 then put 1,005 in (T22: 84).
 #
 # The exception lives in the session only: the saved database carries no
 # constraint, and the stage reports read after restore_bank_input_hold.

@@ -1362,10 +1362,15 @@ more than the spine has.
 Measured on T12's placed and repaired top (``runs/llc_slice_t12.rst``),
 1,793 nets cross the spine just above the base stage and 1,619 at the
 middle of row 1, in line with the count above. The global route holds back
-a quarter of M2 to M4 for the detailed router's pin access but only 0.15 of
-M5 and 0.10 of M6 and M7, where the spine's buses run straight, which leaves
-about 30 tracks a 0.57 um gcell across the spine. Two placement rules keep
-the crossings at that count:
+a quarter of M2 and M3 for the detailed router's pin access, 0.15 of M5 and
+0.10 of M6, and none of M4 and M7: the bank's pins are on M4, with one M4
+track a pin within the pins' depth, and M7 has no cell pins to reach. That
+leaves about 31 vertical tracks a 0.57 um gcell across the spine; with M7
+also reserved, the rows above the base stage stayed one to three tracks a
+gcell short on T22 (``runs/llc_slice_t23.rst``). From the global route on
+the clock nets between buffers may take M4 to M7, since the register
+tree's upper levels overflowed M6, their only horizontal layer before, in
+the band. Two placement rules keep the crossings at that count:
 
 - the return path's 286 OR gates that merge the base stage's staged chain
   with the one from mid-spine stand in the base stage's box, so that the
@@ -2071,7 +2076,11 @@ of the port's output buffer, and the trim round gives a path that still
 misses, and runs through no delay cell, the SL flavour of its slowest
 cells. The top is closed against the budgets rather than against a copy's
 own slack, because the bank's views carry each input's budget as its setup
-and hold constraints (*Integration notes*, section 2.2). The flat report
+and hold constraints (*Integration notes*, section 2.2). The top repairs
+hold at the bank inputs only from the global route on, once its clock zones
+stand at their final aim; at placement they stand 30 to 55 ps earlier, and
+a repair there padded those paths with about a thousand buffers that the
+route then had no room for. The flat report
 fails on any port whose outside delay leaves its budget in any placement.
 *Irvine-LLC runs* lists the runs on the revised budgets.
 

@@ -598,6 +598,33 @@ the stage did not produce the figure.
      - -
      - -
      - ``llc_slice_t22.rst``
+   * - T23
+     - llc_slice
+     - T22 with the bank-input hold left to the global route in 4_2 and
+       4_3, M4 whole at global route; 4_4_shift put 1,005 hold buffers on
+       those paths; stopped in 5_1 (the probes on T22 showed the clock's
+       M6 and the spine base rows overflowing)
+     - +1.4 (4_2)
+     - 0
+     - -57.6 (FF, 4_3, bank inputs left)
+     - -
+     - -
+     - -
+     - ``llc_slice_t23.rst``
+   * - T26
+     - llc_slice
+     - T23 with clock nets on M4 to M7 and M7 whole from the global route
+       on (T24, T25 stopped), and the bank inputs left in 4_4_shift too:
+       global route without overflow (13 and 14 rounds), no rule dropped;
+       hold sessions met; detailed route 9,154 violations after its third
+       pass, unfinished
+     - -36.2 (5_2)
+     - -88.4
+     - +9.4 (FF, 5_2)
+     - 0 (global route)
+     - 9,154 (router, pass 3)
+     - -
+     - ``llc_slice_t23.rst``
    * - R1
      - both, flat
      - release run from an empty build folder (e69e515, continued on

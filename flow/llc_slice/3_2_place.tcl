@@ -113,11 +113,14 @@ report_spine_flights $build/reports/3_2_spine_flights.txt
 # ----------------------------------------------------------------------------
 # A global route of the placed cells, kept out of the saved database. The
 # make rule copies its overflow table from the log into the report. The
-# tracks held back by layer are those of 5_1_grt (M4 none).
+# tracks held back by layer and the clock nets' layers are those of 5_1_grt
+# (M4 and M7 whole, clock nets on M4 to M7).
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.0
 global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $build/reports/3_2_congestion.rpt
 estimate_parasitics -global_routing

@@ -23,8 +23,12 @@ register's error log was mended (ERR_LOG0.overflow for a tag error and a
 beat-0 word error of one operation; RTL frozen again at commit 1066077),
 and the top is closed against the bank's budgets through the bank's views.
 On the head, the bank B18 reads SIGNOFF PASS (setup +5.2 ps at SS, hold
-+7.2 ps at FF, `runs/llc_bank_b18.rst`), and the top on it, T22, has not
-reached sign-off (section 2): the head has no signed-off top.**
++7.2 ps at FF, `runs/llc_bank_b18.rst`), and no top held to its budgets
+has reached sign-off (section 2): the head has no signed-off top. T22
+stopped at global route on congestion; its three causes were found and
+mended in the top's route stages, and T26 (`runs/llc_slice_t23.rst`)
+routes globally without overflow; its detailed route was still converging
+(9,154 violations after three passes) when this session ended.**
 
 The first full pass (RTL of commit e1f0cac) routed both levels, streamed
 them to GDS, ran `signoff` on each and timed the slice flat: the bank (B5)
@@ -129,10 +133,25 @@ at FF. The shift simulation through all 156 chains of the staged slice (T19 with
 Open:
 
 - Top on the revised budgets: no top held to the bank's budgets has
-  reached sign-off. T22 (`runs/llc_slice_t22.rst`), on B18's views, closed
-  setup and hold through placement and the tree (6,273 hold buffers after the tree, the worst hold before them at a bank input), then stopped at global route on congestion: 528 edges of overflow, 119 of its 133 gcells in the spine between the bank columns. T21 read SIGNOFF FAIL on
-  two causes in the bank that B17 mended (`runs/llc_slice_t21.rst`), and
-  its flat run F11 left inputs outside their budgets (section 1).
+  reached sign-off. T22 (`runs/llc_slice_t22.rst`), on B18's views,
+  stopped at global route with an overflow of 528. Probes on its database
+  (`runs/llc_slice_t23.rst`, `flow/llc_slice/diag/route_probe.tcl`) found
+  three causes, mended in commits 944cd0c and f9f7dc7: the M4 reserve cut
+  the gcell rows at the banks' port edges to fewer tracks than pins; the
+  clock nets between buffers had M6 as their only horizontal layer, which
+  the register tree overflowed in the band (they now take M4 to M7); and
+  the rows above the base stage box lacked one to three vertical tracks
+  (M7 now keeps all its tracks at global route). The placement stages now
+  leave the paths into the bank pins to the global route, where the clock
+  zones stand at their final aim: T22's placement stages had put 1,029
+  hold buffers on them, T26's global route needed 53. T26, built on B18's
+  routed-stage views, met hold in every hold session on the global route,
+  with setup at -36.2 ps at SS on the fill buffer's input registers after
+  the functional hold session (not analysed); its detailed route was
+  left unfinished at 9,154 violations after three passes, and its ECO
+  stages, sign-off and the flat run F12 were not run. T21 read SIGNOFF FAIL on two causes in the
+  bank that B17 mended (`runs/llc_slice_t21.rst`), and its flat run F11
+  left inputs outside their budgets (section 1).
 - Port budgets: the flat report now fails on every pin whose outside
   delay leaves its budget, measured at the pin with the bank's own wire
   between the pin and its loads or driver taken off (up to 72 ps on

@@ -1774,6 +1774,22 @@ which changes only threshold flavours, so no wire moves
 (``runs/llc_slice_t17.rst``); the ECO with new cells could not be routed on
 T16 or T17.
 
+Since T27 a stage after the hold sessions (5_2_recover) gives back the setup
+that their delay cells took, with SS and FF loaded in functional mode: each
+hold-repair delay cell on a path under 20 ps of setup slack at SS is
+replaced by the next smaller delay cell of its flavour, down to a BUFx2,
+until the path reaches 20 ps; a replacement that takes any path through
+the cell under 32 ps of hold slack (the functional session's 12 ps and the
+20 ps that the shift sessions add on input paths, which this session cannot
+time) is undone. The repair sizes a delay cell for the slack it sees and
+cannot see the legalizer's moves that follow: on T26 it put HB4 cells on
+fill_data inputs at -3.4 to +4.0 ps of FF hold, the moves among the
+south-edge pins added about 35 ps more, and those paths ended the hold
+sessions at +98 ps of FF hold and -41 ps of SS setup. On T27 the stage made
+21 delay cells smaller and took SS setup on the global route from -43.9 to
++11.2 ps, FF hold staying at +11.7 ps and no shift-mode endpoint under
+40 ps of FF hold moving by more than 1 ps (``runs/llc_slice_t27.rst``).
+
 Since T18 the flow's timing sessions on routed estimates and extracted
 wires (5_2_hold, 5_4_swap) read the sequential libraries through
 ``flow/common/timing_liberty.sh``, which drops the condition on the clock

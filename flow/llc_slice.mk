@@ -87,13 +87,13 @@ timing-liberty-bad:
 # stage would otherwise take that stage's count.
 $(addprefix $(SLICE_DIR)/,1_synth.v 2_1_floorplan.odb 2_2_macro.odb 2_4_pdn.odb 3_1_gpl.odb \
   3_2_place.odb 4_1_cts.odb 4_2_repair.odb 4_3_hold.odb): SLICE_THREADS = $(SLICE_PLACE_THREADS)
-$(addprefix $(SLICE_DIR)/,2_3_pins.odb 4_4_shift.odb 5_1_grt.odb 5_2_hold.odb 5_3_route.odb \
+$(addprefix $(SLICE_DIR)/,2_3_pins.odb 4_4_shift.odb 5_1_grt.odb 5_2_hold.odb 5_2_recover.odb 5_3_route.odb \
   5_3_route.spef 5_4_eco.odb 5_4_swap.odb 5_5_flat.odb 6_final.odb 6_final.gds): SLICE_THREADS = $(SLICE_ROUTE_THREADS)
 
 # Each stage, and the stamp that it reads, names its own bank views, since
 # a prerequisite built for a later stage would otherwise take that stage's.
 SLICE_EARLY_STAGES := 2_1_floorplan 2_2_macro 2_3_pins 2_4_pdn 3_1_gpl 3_2_place 4_1_cts 4_2_repair \
-                      4_3_hold 4_4_shift 5_1_grt 5_2_hold 5_3_route
+                      4_3_hold 4_4_shift 5_1_grt 5_2_hold 5_2_recover 5_3_route
 SLICE_LATE_STAGES  := 5_4_eco 5_4_swap 5_5_flat 6_final
 $(foreach stage,$(SLICE_EARLY_STAGES),$(SLICE_STAMPS)/$(stage) $(SLICE_DIR)/$(stage).odb) \
   $(SLICE_DIR)/5_3_route.spef: SLICE_BANK_VIEWS = $(SLICE_BANK_EARLY)
@@ -227,7 +227,7 @@ $(SLICE_DIR)/4_4_shift.odb: $(SLICE_STAMPS)/4_4_shift
 # Routing and final database
 # ----------------------------------------------------------------------------
 llc_slice-grt:   $(SLICE_DIR)/5_1_grt.odb
-llc_slice-hold:  $(SLICE_DIR)/5_2_hold.odb
+llc_slice-hold:  $(SLICE_DIR)/5_2_recover.odb
 llc_slice-route: $(SLICE_DIR)/5_3_route.odb
 llc_slice-eco:   $(SLICE_DIR)/5_4_eco.odb
 llc_slice-final: $(SLICE_DIR)/6_final.gds
@@ -269,8 +269,28 @@ $(SLICE_DIR)/5_2_hold.odb: $(SLICE_STAMPS)/5_2_hold $(TIMING_LIB)/done
 	done; \
 	cp $(SLICE_DIR)/$$from.odb $@.new; mv $@.new $@
 
-$(SLICE_STAMPS)/5_3_route: FORCE $(SLICE_DIR)/5_2_hold.odb
-	@scripts/stamp.sh $@ $(SLICE_DIR)/5_2_hold.odb $(SLICE_COMMON) flow/llc_slice/5_3_route.tcl
+# Setup given back from the hold sessions' delay cells, with SS and FF
+# loaded (5_2_recover.tcl): a path under the target at SS has its delay
+# cells made smaller while every path through them keeps the hold floor.
+SLICE_RECOVER_TARGET := 20
+SLICE_RECOVER_FLOOR  := 32
+
+$(SLICE_STAMPS)/5_2_recover: FORCE $(SLICE_DIR)/5_2_hold.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_2_hold.odb $(SLICE_COMMON) $(SLICE_SDC) \
+	  $(SLICE_BANK_LIB_SS) $(SLICE_BANK_LIB_FF) flow/llc_slice/5_2_recover.tcl flow/llc_slice/checks.tcl \
+	  flow/llc_slice/load_parasitics.tcl flow/common/timing_liberty.sh \
+	  $(call slice_steps,5_2_recover,$(SLICE_RECOVER_TARGET):$(SLICE_RECOVER_FLOOR))
+
+$(SLICE_DIR)/5_2_recover.odb: $(SLICE_STAMPS)/5_2_recover $(TIMING_LIB)/done
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	$(SLICE_ENV) RECOVER_FROM=5_2_hold RECOVER_TO=5_2_recover RECOVER_TARGET=$(SLICE_RECOVER_TARGET) \
+	  RECOVER_FLOOR=$(SLICE_RECOVER_FLOOR) openroad -exit -no_init -threads $(SLICE_THREADS) \
+	  flow/llc_slice/5_2_recover.tcl > $(SLICE_LOGS)/5_2_recover.log 2>&1 \
+	  || { tail -20 $(SLICE_LOGS)/5_2_recover.log; exit 1; }
+	test -s $@
+
+$(SLICE_STAMPS)/5_3_route: FORCE $(SLICE_DIR)/5_2_recover.odb
+	@scripts/stamp.sh $@ $(SLICE_DIR)/5_2_recover.odb $(SLICE_COMMON) flow/llc_slice/5_3_route.tcl
 
 $(SLICE_DIR)/5_3_route.odb: $(SLICE_STAMPS)/5_3_route
 	$(call slice_openroad,5_3_route)

@@ -4,9 +4,9 @@
 source [file dirname [info script]]/load.tcl
 
 read_views
-read_db $build/5_2_hold.odb
+read_db $build/5_2_recover.odb
 if {![grt::have_routes]} {
-  error "5_2_hold.odb holds no global route"
+  error "5_2_recover.odb holds no global route"
 }
 
 # The clock trunk routes on its own rule (4_1_cts), which the router takes

@@ -76,7 +76,73 @@ estimate (``flow/llc_slice/diag/endpoint_slack.tcl``): hold WNS +11.7 ps on
 both, 8,041 endpoints under 40 ps on both, and none of them moved by more
 than 1 ps.
 
-4. Detailed route and the stages after it
-=========================================
+4. Detailed route
+=================
 
-Running when this record was first written.
+``5_3_route`` started at 03:56 UTC on ``5_2_recover.odb`` (52,085 cells),
+8 threads. Violations after each pass, read from
+``build/llc_slice/logs/5_3_route.log``:
+
+=====  ===========  =====  ===========  =====  ===========
+pass   violations   pass   violations   pass   violations
+=====  ===========  =====  ===========  =====  ===========
+0      27,457       6      1,708        12     485
+1      11,079       7      1,507        13     441
+2      8,637        8      1,384        14     446
+3      3,478        9      1,151        15     444
+4      2,549        10     857          16     384
+5      1,973        11     703
+=====  ===========  =====  ===========  =====  ===========
+
+T26's route of the same placement read 33,095, 12,044, 9,154, 3,729 and
+2,789 after passes 0 to 4. From pass 13 on the count stood at 441 to 446,
+and 384 after pass 16 (07:00 UTC), when the router's report changes its
+repair mode. The run was still going when this record was committed and
+ends with the session; no routed database of T27 is in this record.
+
+Where the violations lie, from the router's report after pass 8
+(``5_3_route_drc.rpt-8.rpt``, 1,391 violations, read whole): 1,306 within
+10 um of the south edge, 880 of them in x 58 to 68 um and about 300 in
+x 290 to 298 um; shorts, end-of-line keep-outs and spacing on M2, M3 and
+M4. The nets named most are the channel inputs and their first stages
+(``wr_data``, ``fill_data``, the write buffer's ``in_data``), the victim
+encoder's ``line_data``, ``vic_data``, ``rd_data`` and the supplies.
+The report after pass 16 (``5_3_route_drc.rpt-16.rpt``, 423 entries with
+the rechecks, read whole) narrows it: 327 in x 62 to 68 um (216 in x 64 to
+66 um), 64 in x 288 to 294 um, 16 at x 76 um, 12 elsewhere; 110 shorts,
+162 end-of-line keep-outs, 35 metal spacing, 32 cut spacing, on M2 and M4
+mostly, all but 12 within 10 um of the edge.
+
+Read on ``5_2_recover.odb`` (diagnostic sessions, not stages):
+
+- Every M5 track along the south edge from x 40 to 320 um carries a pin,
+  16 to 20 every 4 um.
+- Within 5.4 um of the edge the standard-cell density is 0.75 to 0.80
+  from x 58 to 300 um (0.45 in 48 to 58 and 300 to 310), with 39 to 61
+  registers every 10 um; hold delay cells (HB) and BUFx2 hold buffers lie
+  evenly along the band, 48 to 80 and 123 to 169 every 10 um within
+  10 um of the edge, except 212 BUFx2 in x 50 to 60 um.
+- So neither density nor hold buffers single out the two windows; x 58
+  to 68 holds the westmost of the write buffer's input registers
+  (``in_data[0]`` to ``[6]``) and a 57-load net from a BUFx16f slew
+  buffer (``net29195``) among them.
+
+A cause found in the pass-16 report's nets: among the nets shorted at
+x 64 to 66 um are ``scan_in[75]``, ``scan_in[77]``, ``scan_out[40]``,
+``scan_out[47]`` and ``scan_out[65]``. Their pins sit at the west end of the
+south edge (x 15.8 to 21.9 um, M5), and their first cells are the global
+route's long-wire buffers (``wire24425``, ``wire29329`` and others) at
+x 66 to 94 um and y 1.1 to 2.2 um, inside the band of channel pins and
+first stages. So the scan nets from the west pins run east along the
+bottom rows and enter the band of pins at every M5 track and 0.8 density
+exactly where it starts (x 58 um). Of the 312 scan ports (``scan_en``
+aside), 156 sit at the west end (x 0 to 41 um) and 156 at the east end
+(x 340 to 375 um), and 89 have a first cell more than 30 um from the pin
+along the edge. The two windows are where the band of channel pins and
+first stages starts and ends (density 0.45 west of x 58 um and from
+x 300 um on), which fits nets from both end groups entering it there;
+the nets of the east window were not read one by one. Not found either: why T21 (43,763 cells
+by sign-off, 5 passes, 0 violations) routed where T27 (52,085 cells) does
+not. The next run to try keeps the long-wire buffers of the scan ports
+out of the band (or the scan pins beside their chains), a fix for the
+cause above; it is not made here.

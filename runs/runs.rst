@@ -625,6 +625,20 @@ the stage did not produce the figure.
      - 9,154 (router, pass 3)
      - -
      - ``llc_slice_t23.rst``
+   * - T27
+     - llc_slice
+     - T26 from its 5_2_hold with the new stage 5_2_recover (21 hold
+       delay cells made smaller); detailed route plateaued at 441 to 446
+       violations in passes 13 to 15 and read 384 after pass 16, nearly
+       all within 10 um of the south edge in two windows; still running
+       at landing
+     - +11.2 (5_2_recover)
+     - 0
+     - +11.7 (FF, 5_2_recover)
+     - 0 (global route)
+     - 384 (router, pass 16)
+     - -
+     - ``llc_slice_t27.rst``
    * - R1
      - both, flat
      - release run from an empty build folder (e69e515, continued on

@@ -27,8 +27,12 @@ On the head, the bank B18 reads SIGNOFF PASS (setup +5.2 ps at SS, hold
 has reached sign-off (section 2): the head has no signed-off top. T22
 stopped at global route on congestion; its three causes were found and
 mended in the top's route stages, and T26 (`runs/llc_slice_t23.rst`)
-routes globally without overflow; its detailed route was still converging
-(9,154 violations after three passes) when this session ended.**
+routes globally without overflow. T27 (`runs/llc_slice_t27.rst`), T26
+carried on with a stage that gives back the setup its hold sessions' delay
+cells took (SS setup +11.2 ps, FF hold +11.7 ps on the global route), has
+not finished its detailed route: 384 violations after pass 16, nearly all
+within 10 um of the south edge where the band of channel pins starts and
+ends, which the scan ports' nets from the edge's two ends enter.**
 
 The first full pass (RTL of commit e1f0cac) routed both levels, streamed
 them to GDS, ran `signoff` on each and timed the slice flat: the bank (B5)
@@ -146,9 +150,23 @@ Open:
   zones stand at their final aim: T22's placement stages had put 1,029
   hold buffers on them, T26's global route needed 53. T26, built on B18's
   routed-stage views, met hold in every hold session on the global route,
-  with setup at -36.2 ps at SS on the fill buffer's input registers after
-  the functional hold session (not analysed); its detailed route was
-  left unfinished at 9,154 violations after three passes, and its ECO
+  but its functional hold session left SS setup at -36.2 ps (-41.1 ps after
+  the last session) on the fill buffer's input registers: the repair put
+  HB4 delay cells on `fill_data` inputs at -3.4 to +4.0 ps of FF hold, and
+  the legalizer's moves among the south-edge pins added about 35 ps more.
+  The new stage 5_2_recover (`flow/llc_slice/5_2_recover.tcl`) makes such
+  delay cells smaller while every path through them keeps 32 ps of hold;
+  on T27 (T26 carried on from 5_2_hold) it made 21 smaller and took SS
+  setup on the global route to +11.2 ps, FF hold staying at +11.7 ps.
+  T27's detailed route stood at 441 to 446 violations in passes 13 to 15
+  and 384 after pass 16, 327 of the 423 reported after pass 16 in x 62 to
+  68 um and 64 in x 288 to 294 um, within 10 um of the south edge: where
+  the band of channel pins (one at every M5 track) and their first stages
+  starts and ends. The 312 scan ports sit at the two ends of the edge, 89
+  of them more than 30 um from their first cell, and scan nets from the
+  west end run along the bottom rows into the band's start (read on five
+  of them); the fix (those nets' buffers out of the band, or the scan
+  pins beside their chains) is not made. The route was still running at landing; T27's ECO
   stages, sign-off and the flat run F12 were not run. T21 read SIGNOFF FAIL on two causes in the
   bank that B17 mended (`runs/llc_slice_t21.rst`), and its flat run F11
   left inputs outside their budgets (section 1).

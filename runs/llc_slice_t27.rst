@@ -1,6 +1,6 @@
-=================================================================
+===================================================================
 llc_slice T27: setup given back from the hold sessions' delay cells
-=================================================================
+===================================================================
 
 1. Run
 ======
@@ -83,24 +83,35 @@ than 1 ps.
 8 threads. Violations after each pass, read from
 ``build/llc_slice/logs/5_3_route.log``:
 
-=====  ===========  =====  ===========  =====  ===========
-pass   violations   pass   violations   pass   violations
-=====  ===========  =====  ===========  =====  ===========
-0      27,457       6      1,708        12     485
-1      11,079       7      1,507        13     441
-2      8,637        8      1,384        14     446
-3      3,478        9      1,151        15     444
-4      2,549        10     857          16     384
-5      1,973        11     703
-=====  ===========  =====  ===========  =====  ===========
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+pass   violations  pass   violations  pass   violations  pass   violations
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+0      27,457      8      1,384       16     384         24     50
+1      11,079      9      1,151       17     1,849       25     43
+2      8,637       10     857         18     197         26     17
+3      3,478       11     703         19     108         27-28  14
+4      2,549       12     485         20     111         29-31  7
+5      1,973       13     441         21     76          32-34  6
+6      1,708       14     446         22     65          35-45  5
+7      1,507       15     444         23     56
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
 
-T26's route of the same placement read 33,095, 12,044, 9,154, 3,729 and
-2,789 after passes 0 to 4. From pass 13 on the count stood at 441 to 446,
-and 384 after pass 16 (07:00 UTC), when the router's report changes its
-repair mode. The run was still going when this record was committed and
-ends with the session; no routed database of T27 is in this record.
+T26's route of the same placement, but for those 21 cells, read 33,095, 12,044, 9,154, 3,729 and
+2,789 after passes 0 to 4. The count stood at 441 to 446 in passes 13 to
+15, fell once the router widened its rip-up windows (pass 17 on), and
+has stood at 5 since pass 35; passes take about 8 minutes
+again from pass 44. The run was still going when this record was last
+committed (08:15 UTC, pass 46 of at most 64) and ends with the session at
+the latest; no routed database of T27 is in this record.
 
-Where the violations lie, from the router's report after pass 8
+The five left, from the router's report after pass 40
+(``5_3_route_drc.rpt-40.rpt``, read whole), lie at x 65.1 to 65.3 um,
+y 4.3 to 4.7 um: a metal spacing on M3 between VSS and ``net21817``, and
+four end-of-line entries on M2 between the pin of
+``u_write_buffer/byte_lane[0].slot[0].data[6]`` and ``net32053``. They
+are within the first of the two windows below.
+
+Where the violations lay, from the router's report after pass 8
 (``5_3_route_drc.rpt-8.rpt``, 1,391 violations, read whole): 1,306 within
 10 um of the south edge, 880 of them in x 58 to 68 um and about 300 in
 x 290 to 298 um; shorts, end-of-line keep-outs and spacing on M2, M3 and

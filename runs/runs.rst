@@ -628,15 +628,14 @@ the stage did not produce the figure.
    * - T27
      - llc_slice
      - T26 from its 5_2_hold with the new stage 5_2_recover (21 hold
-       delay cells made smaller); detailed route plateaued at 441 to 446
-       violations in passes 13 to 15 and read 384 after pass 16, nearly
-       all within 10 um of the south edge in two windows; still running
-       at landing
+       delay cells made smaller); detailed route stood at 441 to 446
+       violations in passes 13 to 15 near the south edge, then at 5 from
+       pass 35 (two spots at x 65 um); still running at landing
      - +11.2 (5_2_recover)
      - 0
      - +11.7 (FF, 5_2_recover)
      - 0 (global route)
-     - 384 (router, pass 16)
+     - 5 (router, passes 35 to 45)
      - -
      - ``llc_slice_t27.rst``
    * - R1

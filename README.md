@@ -30,9 +30,11 @@ mended in the top's route stages, and T26 (`runs/llc_slice_t23.rst`)
 routes globally without overflow. T27 (`runs/llc_slice_t27.rst`), T26
 carried on with a stage that gives back the setup its hold sessions' delay
 cells took (SS setup +11.2 ps, FF hold +11.7 ps on the global route), has
-not finished its detailed route: 384 violations after pass 16, nearly all
-within 10 um of the south edge where the band of channel pins starts and
-ends, which the scan ports' nets from the edge's two ends enter.**
+not finished its detailed route: it has stood at 5 violations since pass
+35 (two spots at x 65 um, y 4.5 um), after 441 to 446 in passes 13 to 15
+in the two windows near the south edge where the band of channel pins
+starts and ends, which the scan ports' nets from the edge's two ends
+enter.**
 
 The first full pass (RTL of commit e1f0cac) routed both levels, streamed
 them to GDS, ran `signoff` on each and timed the slice flat: the bank (B5)
@@ -158,8 +160,10 @@ Open:
   delay cells smaller while every path through them keeps 32 ps of hold;
   on T27 (T26 carried on from 5_2_hold) it made 21 smaller and took SS
   setup on the global route to +11.2 ps, FF hold staying at +11.7 ps.
-  T27's detailed route stood at 441 to 446 violations in passes 13 to 15
-  and 384 after pass 16, 327 of the 423 reported after pass 16 in x 62 to
+  T27's detailed route stood at 441 to 446 violations in passes 13 to 15,
+  has stood at 5 since pass 35 (two spots at x 65 um, 4.5 um from the
+  south edge), and was still running at landing. Of the 423 reported
+  after pass 16, 327 lay in x 62 to
   68 um and 64 in x 288 to 294 um, within 10 um of the south edge: where
   the band of channel pins (one at every M5 track) and their first stages
   starts and ends. The 312 scan ports sit at the two ends of the edge, 89
